@@ -1,0 +1,600 @@
+=============================================
+Raasay-FEU Frontier Expansion Unit: Interface
+=============================================
+
+--------
+1 Design
+--------
+
+The frontier expansion unit (FEU) is one of 32 identical blocks in the
+graph analytics tile. Each unit owns a slice of 2,048 vertices that starts
+at RANGE_BASE and tracks 64 breadth-first searches at once, one per bit of
+a 64-bit mask. The tile's stream engine sends the compressed neighbour
+lists of the current frontier, each headed by the frontier mask of its
+source vertex. The unit expands each list into neighbour IDs and ORs the
+mask into the next-frontier word of each neighbour. Neighbours in the slice
+are updated in the unit's bitmap banks, and the others leave as remote
+records for the tile's router. Remote records from other units are applied
+in the same way. A level sweep then reports, for each vertex of the slice,
+the sources that reached it for the first time.
+
+The block is the module ``feu``. Its one parameter, QUEUE_DEPTH, sets the
+depth of the eight bank queues (default 8, legal range 4 to 12) and changes
+no behaviour seen at the ports beyond throughput.
+
+Vertex IDs are 32 bits wide. RANGE_BASE is a multiple of 2,048, so an ID is
+local when ``id[31:11]`` equals ``RANGE_BASE[31:11]``. There is no wrap at
+the top of the ID space. A local vertex has the index ``i = id[10:0]`` and
+lives in bank ``i[2:0]`` at word ``i[10:3]``, so consecutive IDs fall in
+different banks.
+
+-------
+2 Ports
+-------
+
+2.1 Port list
+~~~~~~~~~~~~~
+
+The ports of ``feu`` are listed below. Bit 0 is the least significant bit
+of each bus. The block has no AWPROT or ARPROT inputs because it has no
+protection levels.
+
+==================  ====  =====  ==============================================================
+Port                Dir   Width  Function
+==================  ====  =====  ==============================================================
+clk                 in    1      Core clock, 1.0 GHz (scan clock in shift mode)
+rst_n               in    1      Core reset, synchronous, active low
+axi_phase           in    1      Phase of the 500 MHz bus clock (section 8.1)
+seg_data            in    128    Segment window, byte k on ``seg_data[8k+7:8k]``, byte 0 first
+seg_keep            in    16     Valid bytes of the last window of a segment
+seg_first           in    1      First window of a segment
+seg_last            in    1      Last window of a segment
+seg_valid           in    1      Segment window valid
+seg_ready           out   1      Segment window ready, from a register
+fr_data             out   128    Frontier record (section 2.3)
+fr_valid            out   1      Frontier record valid, from a register
+fr_ready            in    1      Frontier record ready
+ro_data             out   96     Remote record out (section 2.3)
+ro_valid            out   1      Remote record valid, from a register
+ro_ready            in    1      Remote record ready
+ri_data             in    96     Remote record in, same layout as ``ro_data``
+ri_valid            in    1      Remote record valid
+ri_ready            out   1      Remote record ready, from a register
+s_axi_aresetn       in    1      Bus reset, synchronous, active low, sampled on ``axi_clk``
+s_axi_awaddr        in    12     Write address
+s_axi_awvalid       in    1      Write address valid
+s_axi_awready       out   1      Write address ready
+s_axi_wdata         in    32     Write data
+s_axi_wstrb         in    4      Write byte strobes
+s_axi_wvalid        in    1      Write data valid
+s_axi_wready        out   1      Write data ready
+s_axi_bresp         out   2      Write response
+s_axi_bvalid        out   1      Write response valid
+s_axi_bready        in    1      Write response ready
+s_axi_araddr        in    12     Read address
+s_axi_arvalid       in    1      Read address valid
+s_axi_arready       out   1      Read address ready
+s_axi_rdata         out   32     Read data
+s_axi_rresp         out   2      Read response
+s_axi_rvalid        out   1      Read data valid
+s_axi_rready        in    1      Read data ready
+scan_en             in    1      Scan shift enable, 0 in functional mode
+scan_in             in    8      Scan chain inputs, unused in the RTL
+scan_out            out   8      Scan chain outputs, tied low in the RTL
+==================  ====  =====  ==============================================================
+
+The scan chains are stitched in the layout, so ``scan_in`` and
+``scan_out`` carry chain data only in the netlist.
+
+2.2 Stream handshakes
+~~~~~~~~~~~~~~~~~~~~~
+
+All four streams use valid and ready. A transfer takes place at a rising
+edge of ``clk`` at which both are high. The block places no other rule on
+the sender of ``seg_`` and ``ri_``.
+
+``fr_valid``, ``fr_data``, ``ro_valid`` and ``ro_data`` come straight from
+output registers. An output register loads when its ready pin is high or
+its valid register is low, and the ready is taken from the pin into that
+load enable with no register between. A record is therefore offered until
+it is taken and is taken once, and ``fr_ready`` or ``ro_ready`` may change
+in any cycle without loss or repetition.
+
+``seg_ready`` and ``ri_ready`` come from registers. A two-entry skid
+buffer behind each input port takes the transfers that arrive in the cycle
+after the block decides to lower ready.
+
+While the core is in reset, ``seg_ready``, ``ri_ready``, ``fr_valid`` and
+``ro_valid`` are 0 and the AXI port accepts nothing (section 8).
+
+2.3 Record layouts
+~~~~~~~~~~~~~~~~~~
+
+A remote record carries a vertex ID and a mask. The frontier record adds
+the level. The fields are placed as follows.
+
+=========================  ============  ============  ============
+Field                      ``fr_data``   ``ro_data``   ``ri_data``
+=========================  ============  ============  ============
+Vertex ID                  [31:0]        [31:0]        [31:0]
+Mask, bit s = source s     [95:32]       [95:32]       [95:32]
+LEVEL                      [127:96]      none          none
+=========================  ============  ============  ============
+
+------------------------------
+3 Segments and neighbour lists
+------------------------------
+
+3.1 Segments
+~~~~~~~~~~~~
+
+A segment is a run of 1 to 256 windows of 16 bytes on the segment port.
+Its first window carries ``seg_first`` and its last window ``seg_last``,
+and a one-window segment carries both. ``seg_keep`` gives the valid bytes
+of the last window, which must be a non-zero run starting at byte 0. It is
+ignored on the other windows, all of whose 16 bytes are valid. The valid
+bytes of a segment form one byte stream, byte 0 of the first window first.
+
+A segment holds zero or more whole lists back to back, with no padding and
+no alignment. A list never crosses the end of a segment. A list that does
+not fit in 256 windows (4,096 bytes) must be split into several lists, each
+repeating the mask (section 7).
+
+3.2 List format
+~~~~~~~~~~~~~~~
+
+The list format follows the sections Compression, Interval coding and
+Differential coding of "ExtraV: Boosting Graph Processing Near Storage with
+a Coherent Accelerator". Consecutive neighbours are coded as intervals, the
+remaining neighbours as residuals, and both as gaps from the previous value.
+A list contains the fields below, in this order.
+
+=====  ===========================  ======================================================
+Step   Field                        Coding
+=====  ===========================  ======================================================
+1      Mask                         8 bytes, little-endian, bit s = BFS source s
+2      Interval count N_I           Varint
+3      N_I interval pairs           Start gap, then length, each a varint
+4      Residual count N_R           Varint
+5      N_R residual gaps            Varint each
+=====  ===========================  ======================================================
+
+The neighbour IDs follow from the fields as below. The first interval start
+and the first residual are absolute (a gap from zero), because residuals
+can lie below the intervals.
+
+=========================  =================================================
+Value                      Rule
+=========================  =================================================
+First interval start       ``start_0 = gap_0``
+Interval j end             ``last_j = start_j + length_j - 1``, length at least 1
+Later interval start       ``start_j = last_(j-1) + gap_j``
+Interval j IDs             ``start_j`` to ``last_j``
+First residual             ``r_0 = gap_0``
+Later residual             ``r_k = r_(k-1) + gap_k``
+=========================  =================================================
+
+A varint is an unsigned LEB128 number: 7 bits a byte, the low group first,
+and bit 7 set on all bytes but the last. It has at most 5 bytes. A gap of
+zero is legal and repeats an ID, which is applied twice with the same
+result. A list with no intervals and no residuals is legal and gives no
+update.
+
+3.3 Reference example
+~~~~~~~~~~~~~~~~~~~~~
+
+The reference document's example has the neighbours 2, 5 to 8, 12 to 14
+and 30, coded as the intervals (5, 4) and (+4, 3) and the residuals 2 and
++28. With the mask 0x0000_0000_0000_0021 (sources 0 and 5) the list is the
+16 bytes below, which fill one window exactly.
+
+=======  =================================  ======================
+Bytes    Value                              Field
+=======  =================================  ======================
+0 to 7   21 00 00 00 00 00 00 00            Mask
+8        02                                 N_I = 2
+9, 10    05 04                              Interval 5 to 8
+11, 12   04 03                              Interval 12 to 14
+13       02                                 N_R = 2
+14, 15   02 1C                              Residuals 2 and 30
+=======  =================================  ======================
+
+As a one-window segment it is sent with ``seg_first`` = 1, ``seg_last`` =
+1, ``seg_keep`` = 0xFFFF and
+``seg_data`` = 128'h1C020203_04040502_00000000_00000021. With RANGE_BASE =
+0 all nine neighbours are local and update these banks and words.
+
+======  =====  =====
+ID      Bank   Word
+======  =====  =====
+2       2      0
+5       5      0
+6       6      0
+7       7      0
+8       0      1
+12      4      1
+13      5      1
+14      6      1
+30      6      3
+======  =====  =====
+
+3.4 Updates
+~~~~~~~~~~~
+
+Each decoded ID, with the mask of its list, is one update. A local update
+is ORed into the next-frontier word of its vertex. Each non-local ID
+leaves as one record on ``ro_``, carrying the ID and the mask. The order of
+updates and of remote records is free, because OR updates commute.
+
+The decoder expands up to four neighbour IDs per cycle, and the segment
+port takes one window per cycle while a segment buffer is free. The unit
+sustains at least 3.0 updates per cycle on the workload run (plan,
+section 11.2).
+
+-----------
+4 Registers
+-----------
+
+4.1 Register map
+~~~~~~~~~~~~~~~~
+
+The registers sit on the 32-bit AXI4-Lite port at the byte offsets below.
+Address bits 1 and 0 are ignored. All registers belong to the core domain
+and are reset by the core reset.
+
+=======  ===============  ======  ===========  ===========================================================
+Offset   Name             Access  Reset        Content
+=======  ===============  ======  ===========  ===========================================================
+0x000    CONTROL          W       0x0000_0000  Commands (section 4.2), reads as 0
+0x004    STATUS           R, W1C  0x0000_0001  State and sticky errors (section 4.2)
+0x008    RANGE_BASE       RW      0x0000_0000  Bits 31:11 stored, bits 10:0 read as 0
+0x00C    LEVEL            RW      0x0000_0000  Level carried by the frontier records
+0x010    SOURCE_COUNT     RW      0x0000_0040  Bits 6:0, number of active sources
+0x014    UPDATE_COUNT     R       0x0000_0000  Next-bitmap writes made by the banks
+0x018    REMOTE_SENT      R       0x0000_0000  Transfers on ``ro_``
+0x01C    REMOTE_RECEIVED  R       0x0000_0000  Transfers on ``ri_``, dropped records included
+0x020    FRONTIER_COUNT   R       0x0000_0000  Transfers on ``fr_``
+0x024    ERROR_COUNT      R       0x0000_0000  Malformed lists and segments, plus dropped remote records
+=======  ===============  ======  ===========  ===========================================================
+
+A SOURCE_COUNT value above 64 is stored as 64, and the active sources are
+the low SOURCE_COUNT bits of the mask. UPDATE_COUNT counts one per
+read-modify-write, so updates merged in a queue count once. The counters
+are 32 bits wide and wrap. The CLEAR pass zeroes them (section 5.4).
+
+4.2 CONTROL and STATUS
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fields of CONTROL and STATUS are given below.
+
+=========  ===  ================  ======  ============================================================
+Register   Bit  Field             Access  Meaning
+=========  ===  ================  ======  ============================================================
+CONTROL    0    CLEAR             W       Write 1 to start a clear pass
+CONTROL    1    SWEEP             W       Write 1 to start a level sweep
+STATUS     0    IDLE              R       Expansion path empty and no command pending or running
+STATUS     1    BUSY              R       A command pending or running
+STATUS     2    DECODE_ERROR      W1C     A malformed list or segment was seen
+STATUS     3    REMOTE_ERROR      W1C     A remote record with a non-local ID was dropped
+STATUS     4    COMMAND_ERROR     W1C     A command was ignored
+=========  ===  ================  ======  ============================================================
+
+A CONTROL write with both bits set, or any command while BUSY is high, is
+ignored and sets COMMAND_ERROR. A CONTROL write with neither bit set does
+nothing.
+
+4.3 Access rules
+~~~~~~~~~~~~~~~~
+
+Only the bytes whose strobe is 1 are written, and CONTROL acts only when
+the strobe of byte 0 is 1. Writes to read-only registers and to bits that
+are not stored are ignored with OKAY. An offset above 0x024 is unmapped. A
+read of it returns 0 with SLVERR, and a write to it is ignored with
+SLVERR. All other accesses end with OKAY.
+
+4.4 Access timing
+~~~~~~~~~~~~~~~~~
+
+The AW and W channels are accepted independently, with readies driven from
+registers, and the write is made when both have been taken. At most one
+write and one read are in flight. Bus edges are the rising edges of
+``axi_clk``, each of which is also a core edge. The events of a write and
+a read are placed as follows, where A is a bus edge and the edges are
+counted in core cycles.
+
+==============================================  ==========================================
+Event                                           Edge
+==============================================  ==========================================
+Second of AW and W taken                        Bus edge A
+Register written, command taken                 Core edge C = A + 1
+``s_axi_bvalid`` high                           From the next bus edge, A + 2
+AR taken                                        Bus edge A
+Value returned                                  As it stood in the core cycle ending at A
+==============================================  ==========================================
+
+A read therefore includes the events captured at core edges up to A - 1.
+A read whose AR is taken at the same bus edge as the second half of a
+write to the same register returns the old value.
+
+---------------------------
+5 Commands, sweep and clear
+---------------------------
+
+5.1 Idle and busy
+~~~~~~~~~~~~~~~~~
+
+The expansion path consists of both segment buffers (an open or stored
+segment counts), the decoder, the local and remote split, the remote egress
+FIFO and the ``ro_`` output register, the remote-in skid buffer and
+register, the crossbar lanes, the eight bank queues and the bank
+pipelines. STATUS.IDLE is high when that path is empty and no command is
+pending or running. STATUS.BUSY is high from the edge at which a command
+is taken until the end of its pass. The frontier output path is not part of
+the expansion path.
+
+5.2 Command sequence
+~~~~~~~~~~~~~~~~~~~~
+
+A CLEAR or SWEEP command taken at core edge C passes through three phases.
+
+=======  =================================================================  ===============================
+Phase    Behaviour                                                          Ends when
+=======  =================================================================  ===============================
+DRAIN    New segments are refused. The open segment, stored segments and    The path is empty
+         remote records keep flowing, and the decoder keeps running.
+CLOSE    ``ri_ready`` is driven to 0                                        The path is empty again
+RUN      The clear or sweep pass runs with both inputs closed               The pass has ended
+=======  =================================================================  ===============================
+
+In DRAIN the first window of a new segment may be taken into the
+segment port's skid buffer, after which ``seg_ready`` falls. No window of
+a new segment is decoded before the pass ends. At the end of RUN both
+inputs reopen and BUSY falls. The edge at which this happens is not fixed,
+and software polls STATUS for it.
+
+5.3 Sweep
+~~~~~~~~~
+
+A sweep visits the vertex indices 0 to 2,047 in ascending order. For index
+i it reads word ``i[10:3]`` of both the seen and the next bitmap of bank
+``i[2:0]`` and computes the result and the new words as below, where
+``active`` holds the low SOURCE_COUNT bits set.
+
+===============  =======================================
+Quantity         Value
+===============  =======================================
+Result r         ``next & ~seen & active``
+New seen word    ``seen | (next & active)``
+New next word    0
+===============  =======================================
+
+When r is non-zero, the frontier record {LEVEL, r, RANGE_BASE[31:11],
+i[10:0]} is sent on ``fr_``. Records leave in ascending order of i. A read
+is issued only when an output credit is free, and there are at least
+seven, so no record is dropped and a low ``fr_ready`` only slows the
+sweep.
+
+5.4 Clear
+~~~~~~~~~
+
+A clear pass writes 0 to word w of all 16 bitmaps, for w from 0 to 255.
+At its first edge it also zeroes the counters and the sticky error bits
+of STATUS. RANGE_BASE, LEVEL and SOURCE_COUNT keep their values.
+
+5.5 Pass timing
+~~~~~~~~~~~~~~~
+
+For a command taken at core edge C on an idle unit with no traffic on
+``ri_`` and ``fr_ready`` held high, the pass runs at these edges.
+
+==============================================  ==========
+Operation                                       Core edge
+==============================================  ==========
+Sweep read of index i (0 to 2,047)              C + 4 + i
+Sweep record of index i in ``fr_`` register     C + 8 + i
+Clear write of word w (0 to 255)                C + 4 + w
+Counters and sticky errors zeroed               C + 4
+==============================================  ==========
+
+A sweep record of index i is offered on ``fr_valid`` in the cycle that
+follows edge C + 8 + i, so its earliest transfer is at C + 9 + i. A dense
+level therefore sweeps in about 2,060 cycles and a clear pass takes 256.
+
+---------
+6 Latency
+---------
+
+The two latencies of the unit are fixed. Both are stated without contention,
+meaning that no older work waits in the bank's queue and ``fr_ready`` is
+high. They are the same for all banks.
+
+==============  =========================================================  ====================  =======  =======
+Latency         From                                                       To                    Planned  Bound
+==============  =========================================================  ====================  =======  =======
+Remote update   Edge E0 at which a record is taken at the ``ri_`` pins     Next SRAM write       E0 + 4   E0 + 7
+Sweep           Edge S at which the SRAMs capture a sweep read address     ``fr_`` register      S + 4    S + 6
+==============  =========================================================  ====================  =======  =======
+
+UPDATE_COUNT increments at the edge of the next SRAM write. The testbench
+reports the worst observed value of each latency, in cycles, as the
+figures ``remote_latency_cycles`` and ``sweep_latency_cycles``.
+
+--------------------
+7 Operating sequence
+--------------------
+
+Software drives the 32 units of a tile with the rules below. They are part
+of the specification, since the hardware alone cannot keep them.
+
+1. After each core reset, and before each batch of sources, CLEAR is
+   issued to all units of the tile together, with no remote records in
+   flight. Clearing all units at once keeps the tile's sums of
+   REMOTE_SENT and REMOTE_RECEIVED comparable.
+
+2. A batch starts, after the clear, by sending each source vertex as a
+   neighbour with its mask bit, followed by a sweep with LEVEL = 0.
+   The sweep sets seen for the sources, which would otherwise return as new
+   frontier two levels later, and reports them as the level-0 frontier. A
+   source list holds a mask with bit s set, no intervals and one residual.
+   For source vertex 30 with bit 0 the list is
+   ``01 00 00 00 00 00 00 00 00 01 1E``.
+
+3. Each level then sends the lists of the frontier vertices, waits for the
+   barrier and sweeps with LEVEL set to the next level.
+
+4. A sweep is started only when all units show IDLE and the tile's sum of
+   REMOTE_SENT equals its sum of REMOTE_RECEIVED. Records still in the
+   router would otherwise land after the sweep.
+
+5. No segment of the next level is sent to any unit until the sweeps of
+   all units have finished (BUSY low). Meanwhile the stream engine keeps
+   accepting frontier records, without which the sweeps cannot finish. An
+   update that reached a unit before its sweep would be reported one level
+   early.
+
+6. A neighbour list longer than a segment allows is split into several
+   lists that repeat its mask.
+
+7. RANGE_BASE, LEVEL and SOURCE_COUNT are written only while the unit is
+   idle (section 10).
+
+-------------------
+8 Clocks and resets
+-------------------
+
+8.1 Bus clock and phase
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus clock ``axi_clk`` is made inside the block from ``clk`` by the
+clock gate ``clock_gate`` (a wrapper of the integrated clock-gate cell),
+enabled by the core register ``axi_enable``. It has a period of 2.0 ns and
+is high for 0.5 ns. ``axi_enable`` is 1 in the core cycles whose ending
+edge is a rising edge of the bus clock.
+
+The input ``axi_phase`` is high in the core cycles whose ending edge is
+also a rising edge of the tile's 500 MHz bus clock. It must alternate in
+each core cycle while ``clk`` runs, resets included. It is registered
+each cycle as ``phase_q``, and ``axi_enable`` follows the rules below.
+
+=====================================  ======================================
+Condition                              Next value of ``axi_enable``
+=====================================  ======================================
+Core reset or bus reset asserted       ``phase_q``
+Otherwise                              ``!axi_enable && phase_q``
+=====================================  ======================================
+
+The divider therefore leaves reset aligned with the tile's bus clock and
+then divides by two. If ``axi_phase`` moves by one core cycle, the divider
+keeps its old phase for at most one bus edge, then lengthens one bus cycle
+to three core cycles and is aligned from there. A bus cycle is never
+shortened.
+
+8.2 Core reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is captured by a register at the pin and passed through two more
+core registers. The core reset is asserted from the edge at which the pin
+register first holds 0 and is released when the last register of the
+pipeline holds 1, two core edges after the pin register does. Core logic
+resets synchronously.
+
+While the core reset is asserted the streams behave as in section 2.2. The
+AXI readies ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay
+0 until the first bus edge after the core reset is released, so the bus
+cycle that straddles the release accepts nothing. The slave's state
+belongs to the bus domain, and only acceptance is blocked. A write or read
+response already owed when the core reset is asserted is still returned,
+with OKAY (read data may be 0). An access offered in the first bus cycle
+after the release waits for the readies and then completes normally.
+
+The contents of the bitmaps are not reset, so software clears them
+(section 7). STATUS leaves reset with IDLE set.
+
+8.3 Bus reset alone
+~~~~~~~~~~~~~~~~~~~
+
+``s_axi_aresetn`` is captured by a register on ``axi_clk`` at the pin and
+passed through one more bus register. While the bus reset is asserted the
+core keeps running (streams, passes and counters continue), the AXI port
+accepts nothing, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. A
+response owed when the bus reset is asserted is dropped. The registers keep
+their values.
+
+8.4 Both resets
+~~~~~~~~~~~~~~~
+
+When both resets are asserted, both sets of rules apply. The AXI port
+accepts nothing until the later of the two releases, as section 8.2 sets
+for the core release, and the divider loads its phase as long as either
+reset is asserted.
+
+8.5 Scan shift
+~~~~~~~~~~~~~~
+
+With ``scan_en`` = 1 the block is in shift mode. ``clk`` carries the
+100 MHz scan clock, all clock gates pass the clock, and the SRAM
+wrappers hold the macros' chip enable low, so the bitmaps and segment
+buffers are neither read nor written.
+
+-----------------
+9 Malformed input
+-----------------
+
+A malformed list or segment sets STATUS.DECODE_ERROR and counts once in
+ERROR_COUNT, and the rest of the segment is dropped up to and including
+its ``seg_last`` window. Updates decoded before the error point are
+applied and not rolled back. The cases are listed below, and no other
+input is malformed.
+
+========================================================  ==================================================
+Case                                                      Outcome
+========================================================  ==================================================
+Varint of more than 5 bytes                               Malformed
+Varint value above 0xFFFF_FFFF                            Malformed
+Computed ID above 0xFFFF_FFFF                             Malformed
+Interval length 0                                         Malformed
+Segment ends inside a list, the mask included             Malformed
+``seg_keep`` on the last window zero or not from byte 0   Malformed
+Segment longer than 256 windows                           Malformed at window 257, dropped through ``seg_last``
+``seg_first`` while a segment is open                     Open segment malformed, new segment starts normally
+Window without ``seg_first`` and no segment open          Dropped silently, no error
+Remote record whose ID is not local                       Dropped, REMOTE_ERROR set, counted in ERROR_COUNT
+========================================================  ==================================================
+
+A window without ``seg_first`` is dropped when no segment is open, so the
+remainder of a segment cut off by a core reset is discarded until the next
+window that carries ``seg_first``.
+
+----------------------
+10 Where requests meet
+----------------------
+
+Where two requests reach one word, bank or register in the same or
+neighbouring cycles, the outcome is as below. Updates commute, so apart
+from these cases no order is kept between lanes, banks and the remote
+input.
+
+==========================================  =========================================================================
+Case                                        Outcome
+==========================================  =========================================================================
+Two updates of one word in a row            Both masks are ORed into next. A bank alternates reads and writes, so
+                                            it does not read a word while an earlier update of it is between its read
+                                            and its write.
+Update of a word already queued             ORed into the queued entry, and written once
+Update of the queue head in its pop cycle   Not merged into the leaving entry. It queues as a new entry and is
+                                            written separately.
+Decoded and remote updates to one bank      At most two are queued per bank per cycle. A lane that loses is held and
+                                            queued later, not dropped. Their order is free.
+Sweep or clear command during traffic       DRAIN, CLOSE and RUN as in section 5.2
+Remote record in the cycle a pass starts    Not taken, because ``ri_ready`` is 0 from CLOSE. It is taken after the pass.
+CLEAR or SWEEP while BUSY                   Ignored, COMMAND_ERROR set
+AXI access during either reset              As in sections 8.2 to 8.4
+Read and write of one register together     The read returns the old value (section 4.4)
+W1C of a sticky bit as its error recurs     The order is free, and the bit may end set or clear. A decode or remote
+                                            error is still counted in ERROR_COUNT.
+Counted event at the edge CLEAR zeroes      The order is free. The event may be counted or lost.
+Configuration write while not idle          A write of RANGE_BASE, LEVEL or SOURCE_COUNT takes effect at its edge C.
+                                            Which updates or records in flight see the old value is free, so
+                                            software avoids it.
+``fr_ready`` low during a sweep             Sweep reads wait for credits, and no record is dropped
+==========================================  =========================================================================

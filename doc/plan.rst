@@ -1,0 +1,582 @@
+========================================
+Raasay-FEU Frontier Expansion Unit: Plan
+========================================
+
+--------
+1 Design
+--------
+
+The frontier expansion unit ``feu`` is a flat ASAP7 block that runs at
+1.0 GHz. It holds about 50,000 standard cells and 18 single-port SRAM
+macros, and is taken from RTL through GDS to sign-off as one level named
+``feu``. Its behaviour at the ports and registers is specified in the
+interface document, and this plan specifies its implementation. Figures
+that only synthesis and layout can give are collected in section 12.
+
+--------------------
+2 Units and pipeline
+--------------------
+
+2.1 Units
+~~~~~~~~~
+
+The units are listed below in data-flow order, with their share of the
+cells. The shares are estimates, to be replaced by the trial synthesis.
+SRAMs and clock gates sit behind the wrappers ``sram_256x128``,
+``sram_256x64`` and ``clock_gate``. The block has no synchronizers, since
+it has no asynchronous input.
+
+====================  =========================================================  ============  ========
+Module                Function                                                   Storage       Cells
+====================  =========================================================  ============  ========
+``seg_ingress``       Segment port skid, one window a cycle into the free        2 x 256x128   2,000
+                      segment buffer, buffers swapped per segment
+``list_decoder``      Window reader, 32-byte queue, varint boundaries, list      registers     11,000
+                      parser, interval expander, gap prefix sum, running
+                      vertex base, up to 4 IDs a cycle
+``vertex_split``      Local test of the 4 lanes                                  none          1,000
+``remote_egress``     Up to 4 remote lanes a cycle into a FIFO, one record a     8 x 96 FIFO   3,000
+                      cycle out, decoder held while the FIFO lacks room
+``remote_ingress``    Remote-in skid, fifth crossbar input                       2 x 96        500
+``scatter_xbar``      5-to-8 crossbar on ``i[2:0]``, up to 2 enqueues per bank   none          4,000
+                      a cycle, losing lanes held
+``bank_queue`` x 8    Queue of {word, mask}, merge by OR except into a leaving   8 x 8 x 72    15,000
+                      head, head sent on the bank bus against a credit, bypass
+                      when empty
+``bitmap_bank`` x 8   Bus station and receive register, read-modify-write of     2 x 256x64    8,000
+                      next, sweep read and write-back, clear                     each
+``level_sweep``       Sweep and clear sequencer, one read a cycle against        counters      1,000
+                      output credits
+``frontier_merge``    Eight return buses into one record a cycle, output FIFO    8 x 128 FIFO  3,000
+                      and skid
+``csr_axi``           AXI4-Lite slave and registers                              registers     2,500
+``clock_reset``       Bus clock divider, reset pipelines, clock gates            registers     500
+Total                                                                                          51,500
+====================  =========================================================  ============  ========
+
+2.2 Rates
+~~~~~~~~~
+
+Each next update costs two port cycles of a single-port macro (read, then
+write), so a bank serves 0.5 updates per cycle and the eight banks 4.0 at
+most. At the required 3.0 each bank is about 75% busy, and the queues and
+the two enqueues per bank per cycle carry the margin. With one enqueue per
+bank per cycle a group of four lanes would take 1.65 cycles on average,
+which caps the rate near 2.4, so the queues sit beside the crossbar and not
+at the banks. Only the queue head crosses the bank bus.
+
+2.3 Sizing parameter
+~~~~~~~~~~~~~~~~~~~~
+
+QUEUE_DEPTH moves the size most, at about 72 flops and their merge
+comparators per entry and bank. After the trial synthesis it is set within
+4 to 12, at the depth nearest 50,000 cells among those at which the
+performance model and the workload run reach 3.0 updates per cycle and the
+queues fit the centre region. The rate is expected to fall to about 2.5 at
+depth 4.
+
+2.4 Running vertex base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The running vertex base adds each window's gap total to the last neighbour
+ID. It is the only single-cycle loop in the block, a 32-bit add and a
+three-way select that reloads at a list start and at the first residual.
+The in-cycle prefix sum is split at the reload. The other decoder steps are
+pipelined, and the loop is placed compactly because no register can cut it.
+
+----------
+3 Memories
+----------
+
+The block holds 18 single-port macros of the ASAP7 platform. They read or
+write once a cycle, give read data one cycle after the clock, have no write
+mask, and carry their pins on one vertical edge on M4.
+
+==============  =================  =====  ==============  ==================
+Use             Macro              Count  Size (um)       Area (um2)
+==============  =================  =====  ==============  ==================
+Segment buffer  fakeram_256x128    2      16.72 x 84.0    2,809
+Seen bitmap     fakeram_256x64     8      16.72 x 42.0    5,618
+Next bitmap     fakeram_256x64     8      16.72 x 42.0    5,618
+Total                              18                     14,045
+==============  =================  =====  ==============  ==================
+
+The macros' Liberty is a typical view only. Sign-off derates it by 10%, so
+all SRAM timing figures in this plan and in the runs are estimates. Read
+data is valid for one cycle after a read with ``ce_in`` high and unknown
+otherwise. The platform's simulation model ORs a write into the old word,
+which the real macro does not do. The project's simulation therefore uses
+a macro model with plain writes, and gate simulation corrects the kit
+model the same way. The wrappers hold ``ce_in`` low while ``scan_en`` is high.
+
+--------------------------
+4 Clocks, resets and modes
+--------------------------
+
+The clocks are defined as follows. Each clock has 30 ps of setup and 8 ps
+of hold uncertainty, and timing carries 5% OCV.
+
+==========  ==================================  ==========  ==============  ======
+Clock       Source                              Period      High            Mode
+==========  ==================================  ==========  ==============  ======
+clk         Port ``clk``                        1.0 ns      0.5 ns          func
+axi_clk     ``clock_gate`` output on clk        2.0 ns      0.5 ns          func
+scan_clk    Port ``clk``                        10.0 ns     5.0 ns          shift
+==========  ==================================  ==========  ==============  ======
+
+``axi_clk`` is a gated branch of the core tree, enabled every other cycle
+by the divider register, so the two clocks are synchronous and have no
+crossing. The resets are synchronous and active low.
+
+====================  ===========  ================================================
+Reset                 Domain       Pipeline
+====================  ===========  ================================================
+``rst_n``             Core         Pin register and two more on clk
+``s_axi_aresetn``     Bus          Pin register and one more on axi_clk
+====================  ===========  ================================================
+
+The block has two modes, set by ``scan_en``.
+
+======  =========  ================================================================
+Mode    scan_en    Use
+======  =========  ================================================================
+func    0          Normal operation on clk and axi_clk
+shift   1          Scan shift on scan_clk, clock gates open, SRAMs disabled
+======  =========  ================================================================
+
+---------------------
+5 Interfaces and pins
+---------------------
+
+The interfaces are listed below with their pins, edge and budget. A budget
+is the external delay on clk (or the named clock) and applies to all pins
+of the interface in both directions, so a ready driven by the block has the
+same budget as the data.
+
+=============  ===========  ====  ============  =================================
+Interface      Prefix       Pins  Edge          Budget (func)
+=============  ===========  ====  ============  =================================
+Segment in     ``seg_``     148   South         400 ps in and out
+Frontier out   ``fr_``      130   South         400 ps in and out
+Remote out     ``ro_``      98    South         500 ps in and out
+Remote in      ``ri_``      98    South         550 ps in and out
+Clock          ``clk``      1     South centre
+AXI4-Lite      ``s_axi_``   107   West          900 ps in and out, on axi_clk
+Control        ``rst_n``,   2     West          500 ps in
+               axi_phase
+Scan           ``scan_``    17    West          5.0 ns in and out, on scan_clk
+=============  ===========  ====  ============  =================================
+
+The stream pins are registered at the boundary. The incoming readies
+(``fr_ready``, ``ro_ready``) drive the output registers' load enables
+straight from the pin, so ``fr_ready`` fans out to 129 load enables and
+``ro_ready`` to 97 within the budget of section 7.2. The pin order and
+positions are given in the integration notes.
+
+-----------
+6 Floorplan
+-----------
+
+6.1 Outline
+~~~~~~~~~~~
+
+Utilization is the standard-cell and macro area over the core area, taken
+at the floorplan on the netlist with scan flops. The outline follows from a
+starting utilization of 52% and an aspect ratio of 1.4 (height over
+width). The cell area is estimated below.
+
+===========================================  ==========  ============
+Item                                         Count       Area (um2)
+===========================================  ==========  ============
+Scan flops at 0.36 um2                       12,000      4,320
+Other cells at 0.08 um2                      38,000      3,040
+Standard cells, 7,360 rounded up                         7,500
+Macros (section 3)                           18          14,045
+Total placed area                                        21,545
+Core at 52%                                              41,430
+===========================================  ==========  ============
+
+A core of 41,430 um2 at 1.4 to 1 is 172 um wide and 241 um tall. The macros
+take 34% of it. The trial synthesis corrects the cell area, and the outline
+is fixed at RTL freeze from the corrected figure.
+
+6.2 Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixteen bitmap macros fill the north of the core in three rows of 42 um
+(6, 6 and 4 macros from north to south), which with halos span y = 111 to
+241 um. They stand in six columns. The columns face each other in pairs,
+the west one mirrored with its pins east and the east one unmirrored with
+its pins west, across three channels named A, B and C from west to east.
+Six columns take 100.3 um of the 172 um width, which leaves channels of
+about 23.9 um. Macros abut the west and east core edges, and back-to-back
+macros keep only a halo, so no row shorter than 14 um is formed.
+
+Each channel holds the bank engines of the macros that face it, with the
+seen and next macros of one bank in the same row. The banks are placed as
+below.
+
+=======  ===========  =======================================
+Channel  Row          Bank
+=======  ===========  =======================================
+A        1, 2, 3      0, 1, 2
+B        1, 2         3, 4
+C        1, 2, 3      5, 6, 7
+=======  ===========  =======================================
+
+A bank's slot in its channel is about 820 um2 after halos, and its engine
+of about 200 um2 fills a quarter of it. Channel B has no third-row macros.
+The crossbar, the eight queues, the sweep sequencer and the frontier merge
+sit in that free slot and just south of it, at the centre of the block.
+
+6.3 South part
+~~~~~~~~~~~~~~
+
+Below y = 111 um the core has about 19,100 um2, of which 16,300 um2 remain
+after the segment buffers. The two segment-buffer macros stand as a facing
+pair near the south-west corner, above the segment-in pins, with
+``seg_ingress`` between them. The decoder lies east of them, the split and
+remote egress south of the crossbar, and the remote ingress above the
+remote-in pins at the south-east. ``csr_axi`` and ``clock_reset`` sit at
+the west edge beside their pins. The queues need about 2,500 um2 at depth 8
+and 3,700 um2 at depth 12.
+
+6.4 Bank bus plan
+~~~~~~~~~~~~~~~~~
+
+Eight bank buses of 72 bits ({word[7:0], mask[63:0]}) run from the queues
+to the banks, and eight return buses of 64 bits bring sweep results back,
+1,088 wires in all. They run north from the centre through the channels
+and over the macros on M5 to M7, which the macros leave free (they block
+M1 to M4). At the south edge of the macro field the 172 um width offers
+about 3,580 M5 and 2,690 M7 vertical tracks, so the buses take under a
+fifth of the vertical tracks there.
+
+Each bank bus has one station, in its bank's channel, which is also the
+bank's receive register. Each return bus has one station at the centre.
+All banks therefore have the same latency, and the merge never receives two
+banks' records for one slot. The planned stations and layers are listed
+below, and the measured repeaters and slack go in section 12.
+
+==========  ====  ===========  ====================  ==========
+Bus         Bits  Direction    Station               Layers
+==========  ====  ===========  ====================  ==========
+Bank 0      72    To bank      Channel A, row 1      M5 to M7
+Bank 1      72    To bank      Channel A, row 2      M5 to M7
+Bank 2      72    To bank      Channel A, row 3      M5 to M7
+Bank 3      72    To bank      Channel B, row 1      M5 to M7
+Bank 4      72    To bank      Channel B, row 2      M5 to M7
+Bank 5      72    To bank      Channel C, row 1      M5 to M7
+Bank 6      72    To bank      Channel C, row 2      M5 to M7
+Bank 7      72    To bank      Channel C, row 3      M5 to M7
+Return 0    64    To centre    Centre                M5 to M7
+Return 1    64    To centre    Centre                M5 to M7
+Return 2    64    To centre    Centre                M5 to M7
+Return 3    64    To centre    Centre                M5 to M7
+Return 4    64    To centre    Centre                M5 to M7
+Return 5    64    To centre    Centre                M5 to M7
+Return 6    64    To centre    Centre                M5 to M7
+Return 7    64    To centre    Centre                M5 to M7
+==========  ====  ===========  ====================  ==========
+
+6.5 SRAM hold
+~~~~~~~~~~~~~
+
+The macros' inputs need about 50 ps of hold at all corners. Met with
+buffers, that would be about five on each of the 1,460 macro inputs, or
+7,300 cells and 580 um2. The SRAM clock pins are therefore taken off the
+macro tree and hung on the register tree about 50 ps ahead of the
+registers that drive them, which the short input paths can afford. The
+outline allows for the hold buffers that remain.
+
+6.6 Power grid
+~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, sparse M5 straps that tie the rails and the
+macros' M4 pins, and the main straps on M8 (horizontal) and M9 (vertical).
+The block's supply pins are its M9 straps. Signals route on M1 to M7 and
+never on M8 or M9.
+
+----------------
+7 Timing budgets
+----------------
+
+7.1 Register to register
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the SS corner (0.63 V, 100 C) a register-to-register path on clk has the
+budget below. The flop and OCV terms are estimates until the first timing
+run.
+
+===============================================  ===========
+Item                                             ps
+===============================================  ===========
+Clock period                                     1,000
+Setup uncertainty                                -30
+Flop clock-to-output and setup (est.)            -70
+5% OCV on the uncommon clock paths (est.)        -50
+Left for logic and wire                          850
+===============================================  ===========
+
+The SRAM gives its data 218 ps after the clock, or 240 ps derated, so the
+read, OR and write of a bank fit in one cycle with room for a forwarding
+multiplexer.
+
+7.2 Ports
+~~~~~~~~~
+
+The time left inside the block for each interface is its period less the
+external budget and the setup uncertainty. Outputs lose the clock insertion
+delay from this as well, which section 12 records.
+
+===================  ===========  ===========  ==============
+Interface            Period (ps)  Budget (ps)  Left (ps)
+===================  ===========  ===========  ==============
+``seg_``, ``fr_``    1,000        400          570
+``ro_``              1,000        500          470
+``ri_``              1,000        550          420
+Control              1,000        500          470
+``s_axi_``           2,000        900          1,070
+``scan_`` (shift)    10,000       5,000        4,970
+===================  ===========  ===========  ==============
+
+7.3 Remote update latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The remote update takes four stages against the interface's bound of
+seven, so three cycles are held in reserve. The stages are listed below
+with the wire distance to the farthest bank (0 or 5, row 1).
+
+====  ===================================================  ================  =============
+Edge  Register                                             Place             Distance (um)
+====  ===================================================  ================  =============
+0     Input register at the ``ri_`` pins                   South-east edge
+1     Crossbar lane and queue, empty queue bypassed        Centre            170
+2     Bus station and receive register                     Bank channel      170
+3     Next SRAM captures the read address                  Macro pins        15
+4     Read data ORed with the mask, next SRAM write        Macro pins        15
+====  ===================================================  ================  =============
+
+7.4 Sweep latency
+~~~~~~~~~~~~~~~~~
+
+The sweep takes four stages against the interface's bound of six, so two
+cycles are held in reserve.
+
+====  ===================================================  ================  =============
+Edge  Register                                             Place             Distance (um)
+====  ===================================================  ================  =============
+0     Seen and next SRAMs capture the address              Macro pins
+1     ``next & ~seen`` registered in the bank              Bank channel      15
+2     Return-bus station                                   Centre            170
+3     Frontier merge register                              Centre            20
+4     Output register at the ``fr_`` pins                  South edge        110
+====  ===================================================  ================  =============
+
+A record waits in neither path unless a queue holds older work or
+``fr_ready`` is low. The loop from a sweep read to the return of its output
+credit is at most seven cycles, so seven credits keep one read a cycle and
+a dense level sweeps in about 2,060 cycles. Four credits against a loop of
+six would allow only two reads in three cycles and stretch the sweep to
+about 3,070 cycles. A stage added to either path must keep the latency
+within its bound and the credit loop within the credits.
+
+-------------------
+8 Power and IR drop
+-------------------
+
+The power for IR analysis is estimated below at 1 GHz. The macro figures
+are the specification's, and the logic figure is an estimate until the
+workload run gives its activity.
+
+=============================  =====  ==========  ==============
+Consumer                       Count  Each (mW)   Total (mW)
+=============================  =====  ==========  ==============
+fakeram_256x64                 16     3           48
+fakeram_256x128                2      5           10
+Logic and clock tree (est.)                       40 to 70
+Block (est.)                                      about 120
+=============================  =====  ==========  ==============
+
+At 0.7 V (TT) the block draws about 170 mA. The static drop limit is 3% of
+the supply on each rail, about 21 mV at TT, which allows an effective grid
+resistance of about 0.12 ohm from the M9 straps to the worst cell. The
+bitmap macros draw about 40% of the current and fill the north of the
+core, so the M8 and M9 straps are densest over the macro field.
+
+----------------------
+9 Area and pin budgets
+----------------------
+
+The area budget follows from section 6.1. The queues are the part that
+grows with QUEUE_DEPTH, and the centre region holds them at any legal
+depth.
+
+=================================  ==============
+Item                               Area (um2)
+=================================  ==============
+Core                               41,430
+Macros                             14,045
+Standard cells (est.)              7,500
+Free for placement and routing     19,885
+=================================  ==============
+
+The pin budget per edge is given below. The south edge pins go on the
+vertical layers M5 and M7, and the west edge pins on M4 and M6.
+
+=====  =====  ===========  ===========  =======================
+Edge   Pins   Length (um)  Pitch (um)   Tracks per pin
+=====  =====  ===========  ===========  =======================
+South  475    172          0.36         7.5 at the M5 pitch
+West   126    241          1.91         40 at the M4 pitch
+=====  =====  ===========  ===========  =======================
+
+-------
+10 Scan
+-------
+
+Scan is full, on eight chains of about 1,500 flops each (12,000 flops
+estimated), through ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en``.
+ASAP7 scan flops have only an inverted output and no asynchronous reset,
+which the synchronous resets suit. The flops are swapped for scan flops
+after the floorplan and the chains are stitched by location after the
+first global placement. The clock gates take ``scan_en`` on their test
+enable, so in shift all registers, the bus domain's included, see each
+scan clock edge. ``scan_en`` is driven by a buffer tree. One load of
+1,500 bits takes 15 us at 100 MHz.
+
+--------------------
+11 Verification plan
+--------------------
+
+11.1 Model
+~~~~~~~~~~
+
+A Python reference model, written from the specification, encodes lists
+and computes the expected bitmaps, remote records and frontier records. Its
+cycle-level performance model of the crossbar, queues and banks
+(``model/perf_model.py``) predicts the sustained rate at depths 4, 8 and 12
+before the RTL is sized. The model's tests include a batch whose path
+returns to its source and a run of several units that checks the ordering
+rules of the operating sequence, which a single-unit bench cannot show.
+
+11.2 Testbench runs
+~~~~~~~~~~~~~~~~~~~
+
+The self-checking testbench is written from the specification by another
+author than the RTL. Its runs are listed below, and together they take
+under 40 seconds in the simulator.
+
+===============  ========================================================================
+Run              Content
+===============  ========================================================================
+workload         Full input rate, prints ``FIGURE updates_per_cycle`` and gives the
+                 activity for power
+latency          No contention, prints ``FIGURE remote_latency_cycles`` and
+                 ``FIGURE sweep_latency_cycles``, and times a dense-level sweep
+same_word        Same-word updates back to back and in the queue head's pop cycle
+lists            Reference example, slice edges and the top of the ID space, all
+                 malformed cases, a segment over 256 windows
+backpressure     ``fr_ready`` and ``ro_ready`` toggled every cycle and held low for long
+                 stretches, each record counted once
+remote_heavy     Mostly remote traffic in both directions
+batches          Two batches reusing source bits, sources started as neighbours, a path
+                 back to its source, counters after CLEAR
+commands         CLEAR and SWEEP during traffic, one cycle after the last window and
+                 with a remote record offered as the pass starts, commands while busy
+resets           Each reset alone in mid-traffic, an access in the first cycle after
+                 each reset ends, a cut-off segment, ``axi_phase`` misaligned after reset
+registers        Reset values, access, strobes and unmapped offsets
+===============  ========================================================================
+
+In the workload run, seven eighths of the decoded neighbours are spread
+uniformly over the slice and one eighth over other slices, and remote-in
+records arrive at 0.25 per cycle, spread uniformly over the slice. The
+figure counts the next updates applied by the banks, decoded and remote,
+per cycle over the steady part of the run.
+
+11.3 Sign-off
+~~~~~~~~~~~~~
+
+``signoff run`` is configured in ``signoff/feu.toml``, which includes the
+locked ``signoff/feu.limits.toml``. It runs the testbench on the RTL and
+the netlists, with coverage and mutants, and checks equivalence, timing in
+both modes at the slow and fast corners, the ports' budgets, the layout,
+the power grid and static IR drop, and DRC and LVS. The project's short
+scripts measure the rest: the SLVT share (at most 28% of cells),
+utilization, clock skew and insertion delay, a scan-shift simulation
+through all eight chains, a four-state simulation in which no control
+output is unknown after reset, and the bus-plan figures of section 12.
+
+CI runs the lock, design and bench checks of ``signoff run`` on each
+landing, the flow through global placement (which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), an equivalence check of that flow's last netlist
+against the RTL, and the early sign-off check on the placed design. A
+short script holds the placed design to the floorplan and scan targets of
+sections 6 and 10.
+
+-------------------------
+12 Figures to be measured
+-------------------------
+
+This section holds the figures that synthesis, layout or the bench must
+give. Each row shows the planned value and is filled in from the run
+records in ``runs/``. Until then the measured column reads "to be
+measured".
+
+12.1 Block figures
+~~~~~~~~~~~~~~~~~~
+
+The block's figures are listed below.
+
+=====================================  ====================  =================
+Figure                                 Planned               Measured
+=====================================  ====================  =================
+Cells, total                           50,000                to be measured
+Cells per unit                         Section 2.1           to be measured
+QUEUE_DEPTH                            8                     to be measured
+Flops and longest scan chain           12,000, 1,500         to be measured
+SLVT share of cells                    at most 28%           to be measured
+Standard-cell area (um2)               7,500                 to be measured
+Utilization at the floorplan           52%                   to be measured
+Core outline (um)                      172 x 241             to be measured
+Density of each bank channel           about 25%             to be measured
+Hold buffers on SRAM inputs            under 7,300           to be measured
+Setup WNS and TNS, SS (ps)             0 or more             to be measured
+Hold WNS, SS and FF (ps)               0 or more             to be measured
+Clock insertion delay and skew (ps)                          to be measured
+Logic power, workload activity (mW)    40 to 70              to be measured
+Static IR drop, VDD and VSS            at most 3%            to be measured
+updates_per_cycle                      3.0 or more           to be measured
+remote_latency_cycles                  4                     to be measured
+sweep_latency_cycles                   4                     to be measured
+Dense-level sweep (cycles)             about 2,060           to be measured
+Sign-off verdict                       SIGNOFF PASS          to be measured
+=====================================  ====================  =================
+
+12.2 Bus plan figures
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed figures of each bus of section 6.4 are listed below.
+
+==========  ================  =================  ========================
+Bus         Station           Repeaters          Worst routed slack (ps)
+==========  ================  =================  ========================
+Bank 0      Channel A, row 1  to be measured     to be measured
+Bank 1      Channel A, row 2  to be measured     to be measured
+Bank 2      Channel A, row 3  to be measured     to be measured
+Bank 3      Channel B, row 1  to be measured     to be measured
+Bank 4      Channel B, row 2  to be measured     to be measured
+Bank 5      Channel C, row 1  to be measured     to be measured
+Bank 6      Channel C, row 2  to be measured     to be measured
+Bank 7      Channel C, row 3  to be measured     to be measured
+Return 0    Centre            to be measured     to be measured
+Return 1    Centre            to be measured     to be measured
+Return 2    Centre            to be measured     to be measured
+Return 3    Centre            to be measured     to be measured
+Return 4    Centre            to be measured     to be measured
+Return 5    Centre            to be measured     to be measured
+Return 6    Centre            to be measured     to be measured
+Return 7    Centre            to be measured     to be measured
+==========  ================  =================  ========================
