@@ -1,0 +1,126 @@
+# -----------------------------------------------------------------------------
+# place.tcl
+# Placement, scan stitching and design repair of feu
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $build_dir/pdn.odb
+read_sdc $sdc_file
+
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set start_time [clock seconds]
+
+# -----------------------------------------------------------------------------
+# First global placement
+# -----------------------------------------------------------------------------
+
+global_placement -density $place_density
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# -----------------------------------------------------------------------------
+# Timing-driven placement
+# -----------------------------------------------------------------------------
+
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# -----------------------------------------------------------------------------
+# Design repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+# Setup repair is run here as well as after the clock tree, because the
+# decoder's deepest paths need restructuring that moves cells.
+repair_timing -setup
+
+# -----------------------------------------------------------------------------
+# Detailed placement
+# -----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_file $build_dir/place_timing.rpt
+report_worst_slack -max -digits 1 > $report_file
+report_tns -digits 1 >> $report_file
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area >> $report_file
+# Worst setup slack of each unit, banks taken together
+with_output_to_variable endpoints {
+    report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end
+}
+array set unit_worst   {}
+array set unit_count   {}
+array set unit_failing {}
+foreach line [split $endpoints "\n"] {
+    if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} continue
+    set slash [string last / $pin]
+    if {$slash < 0} {
+        set unit ports
+    } else {
+        set path [split [string range $pin 0 [expr {$slash - 1}]] .]
+        set unit [join [lrange $path 0 end-1] .]
+        regsub -all {\[[0-9]+\]} $unit {[*]} unit
+        if {$unit eq ""} {
+            set unit top
+        }
+    }
+    if {![info exists unit_worst($unit)] || $slack < $unit_worst($unit)} {
+        set unit_worst($unit) $slack
+    }
+    incr unit_count($unit)
+    if {![info exists unit_failing($unit)]} {
+        set unit_failing($unit) 0
+    }
+    if {$slack < 0} {
+        incr unit_failing($unit)
+    }
+}
+set slack_report [open $build_dir/place_slack.rpt w]
+puts $slack_report [format "%-32s %9s %9s %10s" unit endpoints failing "worst (ps)"]
+foreach unit [lsort [array names unit_worst]] {
+    puts $slack_report [format "%-32s %9d %9d %10.1f" $unit $unit_count($unit) $unit_failing($unit) $unit_worst($unit)]
+}
+close $slack_report
+puts [exec cat $build_dir/place_slack.rpt]
+
+puts "place: [expr {[clock seconds] - $start_time}] s"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+# -----------------------------------------------------------------------------
+# Write
+# -----------------------------------------------------------------------------
+
+write_db      $build_dir/place.odb
+write_def     $build_dir/place.def
+write_verilog $build_dir/place.v
