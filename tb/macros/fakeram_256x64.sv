@@ -1,0 +1,30 @@
+// -----------------------------------------------------------------------------
+// fakeram_256x64.sv
+// Simulation model of the 256x64 single-port macro
+// -----------------------------------------------------------------------------
+
+module fakeram_256x64 (
+    output logic [63:0] rd_out,
+    input  logic [7:0]  addr_in,
+    input  logic        we_in,
+    input  logic [63:0] wd_in,
+    input  logic        clk,
+    input  logic        ce_in
+);
+
+    logic [63:0] memory [256];
+
+    // A write replaces the word, unlike the kit model, which ORs it in.
+    // Read data is defined only in the cycle after a read.
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
