@@ -1,0 +1,150 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Build of the feu block from RTL to sign-off
+# -----------------------------------------------------------------------------
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+
+BUILD          := build
+SYN_DIR        := $(BUILD)/syn
+EQUIV_DIR      := $(BUILD)/equiv
+SIGNOFF_CONFIG := signoff/feu.toml
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+# Simulation models of the macros stay out: synthesis takes them from Liberty.
+RTL_FILES  ?= $(filter-out tb/%,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null))
+PARAMETERS ?=
+DEPTHS     := 4 8 12
+
+# -----------------------------------------------------------------------------
+# Libraries at the slow corner
+# -----------------------------------------------------------------------------
+
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS  := RVT LVT SLVT
+MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+CELL_LIBS    := $(foreach vt,$(VT_FLAVOURS),                                  \
+                    $(foreach group,INVBUF SIMPLE AO OA,                      \
+                        $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+                    $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
+
+# The first library sets the units, so the macros, in ns and pF, come last.
+SYNTH_LIBS   := $(strip $(CELL_LIBS) $(MACRO_LIBS))
+export SYNTH_LIBS
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so the stage
+# behind it redoes on content and not on file dates.
+keep_if_changed = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+
+# Synthesis reads a copy of the RTL, which the equivalence check reads too, so
+# both see the same text.
+define synthesize
+	$(if $(RTL_FILES),,$(error no RTL files: design.json is missing or lists none))
+	rm -rf $@ $(@D)/stages $(@D)/source
+	mkdir -p $(@D)/source
+	cp --parents $(RTL_FILES) $(@D)/source
+	printf '$(@D)/source/%s\n' $(RTL_FILES) > $(@D)/rtl.f
+	$(SYNTH) $(@D) $(@D)/rtl.f constraints/func.sdc $(SYNTH_THREADS) $(1) > $(@D)/synth.log 2>&1
+	grep -h '\[FLOW-040\]' $(@D)/synth.log
+	cat $(@D)/summary.txt
+endef
+
+$(SYN_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ $(SYNTH_VERSION); echo $(PARAMETERS) $(SYNTH_LIBS); sha256sum $(SYNTH_INPUTS); } > $@.new
+	@$(keep_if_changed)
+
+$(SYN_DIR)/feu.v: $(SYN_DIR)/inputs.sha
+	$(call synthesize,$(PARAMETERS))
+
+$(SYN_DIR)/depth-%/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ $(SYNTH_VERSION); echo QUEUE_DEPTH=$* $(SYNTH_LIBS); sha256sum $(SYNTH_INPUTS); } > $@.new
+	@$(keep_if_changed)
+
+$(SYN_DIR)/depth-%/feu.v: $(SYN_DIR)/depth-%/inputs.sha
+	$(call synthesize,QUEUE_DEPTH=$*)
+
+.PHONY: synth depths
+synth: $(SYN_DIR)/feu.v
+
+depths: $(foreach depth,$(DEPTHS),$(SYN_DIR)/depth-$(depth)/feu.v)
+	@for depth in $(DEPTHS); do head -3 $(SYN_DIR)/depth-$$depth/summary.txt; done
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The layout stages, from floorplan to GDS, and the project's own checks come
+# from these. They may set EQUIV_NETLIST to the last netlist, EARLY_INPUT to
+# the placed DEF, FLOW_RESULTS to the final results and CLEAN_DIRS to their
+# folders.
+include flow/flow.mk flow/route.mk flow/checks.mk
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+EQUIV_NETLIST ?= $(SYN_DIR)/feu.v
+
+$(EQUIV_DIR)/inputs.sha: $(SYN_DIR)/feu.v $(EQUIV_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@{ $(EQUIV_VERSION); echo $(PARAMETERS) $(EQUIV_NETLIST); sha256sum $(SYN_DIR)/feu.v $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.sh tools/tools.mk; } > $@.new
+	@$(keep_if_changed)
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	rm -f $@
+	$(EQUIV) $(EQUIV_NETLIST) $(SYN_DIR)/stages $(EQUIV_DIR) $(SYN_DIR)/rtl.f $(PARAMETERS)
+	cp $< $@
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/passed
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+EARLY_INPUT ?= $(SYN_DIR)/feu.v
+
+.PHONY: bench early signoff
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+signoff: all
+	$(MAKE) checks
+	signoff run $(SIGNOFF_CONFIG)
+
+# -----------------------------------------------------------------------------
+# Everything
+# -----------------------------------------------------------------------------
+
+.PHONY: all clean
+all: synth $(FLOW_RESULTS) equiv
+
+clean:
+	rm -rf $(SYN_DIR) $(EQUIV_DIR) $(CLEAN_DIRS)
