@@ -1,0 +1,140 @@
+# -----------------------------------------------------------------------------
+# checks.mk
+# Project checks beside sign-off
+# -----------------------------------------------------------------------------
+
+CHECK_DIR      ?= build/checks
+PNR_DIR        ?= build/pnr
+ROUTE_DIR      ?= build/route
+PNR_NETLIST    ?= build/syn/feu.v
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+CHECK_TIMEOUT  ?= 900
+
+# The checks read the latest layout: the finished one once it exists, the
+# placed one before. The clock report needs a tree, so it starts at CTS.
+ifneq ($(wildcard $(ROUTE_DIR)/final.odb),)
+CHECK_LAYOUT   ?= $(ROUTE_DIR)/final
+CLOCK_DB       ?= $(ROUTE_DIR)/final.odb
+else
+CHECK_LAYOUT   ?= $(PNR_DIR)/place
+CLOCK_DB       ?= $(ROUTE_DIR)/cts.odb
+endif
+SCAN_ORDER     ?= $(PNR_DIR)/scan_chains.txt
+
+# -----------------------------------------------------------------------------
+# Models and views
+# -----------------------------------------------------------------------------
+
+CHECK_RTL      := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
+MACRO_MODELS   := tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS    := $(foreach group,INVBUF SIMPLE AO OA,$(CELL_MODEL_DIR)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+                  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECK_LEFS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# -----------------------------------------------------------------------------
+# Limits
+# -----------------------------------------------------------------------------
+
+SLVT_LIMIT_PCT := 28
+
+# -----------------------------------------------------------------------------
+# Check runner
+# -----------------------------------------------------------------------------
+
+# Runs a check into its log and passes only when the log holds the check's
+# own line for success, so that a crash or a time-out fails. Arguments: check
+# name, log file, command, success line, lines to show.
+define run_check
+	@mkdir -p $(dir $(2))
+	@timeout $(CHECK_TIMEOUT) $(3) > $(2) 2>&1; status=$$?; \
+	grep -h -e "$(5)" -e "^$(1): FAIL" $(2); \
+	if [ $$status -ne 0 ] || ! grep -q "$(4)" $(2); then \
+	    grep -q "^$(1): FAIL" $(2) || tail -20 $(2); \
+	    echo "$(1): FAIL exit status $$status, see $(2)"; \
+	    exit 1; \
+	fi
+endef
+
+require_variable = $(if $($(1)),,$(error $(1) is not set; tools/tools.mk should define it))
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+SCAN_DIR := $(CHECK_DIR)/scan_shift
+
+.PHONY: check-scan-shift
+check-scan-shift:
+	$(call require_variable,SIM_FOUR_STATE)
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(CHECK_LAYOUT).v --order $(SCAN_ORDER) --lef $(CHECK_LEFS) \
+	    --models $(CELL_MODELS) $(MACRO_MODELS) --output $(SCAN_DIR)
+	printf '%s\n' $(SCAN_DIR)/scan_chain_pkg.sv tests/scan_shift_tb.sv $(SCAN_DIR)/netlist.v \
+	    $(CELL_MODELS) $(MACRO_MODELS) > $(SCAN_DIR)/files.f
+	$(call run_check,scan_shift,$(SCAN_DIR)/simulation.log,$(call SIM_FOUR_STATE,$(SCAN_DIR)/files.f,scan_shift_tb),^scan_shift: PASS,^chain \|^scan_shift: PASS)
+
+# -----------------------------------------------------------------------------
+# Unknowns after reset
+# -----------------------------------------------------------------------------
+
+XPROP_DIR := $(CHECK_DIR)/xprop
+
+# The RTL instantiates the kit's clock-gate cell, whose model comes from the
+# kit's sequential cells.
+.PHONY: check-xprop
+check-xprop:
+	$(call require_variable,SIM_FOUR_STATE)
+	$(call require_variable,CHECK_RTL)
+	@mkdir -p $(XPROP_DIR)
+	printf '%s\n' $(CHECK_RTL) $(MACRO_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    tests/xprop_tb.sv > $(XPROP_DIR)/files.f
+	$(call run_check,xprop,$(XPROP_DIR)/simulation.log,$(call SIM_FOUR_STATE,$(XPROP_DIR)/files.f,xprop_tb),^xprop: PASS,^xprop: PASS)
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+
+.PHONY: check-slvt
+check-slvt:
+	python3 scripts/slvt_share.py $(CHECK_LAYOUT).def --limit $(SLVT_LIMIT_PCT)
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+.PHONY: check-clock-report
+check-clock-report:
+	$(call require_variable,PNR)
+	$(call run_check,clock_report,$(CHECK_DIR)/clock_report.log,\
+	    env CHECK_DB=$(CLOCK_DB) CHECK_CORNERS="ss tt" CHECK_REPORT=$(CHECK_DIR)/clock_report.rst \
+	    CHECK_SPEF=$(CHECK_DIR)/clock_report.spef \
+	    $(PNR) -no_init -exit scripts/clock_report.tcl,^clock_report: PASS,^clock_report: PASS)
+	@cat $(CHECK_DIR)/clock_report.rst
+
+# -----------------------------------------------------------------------------
+# Bus plan
+# -----------------------------------------------------------------------------
+
+# Repeaters are told from synthesized cells by name, so the bus plan needs the
+# netlist that the layout started from.
+BUS_PLAN_NETLIST ?= $(PNR_NETLIST)
+
+.PHONY: check-bus-plan
+check-bus-plan:
+	$(call require_variable,PNR)
+	$(call run_check,bus_plan,$(CHECK_DIR)/bus_plan.log,\
+	    env CHECK_DB=$(CHECK_LAYOUT).odb CHECK_CORNERS=ss CHECK_TABLE=$(CHECK_DIR)/bus_plan.tsv \
+	    CHECK_INSTANCES=$(CHECK_DIR)/bus_plan_instances.txt CHECK_SPEF=$(CHECK_DIR)/bus_plan.spef \
+	    $(PNR) -no_init -exit scripts/bus_plan.tcl,^bus_plan: read,^bus_plan: read)
+	python3 scripts/bus_plan.py --buses $(CHECK_DIR)/bus_plan.tsv \
+	    --instances $(CHECK_DIR)/bus_plan_instances.txt --def $(CHECK_LAYOUT).def \
+	    --netlist $(BUS_PLAN_NETLIST) --database $(CHECK_LAYOUT).odb --output $(CHECK_DIR)/bus_plan.rst
+
+# -----------------------------------------------------------------------------
+# All checks
+# -----------------------------------------------------------------------------
+
+.PHONY: checks
+checks: check-scan-shift check-xprop check-slvt check-clock-report check-bus-plan

@@ -1,0 +1,135 @@
+# -----------------------------------------------------------------------------
+# clock_report.tcl
+# Insertion delay and skew of each clock by corner
+# -----------------------------------------------------------------------------
+
+proc give_up {message} {
+    puts "clock_report: FAIL $message"
+    exit 1
+}
+
+set check_name clock_report
+if {[catch {source scripts/open_database.tcl} message]} {
+    give_up $message
+}
+
+set report_file [setting_from_env CHECK_REPORT build/checks/clock_report.rst]
+
+if {!$clock_tree_built} {
+    give_up "$database_file has no clock tree: $clock_port drives [dict get $core_clock_network sinks] sinks directly"
+}
+
+# -----------------------------------------------------------------------------
+# Tree of each clock
+# -----------------------------------------------------------------------------
+
+set clock_names [lsort [lmap clock [all_clocks] {get_name $clock}]]
+foreach clock $clock_names {
+    set nets {}
+    foreach source [get_property [get_clocks $clock] sources] {
+        set name [get_full_name $source]
+        if {[$block findBTerm $name] ne "NULL"} {
+            lappend nets [[$block findBTerm $name] getNet]
+        } else {
+            set split [string last / $name]
+            set inst  [$block findInst [string range $name 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                give_up "clock $clock: source $name is not in the database"
+            }
+            lappend nets [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+        }
+    }
+    set tree_buffers($clock) 0
+    set tree_sinks($clock)   0
+    foreach net $nets {
+        set network [clock_network $net]
+        incr tree_buffers($clock) [dict get $network buffers]
+        incr tree_sinks($clock)   [dict get $network sinks]
+    }
+    if {$tree_buffers($clock) == 0} {
+        give_up "clock $clock has no tree: $tree_sinks($clock) sinks hang on its source"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Latency and skew
+# -----------------------------------------------------------------------------
+
+# Derates and uncertainty are taken off, so that the figures are the tree's
+# own delays and not the margins that the sign-off adds to them.
+unset_timing_derate
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold  0 [all_clocks]
+
+proc report_text {command} {
+    with_output_to_variable text $command
+    return $text
+}
+
+set rows  {}
+set pairs {}
+foreach clock $clock_names {
+    foreach corner $check_corners {
+        set latency [report_text [list report_clock_latency -clock $clock -corner $corner -digits 1]]
+        if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\n} $latency -> earliest latest]} {
+            give_up "clock $clock, corner $corner: latency report not read:\n$latency"
+        }
+        set setup [report_text [list report_clock_skew -setup -clock $clock -corner $corner -digits 1]]
+        set hold  [report_text [list report_clock_skew -hold -clock $clock -corner $corner -digits 1]]
+        foreach check {setup hold} {
+            set text [set $check]
+            if {![regexp "source latency (\\S+).*target latency (\\S+).*\\s(-?\[0-9.\]+) $check skew" \
+                    $text -> source target ${check}_skew]} {
+                give_up "clock $clock, corner $corner: $check skew report not read:\n$text"
+            }
+            lappend pairs [format "%-8s %-3s %-6s %6s ps  %s to %s" $clock [string toupper $corner] \
+                $check [set ${check}_skew] $source $target]
+        }
+        lappend rows [list $clock [string toupper $corner] $tree_sinks($clock) $tree_buffers($clock) \
+            $earliest $latest $setup_skew $hold_skew]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Table
+# -----------------------------------------------------------------------------
+
+set columns {Clock Corner Sinks Buffers {Earliest (ps)} {Latest (ps)} {Setup skew (ps)} {Hold skew (ps)}}
+set widths  {}
+foreach column $columns {
+    lappend widths [expr {max([string length $column], 8)}]
+}
+set rule [join [lmap width $widths {string repeat = $width}] "  "]
+proc table_line {widths values} {
+    set cells {}
+    foreach width $widths value $values {
+        lappend cells [format "%-${width}s" $value]
+    }
+    return [string trimright [join $cells "  "]]
+}
+
+file mkdir [file dirname $report_file]
+set output [open $report_file w]
+puts $output "Clock insertion delay (rising edge at the sinks) and skew between related"
+puts $output "registers, from $database_file with parasitics $parasitics."
+puts $output ""
+puts $output $rule
+puts $output [table_line $widths $columns]
+puts $output $rule
+foreach row $rows {
+    puts $output [table_line $widths $row]
+}
+puts $output $rule
+puts $output ""
+puts $output "The worst skew of each check lies between these clock pins."
+puts $output ""
+puts $output "::"
+puts $output ""
+foreach pair $pairs {
+    puts $output "    $pair"
+}
+close $output
+
+puts [exec cat $report_file]
+set summary [lmap row $rows {format "%s %s insertion %s to %s ps, skew %s ps" {*}[lrange $row 0 1] {*}[lrange $row 4 6]}]
+puts "clock_report: PASS [join $summary {; }]"
