@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Timing ECO on the routed database
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] route_settings.tcl]
+open_stage $route_dir/route.odb
+
+set start_time [clock seconds]
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# Sign-off's own SPEF files (SS.spef, FF.spef) are used where they exist, so
+# that the repair sees the slack that sign-off reported.
+set spef_dir [setting_from_env ECO_SPEF_DIR build/signoff/feu/parasitics]
+if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
+    read_spef -corner ss $spef_dir/SS.spef
+    read_spef -corner ff $spef_dir/FF.spef
+} else {
+    puts "no sign-off parasitics in $spef_dir, extracting"
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $route_dir/route.spef
+    read_spef  $route_dir/route.spef
+}
+report_corners "eco start"
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+# Cells that kept their master and place are locked while the new and resized
+# ones are legalized, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are removed, so that the
+# router connects them again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set_thread_count $route_threads
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -droute_end_iter      $route_iterations \
+    -droute_time_limit    $route_time_limit \
+    -output_drc           $route_dir/eco_drc.rpt \
+    -verbose              1
+set_thread_count $thread_count
+
+set antenna_count [check_antennas -report_file $route_dir/antenna_eco.rpt]
+set violation_count [drc_count $route_dir/eco_drc.rpt]
+puts "eco route: $violation_count violations, $antenna_count antenna violations"
+
+puts "eco: [expr {[clock seconds] - $start_time}] s"
+
+# -----------------------------------------------------------------------------
+# Write
+# -----------------------------------------------------------------------------
+
+# The database is written before extraction, which drops the router's patches.
+if {$violation_count > 0 || $antenna_count > 0} {
+    write_db $route_dir/eco_unclean.odb
+    error "the ECO route left $violation_count violations, see $route_dir/eco_drc.rpt"
+}
+write_db $route_dir/eco.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $route_dir/eco.spef
+read_spef  $route_dir/eco.spef
+report_corners "eco end"

@@ -1,0 +1,149 @@
+# -----------------------------------------------------------------------------
+# route_settings.tcl
+# Settings of the stages after placement
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set route_dir [setting_from_env ROUTE_DIR build/route]
+set sdc_file  [file normalize $sdc_file]
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at FF. The SRAMs have a typical view only,
+# so the same file serves both corners and the SDC derates it by 10%.
+set corners {ss ff}
+set corner_libs(ss) $slow_libs
+set corner_libs(ff) {}
+foreach lib $slow_libs {
+    if {[string match *fakeram* $lib]} {
+        lappend corner_libs(ff) $lib
+    } else {
+        lappend corner_libs(ff) [string map {_SS_ _FF_} $lib]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffers      {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew     30
+set clock_cluster_size 24
+
+# The SRAM clock pins are hung on the register tree this far ahead of the
+# registers that drive their inputs, which buys their 50 ps of hold. A tap is
+# looked for within the reach (um), and its delay to the pin is first taken
+# as the buffer's plus a share for each um of wire (ps).
+set sram_clock_pin     clk
+set sram_clock_lead    50
+set sram_tap_reach     90.0
+set sram_tap_delay     15
+set sram_wire_delay    0.6
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+set setup_margin       20
+set hold_margin        15
+set max_utilization    75
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# Share of each layer's tracks kept back from the global router. M2 and M3
+# lose the most, because pin access and the M2 rails crowd them there, and
+# the congestion report of the placed design shows no hot spot above M4.
+set layer_adjustments {
+    M2  0.50
+    M3  0.35
+    M4  0.25
+    M5  0.20
+    M6  0.20
+    M7  0.20
+}
+set congestion_iterations 100
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+set route_iterations   64
+set route_time_limit   5400
+set route_threads      [setting_from_env ROUTE_THREADS $thread_count]
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+
+# Plain fillers only: decaps added after routing can break spacing to wires.
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set netlist_skip_cells {TAPCELL_* FILLER*}
+
+# -----------------------------------------------------------------------------
+# Design loading
+# -----------------------------------------------------------------------------
+
+# A database with a clock tree reads the SDC with the port budgets taken from
+# the tree's mean arrival, and times propagated clocks.
+proc open_stage {database {tree_built 1}} {
+    global tech_lef cell_lefs macro_lefs corners corner_libs sdc_file
+    global platform_dir upper_layer_rc signal_layers clock_layers
+    global dont_use_cells thread_count
+
+    set_thread_count $thread_count
+    define_corners {*}$corners
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach lib $corner_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $database
+    set ::clock_tree_built $tree_built
+    read_sdc $sdc_file
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+
+    source $platform_dir/setRC.tcl
+    foreach {layer resistance} $upper_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_dont_use $dont_use_cells
+}
+
+# Worst setup at SS and hold at FF, in ps, printed for the run table.
+proc report_corners {stage} {
+    set ss [sta::find_scene ss]
+    set ff [sta::find_scene ff]
+    puts [format "%s: setup SS wns %.1f tns %.1f, hold FF wns %.1f tns %.1f, hold SS wns %.1f (ps)" $stage \
+        [expr {1e12 * [sta::worst_slack_scene $ss max]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $ss max]}] \
+        [expr {1e12 * [sta::worst_slack_scene $ff min]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $ff min]}] \
+        [expr {1e12 * [sta::worst_slack_scene $ss min]}]]
+}
+
+# Violations left in a report of the detailed router.
+proc drc_count {report} {
+    set count 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
