@@ -1,0 +1,47 @@
+====
+Runs
+====
+
+Every run that decided something is listed below, newest last. Slack is in
+picoseconds at the SS corner in func mode unless stated; hold is the worst of
+SS and FF. Each run has a short record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01 trial synthesis, depths 4 to 12
+     - synthesis
+     - -41 to -137 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,197 to 10,081
+     - r01_queue_depth.rst
+   * - r02 trial placement, depth 8
+     - global and detailed placement
+     - -102.6
+     - -33.9
+     - not timed
+     - n/a
+     - n/a
+     - 9,349 (floorplan, scan counted)
+     - r02_trial_placement.rst
+   * - r03 first route, depth 8
+     - detailed route, ECO, GDS
+     - -108
+     - -38.9
+     - +13 (FF, after ECO)
+     - 2 edges after repair
+     - 0
+     - not recorded
+     - r03_first_route.rst
