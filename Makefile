@@ -148,3 +148,24 @@ all: synth $(FLOW_RESULTS) equiv
 
 clean:
 	rm -rf $(SYN_DIR) $(EQUIV_DIR) $(CLEAN_DIRS)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Model tests, the bench with its mutants, the flow through placement with
+# its floorplan check, equivalence of the placed netlist, the early sign-off
+# and the own checks that need no clock tree.
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-docs ci-function
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+ci-docs:
+	python3 scripts/check_docs.py doc/*.rst
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function -j 6
+
+ci: ci-model ci-docs ci-function place check-floorplan equiv early check-slvt check-scan-shift check-xprop
