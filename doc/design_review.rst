@@ -20,17 +20,17 @@ kept in ``runs/``.
 ID   Severity  Failing case                                  Fix or reason for none                        Covered by
 ===  ========  ============================================  ============================================  ==================================
 R1   high      With the queues at the banks, the 72-bit      The queues moved beside the crossbar with     model/perf_model.py at depths 4, 8
-               bank bus takes one update a cycle. Four       two enqueues per bank a cycle. Only the head  and 12, workload run
-               lanes over eight banks then need 1.65 cycles  crosses the bus, on a credit from its bank.   (updates_per_cycle of 3.0 or more)
-               a group on average, which caps the rate near
-               2.4 at any depth.
+               bank bus takes one update a cycle. Four       two enqueues per bank a cycle. A queue sends  and 12, workload run
+               lanes over eight banks then need 1.65 cycles  its bank at most one update every second      (updates_per_cycle of 3.0 or more)
+               a group on average, which caps the rate near  cycle, which is the bank's own rate, so the
+               2.4 at any depth.                             bank needs no credits and no receive buffer.
 R2   high      A sweep could start while the segment         A command waits for an empty expansion path,  commands run (sweep one cycle
                buffers, decoder or remote egress still held  and STATUS shows it as idle. The sent and     after the last window, remote
                updates of the level (40 remote IDs ahead of  received counters let software hold the tile  record offered as the pass starts)
                8 local ones), or while records were still    barrier. C1 refines the wait.
                in the router. Those updates were reported a
                level late or lost when next was cleared.
-R3   high      The running base reloaded only at a list      The first interval start and the first        lists run (reference example),
+R3   high      The running base reloaded only at a list      The first interval start and the first        format run (reference example),
                start, so the reference example decoded its   residual are absolute. The base select is     random lists from the model in the
                residuals as 16 and 44 in place of 2 and 30.  three-way, and the prefix sum splits at the   workload run
                                                              reload.
@@ -43,11 +43,11 @@ R5   high      With all readies driven from registers, an    Incoming readies dr
                late offers a record twice or runs at half    come from registers behind a skid. The
                rate. The remote egress could not pack four   egress FIFO sends one record a cycle, and
                lanes into one 96-bit record.                 the workload's remote share is one eighth.
-R6   medium    A station on the far return buses only lets   One station on each bank bus and each return  latency run (dense-level sweep,
-               two banks' records reach the merge in one     bus, and at least seven credits.              sweep_latency_cycles)
-               cycle. Four output credits against a
-               six-cycle loop stretch a dense sweep to
-               3,072 cycles.
+R6   medium    A station on the far return buses only lets   One station on each bank bus. Results are     latency run (dense-level sweep,
+               two banks' records reach the merge in one     zero outside their bank's slot, so the eight  sweep_latency_cycles)
+               cycle. Four output credits against a          return buses are ORed into one return
+               six-cycle loop stretch a dense sweep to       station at the centre and all banks share
+               3,072 cycles.                                 one latency. At least seven output credits.
 R7   medium    With only the core in reset, a write of       The AXI readies stay low until the core       resets run (access in the first
                RANGE_BASE was answered OKAY and lost, and a  reset has released, the straddling bus cycle  cycle after each reset)
                read returned STATUS in place of the          included.
@@ -58,12 +58,14 @@ R8   medium    An update merged into the queue head in the   The leaving entry t
 R9   medium    The bus clock divider had no reset that       The divider is in the core domain and loads   resets run (no control output
                could set it, so axi_clk and all bus          its phase from the registered axi_phase       unknown after reset, axi_phase
                registers stayed unknown after reset.         while either reset is asserted.               misaligned after reset)
-R10  medium    With the queues in the channels a bank        Queues at the centre (R1). The SRAM clock     trial placement record in runs/
-               needed about 512 of its 823 um2 at depth 8    pins are hung about 50 ps early, and the      (channel density, hold-buffer
-               and 668 at depth 12, before some five hold    outline allows for the hold buffers that      count)
-               buffers on each of its 148 SRAM inputs.       remain.
-R11  medium    With RANGE_BASE = 0xFFFF_FC00 the modular     RANGE_BASE is a multiple of 2,048, and the    lists run (slice edges, top of the
-               local test took ID 5 as local index 1029.     local test compares id[31:11].                ID space)
+R10  medium    With the queues in the channels a bank        Queues at the centre (R1), and the bank       trial placement record in runs/
+               needed about 512 of its 823 um2 at depth 8    keeps only its station and receive            (channel density, hold-buffer
+               and 668 at depth 12, before some five hold    registers, with no receive buffer or credit   count)
+               buffers on each of its 148 SRAM inputs.       logic. The SRAM clock pins are hung about
+                                                             50 ps early, and the outline allows for the
+                                                             hold buffers that remain.
+R11  medium    With RANGE_BASE = 0xFFFF_FC00 the modular     RANGE_BASE is a multiple of 2,048, and the    format run (slice edges, top of
+               local test took ID 5 as local index 1029.     local test compares id[31:11].                the ID space)
 R12  medium    Choosing QUEUE_DEPTH to reach 50,000 cells    None. Queue depth is the specification's      trial synthesis record in runs/
                could add logic only for size.                sizing parameter (4 to 12), and deeper        (chosen depth and its neighbours)
                                                              queues serve the rate. The depth nearest
@@ -81,7 +83,7 @@ C3   medium    When software sweeps the units one after      The specification s
                another, next-level updates can reach a unit  segment to any unit until all units have      multi-unit test, since a
                that has not yet swept the current level and  finished their sweeps, and the engine         single-unit bench cannot show it
                are reported a level early.                   accepts frontier records meanwhile.
-C4   medium    Segments have no length limit, so a hub list  A segment is at most 256 windows, and longer  lists run
+C4   medium    Segments have no length limit, so a hub list  A segment is at most 256 windows, and longer  format run
                of over 4,096 bytes overflows the 256-window  lists are split into lists that repeat the
                buffer.                                       mask. A longer segment is malformed at
                                                              window 257 and dropped through seg_last.

@@ -19,7 +19,7 @@ in the same way. A level sweep then reports, for each vertex of the slice,
 the sources that reached it for the first time.
 
 The block is the module ``feu``. Its one parameter, QUEUE_DEPTH, sets the
-depth of the eight bank queues (default 8, legal range 4 to 12) and changes
+depth of the eight bank queues (default 6, legal range 4 to 12) and changes
 no behaviour seen at the ports beyond throughput.
 
 Vertex IDs are 32 bits wide. RANGE_BASE is a multiple of 2,048, so an ID is
@@ -316,6 +316,30 @@ A read therefore includes the events captured at core edges up to A - 1.
 A read whose AR is taken at the same bus edge as the second half of a
 write to the same register returns the old value.
 
+The counters change at the core edges below. T is the core edge of the
+event, which for a transfer is the edge at which valid and ready are both
+high. The last four counters take their events from registered pulses, so
+they count one edge after the event.
+
+=================  ==============================================  ==============================
+Counter            Event                                           Counted at
+=================  ==============================================  ==============================
+UPDATE_COUNT       Next-bitmap write                               Edge at which the next SRAM
+                                                                   captures the write (E0 + 4
+                                                                   for a remote record taken at
+                                                                   E0 without contention, as in
+                                                                   section 6)
+REMOTE_SENT        Transfer on ``ro_``                             T + 1
+REMOTE_RECEIVED    Transfer on ``ri_``                             T + 1
+FRONTIER_COUNT     Transfer on ``fr_``                             T + 1
+ERROR_COUNT        Decode error, or remote record dropped at its   T + 1
+                   transfer
+=================  ==============================================  ==============================
+
+A read whose AR is taken at bus edge A thus includes the next writes
+captured up to core edge A - 1 and the transfers and errors up to core
+edge A - 2.
+
 ---------------------------
 5 Commands, sweep and clear
 ---------------------------
@@ -415,9 +439,9 @@ Remote update   Edge E0 at which a record is taken at the ``ri_`` pins     Next 
 Sweep           Edge S at which the SRAMs capture a sweep read address     ``fr_`` register      S + 4    S + 6
 ==============  =========================================================  ====================  =======  =======
 
-UPDATE_COUNT increments at the edge of the next SRAM write. The testbench
-reports the worst observed value of each latency, in cycles, as the
-figures ``remote_latency_cycles`` and ``sweep_latency_cycles``.
+The testbench reports the worst observed value of each latency, in
+cycles, as the figures ``remote_latency_cycles`` and
+``sweep_latency_cycles``.
 
 --------------------
 7 Operating sequence
@@ -541,29 +565,54 @@ buffers are neither read nor written.
 -----------------
 
 A malformed list or segment sets STATUS.DECODE_ERROR and counts once in
-ERROR_COUNT, and the rest of the segment is dropped up to and including
-its ``seg_last`` window. Updates decoded before the error point are
-applied and not rolled back. The cases are listed below, and no other
-input is malformed.
+ERROR_COUNT, however many faults it holds. Decoding stops at the error
+point, and the rest of the segment is dropped up to and including its
+``seg_last`` window. Updates before the error point are applied and not
+rolled back. These are the IDs of every earlier list of the segment and,
+in the failing list, the IDs of each interval and residual that lies
+wholly before the error point. The faults inside a list and their error
+points are listed below.
 
-========================================================  ==================================================
-Case                                                      Outcome
-========================================================  ==================================================
-Varint of more than 5 bytes                               Malformed
-Varint value above 0xFFFF_FFFF                            Malformed
-Computed ID above 0xFFFF_FFFF                             Malformed
-Interval length 0                                         Malformed
-Segment ends inside a list, the mask included             Malformed
-``seg_keep`` on the last window zero or not from byte 0   Malformed
-Segment longer than 256 windows                           Malformed at window 257, dropped through ``seg_last``
-``seg_first`` while a segment is open                     Open segment malformed, new segment starts normally
-Window without ``seg_first`` and no segment open          Dropped silently, no error
-Remote record whose ID is not local                       Dropped, REMOTE_ERROR set, counted in ERROR_COUNT
-========================================================  ==================================================
+========================================================  ==========================================
+Fault                                                     Error point
+========================================================  ==========================================
+Varint of more than 5 bytes                               That varint
+Varint value above 0xFFFF_FFFF                            That varint
+Residual ID above 0xFFFF_FFFF                             That residual
+Interval whose last ID is above 0xFFFF_FFFF               That interval, so none of its IDs is
+                                                          applied
+Interval length 0                                         That interval
+Segment ends inside a list, the mask included             The end of the segment
+========================================================  ==========================================
 
-A window without ``seg_first`` is dropped when no segment is open, so the
-remainder of a segment cut off by a core reset is discarded until the next
-window that carries ``seg_first``.
+An interval counts as before the error point only when both of its
+varints are.
+
+The faults of a segment's framing keep some of its windows, as below.
+
+========================================================  ==========================  ===================================
+Fault                                                     Windows kept                Rest of the input
+========================================================  ==========================  ===================================
+``seg_keep`` on the last window zero or not from byte 0   All but the last window     Last window discarded whole
+Segment longer than 256 windows                           The first 256               Flagged at window 257, which is
+                                                                                      discarded with all windows
+                                                                                      through ``seg_last``
+``seg_first`` while a segment is open                     All taken before the new    The new segment starts normally
+                                                          ``seg_first``
+========================================================  ==========================  ===================================
+
+The windows kept are decoded as a segment that ends after them. Every list
+that lies wholly inside them is applied. A list cut off at their end is
+treated as a segment that ends inside a list, so the IDs before the cut are
+applied. The segment counts one error in either case. From window 257 on an
+over-long segment is no longer open, so a ``seg_first`` that comes before
+its ``seg_last`` starts a new segment with no further error.
+
+Two more inputs are refused without a decode error. A remote record whose
+ID is not local is dropped, sets REMOTE_ERROR and counts in ERROR_COUNT. A
+window without ``seg_first`` while no segment is open is dropped silently,
+so the remainder of a segment cut off by a core reset is discarded until
+the next window that carries ``seg_first``. No other input is malformed.
 
 ----------------------
 10 Where requests meet

@@ -7,8 +7,9 @@ Raasay-FEU Frontier Expansion Unit: Plan
 --------
 
 The frontier expansion unit ``feu`` is a flat ASAP7 block that runs at
-1.0 GHz. It holds about 50,000 standard cells and 18 single-port SRAM
-macros, and is taken from RTL through GDS to sign-off as one level named
+1.0 GHz. It holds 18 single-port SRAM macros and standard cells first
+estimated at 50,000, a count that section 2.3 corrects from the trial
+synthesis. It is taken from RTL through GDS to sign-off as one level named
 ``feu``. Its behaviour at the ports and registers is specified in the
 interface document, and this plan specifies its implementation. Figures
 that only synthesis and layout can give are collected in section 12.
@@ -20,39 +21,49 @@ that only synthesis and layout can give are collected in section 12.
 2.1 Units
 ~~~~~~~~~
 
-The units are listed below in data-flow order, with their share of the
-cells. The shares are estimates, to be replaced by the trial synthesis.
-SRAMs and clock gates sit behind the wrappers ``sram_256x128``,
-``sram_256x64`` and ``clock_gate``. The block has no synchronizers, since
-it has no asynchronous input.
+The units are listed below in data-flow order, with the storage at the
+chosen QUEUE_DEPTH of 6. The cell counts are the plan's estimate and the
+trial synthesis of each unit alone, whose sum differs from the whole-block
+count of section 2.3. A unit marked x 8 is counted for all
+eight instances, and ``bank_queue`` is given at depths 4, 8 and 12. SRAMs
+and clock gates sit behind the wrappers ``sram_256x128``, ``sram_256x64``
+and ``clock_gate``. The block has no synchronizers, since it has no
+asynchronous input.
 
-====================  =========================================================  ============  ========
-Module                Function                                                   Storage       Cells
-====================  =========================================================  ============  ========
-``seg_ingress``       Segment port skid, one window a cycle into the free        2 x 256x128   2,000
-                      segment buffer, buffers swapped per segment
-``list_decoder``      Window reader, 32-byte queue, varint boundaries, list      registers     11,000
+====================  ===================================================  ============  ========  ==============
+Module                Function                                             Storage       Estimate  Unit alone
+====================  ===================================================  ============  ========  ==============
+``seg_ingress``       Segment port skid, one window a cycle into the       2 x 256x128   2,000     1,273
+                      free segment buffer, buffers swapped per segment
+``list_decoder``      Window reader, byte queue, varint boundaries, list   registers     11,000    about 15,600
                       parser, interval expander, gap prefix sum, running
                       vertex base, up to 4 IDs a cycle
-``vertex_split``      Local test of the 4 lanes                                  none          1,000
-``remote_egress``     Up to 4 remote lanes a cycle into a FIFO, one record a     8 x 96 FIFO   3,000
-                      cycle out, decoder held while the FIFO lacks room
-``remote_ingress``    Remote-in skid, fifth crossbar input                       2 x 96        500
-``scatter_xbar``      5-to-8 crossbar on ``i[2:0]``, up to 2 enqueues per bank   none          4,000
-                      a cycle, losing lanes held
-``bank_queue`` x 8    Queue of {word, mask}, merge by OR except into a leaving   8 x 8 x 72    15,000
-                      head, head sent on the bank bus against a credit, bypass
-                      when empty
-``bitmap_bank`` x 8   Bus station and receive register, read-modify-write of     2 x 256x64    8,000
-                      next, sweep read and write-back, clear                     each
-``level_sweep``       Sweep and clear sequencer, one read a cycle against        counters      1,000
+``vertex_split``      Local test of the 4 lanes                            none          1,000     1,590
+``remote_egress``     Up to 4 remote lanes a cycle into a FIFO, one        8 x 96 FIFO   3,000     2,808
+                      record a cycle out, decoder held while the FIFO
+                      lacks room
+``remote_ingress``    Remote-in register and skid, fifth crossbar input    2 x 75 skid   500       670
+``scatter_xbar``      5-to-8 crossbar on ``i[2:0]``, up to 2 enqueues per  none          4,000     1,300
+                      bank a cycle, losing lanes held
+``bank_queue`` x 8    Two-entry arrival stage, queue of {word, mask},      8 x 6 x 72,   15,000    12,580 at 4
+                      merge by OR except into a leaving head, bus          8 x 2 x 72              20,296 at 8
+                      register, direct path for remote updates             arrival                 28,264 at 12
+``bitmap_bank`` x 8   Bus station and receive register,                    2 x 256x64    8,000     about 6,500
+                      read-modify-write of next, sweep read and            each
+                      write-back, clear, result register
+``level_sweep``       Sweep and clear sequencer, one read a cycle against  counters      1,000     230
                       output credits
-``frontier_merge``    Eight return buses into one record a cycle, output FIFO    8 x 128 FIFO  3,000
-                      and skid
-``csr_axi``           AXI4-Lite slave and registers                              registers     2,500
-``clock_reset``       Bus clock divider, reset pipelines, clock gates            registers     500
-Total                                                                                          51,500
-====================  =========================================================  ============  ========
+``frontier_merge``    OR of the eight return buses into one return         8 x 75 FIFO   3,000     2,400
+                      station, merge register, output FIFO of result and
+                      index, ``fr_`` register
+``csr_axi``           AXI4-Lite slave and registers                        registers     2,500     not measured
+``clock_reset``       Bus clock divider, reset pipelines, clock gates      registers     500       not measured
+Total                                                                                    51,500    section 2.3
+====================  ===================================================  ============  ========  ==============
+
+The output FIFO of ``frontier_merge`` holds 75 bits an entry, the 64-bit
+result and the 11-bit index. LEVEL and RANGE_BASE are added when the
+``fr_`` register loads.
 
 2.2 Rates
 ~~~~~~~~~
@@ -63,17 +74,45 @@ most. At the required 3.0 each bank is about 75% busy, and the queues and
 the two enqueues per bank per cycle carry the margin. With one enqueue per
 bank per cycle a group of four lanes would take 1.65 cycles on average,
 which caps the rate near 2.4, so the queues sit beside the crossbar and not
-at the banks. Only the queue head crosses the bank bus.
+at the banks.
+
+A queue sends its bank at most one update every second cycle, which equals
+the bank's own rate, so the bank needs no receive buffer and returns no
+credits to its queue. Granted updates first enter a two-entry arrival
+stage, so the merge compare against the queued entries starts from
+registers. A remote update that finds its queue idle (arrival stage and
+entries empty, nothing sent in the cycle before) goes straight to the bus
+register, which keeps the remote latency at four cycles (section 7.3).
 
 2.3 Sizing parameter
 ~~~~~~~~~~~~~~~~~~~~
 
-QUEUE_DEPTH moves the size most, at about 72 flops and their merge
-comparators per entry and bank. After the trial synthesis it is set within
-4 to 12, at the depth nearest 50,000 cells among those at which the
-performance model and the workload run reach 3.0 updates per cycle and the
-queues fit the centre region. The rate is expected to fall to about 2.5 at
-depth 4.
+QUEUE_DEPTH moves the size most. Each step of depth adds about 600 flops
+and 2,300 cells, which are the 72-bit entries of the eight queues and their
+merge comparators. The depth is chosen within 4 to 12 as the one nearest
+50,000 cells among those whose workload run reaches 3.0 updates per cycle.
+
+The trial synthesis of the whole block (run r01) gave the figures below.
+The cell counts exclude the macros and hold after scan insertion, because
+the swap to scan flops is one for one. The model column is the performance
+model of section 11.1, and the workload run was made at depths 5, 6 and 8
+with three seeds each.
+
+=====  ======  ======  ==================  ==================
+Depth  Cells   Flops   Model (upd/cycle)   Workload run
+=====  ======  ======  ==================  ==================
+4      50,781  11,270  2.90                not run
+5      52,011  11,870  not modelled        2.90 to 2.93
+6      54,667  12,470  3.18                3.03 to 3.06
+7      57,079  13,070  not modelled        not run
+8      59,277  13,678  3.32                3.16 to 3.20
+12     68,584  16,078  3.47                not run
+=====  ======  ======  ==================  ==================
+
+Depth 4 reaches only 2.90 in the model, and depth 5 at most 2.93 in the
+workload run. QUEUE_DEPTH is therefore set to 6, which gives about 54,700
+cells, 9% over the estimate. Nothing was added or removed to move the
+count.
 
 2.4 Running vertex base
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,8 +236,24 @@ Core at 52%                                              41,430
 ===========================================  ==========  ============
 
 A core of 41,430 um2 at 1.4 to 1 is 172 um wide and 241 um tall. The macros
-take 34% of it. The trial synthesis corrects the cell area, and the outline
-is fixed at RTL freeze from the corrected figure.
+take 34% of it.
+
+The trial placement (run r02) took the trial netlist at QUEUE_DEPTH 8
+(57,096 cells) through the floorplan, scan insertion and placement, and
+gave the outline figures below. They are trial figures. The outline is
+frozen at RTL freeze from the netlist at the chosen depth.
+
+===========================================  ======================
+Item                                         Trial placement
+===========================================  ======================
+Core (um)                                    178.848 x 250.560
+Die (um)                                     183.384 x 254.880
+Aspect ratio of the core                     1.401
+Standard-cell area, scan flops counted       9,349 um2
+Utilization, scan flops counted              52.2%
+Channel width between facing columns         24.84 um
+Scan chains                                  8 of 1,705 flops
+===========================================  ======================
 
 6.2 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,11 +307,16 @@ M1 to M4). At the south edge of the macro field the 172 um width offers
 about 3,580 M5 and 2,690 M7 vertical tracks, so the buses take under a
 fifth of the vertical tracks there.
 
-Each bank bus has one station, in its bank's channel, which is also the
-bank's receive register. Each return bus has one station at the centre.
-All banks therefore have the same latency, and the merge never receives two
-banks' records for one slot. The planned stations and layers are listed
-below, and the measured repeaters and slack go in section 12.
+Each bank bus runs from the bus register of its queue at the centre to one
+station register in its bank's channel. The bank reads next in the cycle
+after the station and holds the update in its receive register until the
+write. Each return bus runs from a bank's result register to the centre. A
+result register holds zero outside its bank's slots of the sweep, so the
+eight return buses are ORed at the centre into one 64-bit return station.
+All banks therefore share one latency in each direction, and the merge
+never receives two banks' records for one slot. The planned stations and
+layers are listed below, and the measured repeaters and slack go in
+section 12.
 
 ==========  ====  ===========  ====================  ==========
 Bus         Bits  Direction    Station               Layers
@@ -269,14 +329,14 @@ Bank 4      72    To bank      Channel B, row 2      M5 to M7
 Bank 5      72    To bank      Channel C, row 1      M5 to M7
 Bank 6      72    To bank      Channel C, row 2      M5 to M7
 Bank 7      72    To bank      Channel C, row 3      M5 to M7
-Return 0    64    To centre    Centre                M5 to M7
-Return 1    64    To centre    Centre                M5 to M7
-Return 2    64    To centre    Centre                M5 to M7
-Return 3    64    To centre    Centre                M5 to M7
-Return 4    64    To centre    Centre                M5 to M7
-Return 5    64    To centre    Centre                M5 to M7
-Return 6    64    To centre    Centre                M5 to M7
-Return 7    64    To centre    Centre                M5 to M7
+Return 0    64    To centre    Centre, after the OR  M5 to M7
+Return 1    64    To centre    Centre, after the OR  M5 to M7
+Return 2    64    To centre    Centre, after the OR  M5 to M7
+Return 3    64    To centre    Centre, after the OR  M5 to M7
+Return 4    64    To centre    Centre, after the OR  M5 to M7
+Return 5    64    To centre    Centre, after the OR  M5 to M7
+Return 6    64    To centre    Centre, after the OR  M5 to M7
+Return 7    64    To centre    Centre, after the OR  M5 to M7
 ==========  ====  ===========  ====================  ==========
 
 6.5 SRAM hold
@@ -351,9 +411,10 @@ with the wire distance to the farthest bank (0 or 5, row 1).
 Edge  Register                                             Place             Distance (um)
 ====  ===================================================  ================  =============
 0     Input register at the ``ri_`` pins                   South-east edge
-1     Crossbar lane and queue, empty queue bypassed        Centre            170
-2     Bus station and receive register                     Bank channel      170
-3     Next SRAM captures the read address                  Macro pins        15
+1     Bus register of the idle queue, reached directly     Centre            170
+2     Bus station                                          Bank channel      170
+3     Next SRAM captures the read address, receive         Macro pins        15
+      register loads
 4     Read data ORed with the mask, next SRAM write        Macro pins        15
 ====  ===================================================  ================  =============
 
@@ -368,7 +429,7 @@ Edge  Register                                             Place             Dis
 ====  ===================================================  ================  =============
 0     Seen and next SRAMs capture the address              Macro pins
 1     ``next & ~seen`` registered in the bank              Bank channel      15
-2     Return-bus station                                   Centre            170
+2     Return station after the OR of the eight buses       Centre            170
 3     Frontier merge register                              Centre            20
 4     Output register at the ``fr_`` pins                  South edge        110
 ====  ===================================================  ================  =============
@@ -376,10 +437,12 @@ Edge  Register                                             Place             Dis
 A record waits in neither path unless a queue holds older work or
 ``fr_ready`` is low. The loop from a sweep read to the return of its output
 credit is at most seven cycles, so seven credits keep one read a cycle and
-a dense level sweeps in about 2,060 cycles. Four credits against a loop of
-six would allow only two reads in three cycles and stretch the sweep to
-about 3,070 cycles. A stage added to either path must keep the latency
-within its bound and the credit loop within the credits.
+a dense level sweeps in about 2,060 cycles. The sequencer holds nine, one
+for each entry of the output FIFO and one for the ``fr_`` register. Four
+credits against a loop of six would allow only two reads in three cycles
+and stretch the sweep to about 3,070 cycles. A stage added to either path
+must keep the latency within its bound and the credit loop within the
+credits.
 
 -------------------
 8 Power and IR drop
@@ -435,15 +498,16 @@ West   126    241          1.91         40 at the M4 pitch
 10 Scan
 -------
 
-Scan is full, on eight chains of about 1,500 flops each (12,000 flops
-estimated), through ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en``.
+Scan is full, on eight chains through ``scan_in[7:0]``, ``scan_out[7:0]``
+and ``scan_en``. At QUEUE_DEPTH 6 the trial synthesis has 12,470 flops
+(section 2.3), or about 1,560 a chain.
 ASAP7 scan flops have only an inverted output and no asynchronous reset,
 which the synchronous resets suit. The flops are swapped for scan flops
 after the floorplan and the chains are stitched by location after the
 first global placement. The clock gates take ``scan_en`` on their test
 enable, so in shift all registers, the bus domain's included, see each
 scan clock edge. ``scan_en`` is driven by a buffer tree. One load of
-1,500 bits takes 15 us at 100 MHz.
+1,560 bits takes 15.6 us at 100 MHz.
 
 --------------------
 11 Verification plan
@@ -475,7 +539,7 @@ workload         Full input rate, prints ``FIGURE updates_per_cycle`` and gives 
 latency          No contention, prints ``FIGURE remote_latency_cycles`` and
                  ``FIGURE sweep_latency_cycles``, and times a dense-level sweep
 same_word        Same-word updates back to back and in the queue head's pop cycle
-lists            Reference example, slice edges and the top of the ID space, all
+format           Reference example, slice edges and the top of the ID space, all
                  malformed cases, a segment over 256 windows
 backpressure     ``fr_ready`` and ``ro_ready`` toggled every cycle and held low for long
                  stretches, each record counted once
@@ -535,8 +599,8 @@ Figure                                 Planned               Measured
 =====================================  ====================  =================
 Cells, total                           50,000                to be measured
 Cells per unit                         Section 2.1           to be measured
-QUEUE_DEPTH                            8                     to be measured
-Flops and longest scan chain           12,000, 1,500         to be measured
+QUEUE_DEPTH                            4 to 12               6, run r01
+Flops and longest scan chain           12,470, 1,560         to be measured
 SLVT share of cells                    at most 28%           to be measured
 Standard-cell area (um2)               7,500                 to be measured
 Utilization at the floorplan           52%                   to be measured
@@ -571,12 +635,12 @@ Bank 4      Channel B, row 2  to be measured     to be measured
 Bank 5      Channel C, row 1  to be measured     to be measured
 Bank 6      Channel C, row 2  to be measured     to be measured
 Bank 7      Channel C, row 3  to be measured     to be measured
-Return 0    Centre            to be measured     to be measured
-Return 1    Centre            to be measured     to be measured
-Return 2    Centre            to be measured     to be measured
-Return 3    Centre            to be measured     to be measured
-Return 4    Centre            to be measured     to be measured
-Return 5    Centre            to be measured     to be measured
-Return 6    Centre            to be measured     to be measured
-Return 7    Centre            to be measured     to be measured
+Return 0    Centre, after OR  to be measured     to be measured
+Return 1    Centre, after OR  to be measured     to be measured
+Return 2    Centre, after OR  to be measured     to be measured
+Return 3    Centre, after OR  to be measured     to be measured
+Return 4    Centre, after OR  to be measured     to be measured
+Return 5    Centre, after OR  to be measured     to be measured
+Return 6    Centre, after OR  to be measured     to be measured
+Return 7    Centre, after OR  to be measured     to be measured
 ==========  ================  =================  ========================
