@@ -45,3 +45,12 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - not recorded
      - r03_first_route.rst
+   * - r04 decoder restructure, depth 6
+     - global and detailed placement
+     - +48.9
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 23,221 (placed design area)
+     - r04_decoder_timing.rst
