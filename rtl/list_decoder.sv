@@ -53,6 +53,12 @@ module list_decoder (
     KIND_RESIDUAL
   } kind_t;
 
+  // After an error found at the base stage, the next token taken can belong
+  // to the fifth segment on, when those between are one-token segments. Tags
+  // must differ over that span, or the drop for the failed segment takes the
+  // later one.
+  typedef logic [2:0] tag_t;
+
   // Wide sums are written as a Sklansky carry tree, because synthesis builds
   // a ripple chain wherever its estimate still shows room, and the layout
   // then has none.
@@ -211,7 +217,8 @@ module list_decoder (
   logic                         segment_end;
   logic                         segment_malformed;
   logic                         flushing;
-  logic [1:0]                   segment_tag;
+  tag_t                         segment_tag;
+  logic                         segment_closed;
 
   logic                         window_valid;
   logic [127:0]                 head_window;
@@ -402,7 +409,7 @@ module list_decoder (
 
   // tokenizer output register
   logic                 token_valid;
-  logic [1:0]           token_tag;
+  tag_t                 token_tag;
   logic                 token_mask_valid;
   logic [63:0]          token_mask;
   logic                 token_error;
@@ -789,7 +796,8 @@ module list_decoder (
       segment_end <= 1'b0;
       segment_malformed <= 1'b0;
       flushing <= 1'b0;
-      segment_tag <= 2'd0;
+      segment_tag <= '0;
+      segment_closed <= 1'b0;
       field <= FIELD_MASK;
       remain <= 14'd0;
       first_pair <= 1'b0;
@@ -837,8 +845,12 @@ module list_decoder (
         flushing <= 1'b0;
       end
 
-      if (segment_done | (flushing & window_valid & head_last)) begin
-        segment_tag <= segment_tag + 2'd1;
+      // The tag counts a cycle after the segment ends, to keep it off the
+      // tokenizer loop. No token can be formed in that cycle, because the
+      // next segment's first window is appended in it at the earliest.
+      segment_closed <= segment_done | (flushing & window_valid & head_last);
+      if (segment_closed) begin
+        segment_tag <= segment_tag + tag_t'(1);
       end
 
       if (step & step_error) begin
@@ -1014,7 +1026,7 @@ module list_decoder (
   endfunction
 
   logic             current_valid;
-  logic [1:0]       current_tag;
+  tag_t             current_tag;
   logic [63:0]      current_mask;
   logic             current_error;
   logic [3:0][31:0] current_value;
@@ -1043,12 +1055,15 @@ module list_decoder (
   logic             emit;
 
   logic             drop_active;
-  logic [1:0]       drop_tag;
+  tag_t             drop_tag;
   logic             abort_valid;
-  logic [1:0]       abort_tag;
+  tag_t             abort_tag;
+  logic             abort_current;
 
   assign current_done = roles.done;
-  assign current_kill = current_valid & abort_valid & (abort_tag == current_tag);
+  // The abort is matched against the expander's next tag a cycle ahead, so
+  // the kill, which steers the lane roles, waits on no tag compare.
+  assign current_kill = current_valid & abort_valid & abort_current;
   assign emit = current_valid & advance & ~current_kill;
   assign current_load = token_valid & (~current_valid | current_kill | (emit & current_done));
   assign token_taken = current_load;
@@ -1115,7 +1130,7 @@ module list_decoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_active <= 1'b0;
-      drop_tag <= 2'd0;
+      drop_tag <= '0;
     end
     else if (abort_valid) begin
       drop_active <= 1'b1;
@@ -1134,7 +1149,7 @@ module list_decoder (
   // Expander output register
   // ---------------------------------------------------------------------------
   logic             expand_valid;
-  logic [1:0]       expand_tag;
+  tag_t             expand_tag;
   logic [63:0]      expand_mask;
   logic             expand_error;
   logic [3:0]       expand_live;
@@ -1202,7 +1217,7 @@ module list_decoder (
   // The last ID of each interval that starts in the group is summed here
   // relative to the base, so the base stage only adds the base to it.
   logic             sum_valid;
-  logic [1:0]       sum_tag;
+  tag_t             sum_tag;
   logic [63:0]      sum_mask;
   logic             sum_error;
   logic [3:0]       sum_live;
@@ -1285,7 +1300,8 @@ module list_decoder (
   logic             sum_dropped;
   logic             sum_accept;
   logic             base_drop_active;
-  logic [1:0]       base_drop_tag;
+  tag_t             base_drop_tag;
+  logic             base_drop_clear;
 
   // carry out of the base plus an interval's last ID relative to it
   function automatic logic past_range(input logic [31:0] base_part, input logic [34:0] last);
@@ -1317,19 +1333,28 @@ module list_decoder (
   assign sum_accept = advance & sum_valid & ~sum_dropped;
   assign advance = ~group_valid | group_ready;
 
+  // A segment whose lists hold no IDs sends no group here, so the drop also
+  // ends once the failed segment has left the expander and no abort is due.
+  // Waiting for the next group instead can take a later segment whose tag has
+  // come round again.
+  assign base_drop_clear = ~abort_valid & ~sum_valid & ~expand_valid &
+                           ~(current_valid & (current_tag == base_drop_tag));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base <= 32'd0;
       base_drop_active <= 1'b0;
-      base_drop_tag <= 2'd0;
+      base_drop_tag <= '0;
       abort_valid <= 1'b0;
-      abort_tag <= 2'd0;
+      abort_tag <= '0;
+      abort_current <= 1'b0;
       decode_error <= 1'b0;
       group_valid <= 1'b0;
     end
     else begin
       abort_valid <= advance & sum_valid & (sum_dropped | group_bad);
       abort_tag <= sum_tag;
+      abort_current <= current_load ? (sum_tag == token_tag) : (sum_tag == current_tag);
       decode_error <= sum_accept & group_bad;
       if (sum_accept) begin
         base <= full_id[3][31:0];
@@ -1340,6 +1365,9 @@ module list_decoder (
         else begin
           base_drop_active <= 1'b0;
         end
+      end
+      else if (base_drop_clear) begin
+        base_drop_active <= 1'b0;
       end
       if (advance) begin
         group_valid <= sum_accept & good_lane[0];
@@ -1379,6 +1407,7 @@ module list_decoder (
       assert (!(window_push && (window_count_after == 2'd2)));
       assert (!(token_valid && (token_kind[1] == KIND_START)));
       assert (!(token_valid && (token_kind[3] == KIND_START)));
+      assert (!(segment_closed && token_free && step_emit));
     end
   end
 
