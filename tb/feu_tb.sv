@@ -29,6 +29,7 @@ module feu_tb;
     localparam logic [1:0]  RESP_SLVERR         = 2'b10;
 
     localparam int          SLICE               = 2048;
+    localparam longint      ID_MAX              = 64'hFFFF_FFFF;
     localparam int          REQUIRED            = 0;
     localparam int          OPTIONAL            = 1;
     localparam int          DROPPED             = 2;
@@ -352,10 +353,13 @@ module feu_tb;
         int           segment;
     } window_t;
 
+    // finish is the segment byte after the last varint that defines the ID,
+    // or 0 where no cut can fall inside the list
     typedef struct packed {
         logic [31:0] id;
         logic [63:0] mask;
         int          kind;
+        int          finish;
     } update_t;
 
     typedef struct packed {
@@ -372,6 +376,11 @@ module feu_tb;
     byte unsigned segment_bytes[$];
     update_t      segment_updates[$];
     int           segment_number = 0;
+
+    // Field-level lists: interval starts and lengths, and residual IDs
+    longint unsigned field_starts[$];
+    longint unsigned field_lengths[$];
+    longint unsigned field_residuals[$];
 
     // -------------------------------------------------------------------------
     // Traffic generators
@@ -1021,7 +1030,7 @@ module feu_tb;
                 segment_bytes.push_back(list_bytes[k]);
             end
             foreach (list_ids[k]) begin
-                segment_updates.push_back('{id: list_ids[k], mask: mask, kind: kind});
+                segment_updates.push_back('{id: list_ids[k], mask: mask, kind: kind, finish: 0});
             end
         endfunction
 
@@ -1031,19 +1040,26 @@ module feu_tb;
             end
         endfunction
 
-        function automatic void add_update(logic [31:0] id, logic [63:0] mask, int kind);
-            segment_updates.push_back('{id: id, mask: mask, kind: kind});
+        function automatic void add_update(logic [31:0] id, logic [63:0] mask, int kind, int finish = 0);
+            segment_updates.push_back('{id: id, mask: mask, kind: kind, finish: finish});
+        endfunction
+
+        function automatic bit keep_good(logic [15:0] keep);
+            return keep != 16'h0 && (keep & (keep + 16'h1)) == 16'h0;
         endfunction
 
         // Cut the segment into windows and queue them. keep_override replaces
         // the last window's keep, open leaves seg_last off, stray leaves
         // seg_first off. The bytes after the stream are random, except in an
         // open segment, where the decoder reads them and zeros make at most an
-        // empty list.
+        // empty list. Updates past the windows that the framing rules keep
+        // are dropped.
         function automatic void emit_segment(int keep_override = -1, bit open = 1'b0, bit stray = 1'b0);
             int      total;
             int      windows;
             int      position;
+            int      kept;
+            int      kind;
             window_t window;
 
             total   = segment_bytes.size();
@@ -1067,8 +1083,15 @@ module feu_tb;
                 end
                 seg_queue.push_back(window);
             end
+            kept = total;
+            if (windows > 256) begin
+                kept = 4096;
+            end else if (keep_override >= 0 && !open && !keep_good(16'(keep_override))) begin
+                kept = 16 * (windows - 1);
+            end
             foreach (segment_updates[k]) begin
-                expect_update(segment_updates[k].id, segment_updates[k].mask, segment_updates[k].kind, 1'b1);
+                kind = segment_updates[k].finish > kept ? DROPPED : segment_updates[k].kind;
+                expect_update(segment_updates[k].id, segment_updates[k].mask, kind, 1'b1);
             end
             segment_bytes.delete();
             segment_updates.delete();
@@ -1626,6 +1649,18 @@ module feu_tb;
 
             start_unit(32'h0000_3000, 64, 32'h0000_0011);
 
+            // Remote updates right behind another update of their bank, so that
+            // each is queued alone from the remote lane. No two share a word,
+            // so each is exactly one bank write.
+            for (int bank = 0; bank < 8; bank++) begin
+                queue_remote(range_base + 8 * 40 + bank, 64'h1 << (4 * bank));
+                queue_remote(range_base + bank, 64'h1 << (4 * bank + 1));
+                queue_remote(range_base + 8 * 41 + bank, 64'h1 << (4 * bank + 2));
+                queue_remote(range_base + 8 + bank, 64'h1 << (4 * bank + 3));
+            end
+            wait_idle();
+            expect_register(REG_UPDATE_COUNT, 32, "UPDATE_COUNT for remote updates of separate words");
+
             // One vertex, 64 remote records back to back, one bit each
             for (int b = 0; b < 64; b++) begin
                 queue_remote(range_base + 77, 64'h1 << b);
@@ -1855,7 +1890,7 @@ module feu_tb;
             list_bytes.push_back(8'h02);
             list_bytes = {list_bytes, 8'hF0, 8'hFF, 8'hFF, 8'hFF, 8'h0F, 8'h20};
             add_raw_bytes();
-            add_update(32'hFFFF_FFF0, mask, OPTIONAL);
+            add_update(32'hFFFF_FFF0, mask, REQUIRED);
             queue_good_list(random_mask(1), DROPPED);
             emit_segment();
             malformed_case("residual ID overflow");
@@ -1866,8 +1901,8 @@ module feu_tb;
             list_bytes.push_back(8'h01);
             list_bytes = {list_bytes, 8'hFE, 8'hFF, 8'hFF, 8'hFF, 8'h0F, 8'h03, 8'h00};
             add_raw_bytes();
-            add_update(32'hFFFF_FFFE, mask, OPTIONAL);
-            add_update(32'hFFFF_FFFF, mask, OPTIONAL);
+            add_update(32'hFFFF_FFFE, mask, DROPPED);
+            add_update(32'hFFFF_FFFF, mask, DROPPED);
             queue_good_list(random_mask(1), DROPPED);
             emit_segment();
             malformed_case("interval end overflow");
@@ -1877,8 +1912,8 @@ module feu_tb;
             put_list_head(mask);
             list_bytes = {list_bytes, 8'h02, 8'h0A, 8'h02, 8'h05, 8'h00, 8'h00};
             add_raw_bytes();
-            add_update(32'd10, mask, OPTIONAL);
-            add_update(32'd11, mask, OPTIONAL);
+            add_update(32'd10, mask, REQUIRED);
+            add_update(32'd11, mask, REQUIRED);
             queue_good_list(random_mask(1), DROPPED);
             emit_segment();
             malformed_case("interval length 0");
@@ -1895,27 +1930,34 @@ module feu_tb;
             put_list_head(mask);
             list_bytes = {list_bytes, 8'h00, 8'h04, 8'h85, 8'h02, 8'h03};
             add_raw_bytes();
-            add_update(32'd261, mask, OPTIONAL);
-            add_update(32'd264, mask, OPTIONAL);
+            add_update(32'd261, mask, REQUIRED);
+            add_update(32'd264, mask, REQUIRED);
             emit_segment();
             malformed_case("segment ends inside the residuals");
 
-            // Segment-level errors: what came before in the segment may or may
-            // not have been decoded when the error is seen
-            for (int k = 0; k < 4; k++) begin
-                queue_good_list(random_mask(1), OPTIONAL);
+            // Framing errors: the windows before the fault are decoded, and a
+            // list cut off at their end keeps what lies wholly before the cut
+            for (int k = 0; k < 6; k++) begin
+                add_short_field_list(random_mask(1));
             end
             emit_segment(0);
             malformed_case("seg_keep zero");
 
-            for (int k = 0; k < 4; k++) begin
-                queue_good_list(random_mask(1), OPTIONAL);
+            for (int k = 0; k < 6; k++) begin
+                add_short_field_list(random_mask(1));
             end
             emit_segment(16'h00FB);
             malformed_case("seg_keep with a hole");
 
+            field_starts    = '{};
+            field_lengths   = '{};
+            field_residuals = '{range_base + random_below(SLICE)};
+            add_field_list(random_mask(1), REQUIRED, 0);
+            emit_segment(0);
+            malformed_case("one-window segment with seg_keep zero");
+
             for (int k = 0; k < 3; k++) begin
-                queue_good_list(random_mask(1), OPTIONAL);
+                queue_good_list(random_mask(1), REQUIRED);
             end
             emit_segment(-1, 1'b1);
             queue_good_list(random_mask(1), REQUIRED);
@@ -1934,9 +1976,9 @@ module feu_tb;
 
             // 257 windows: lists fill exactly 256 windows, then more follow
             while (4096 - segment_bytes.size() > 80) begin
-                queue_good_list(random_mask(1), OPTIONAL, 4);
+                queue_good_list(random_mask(1), REQUIRED, 4);
             end
-            add_list_of_size(4096 - segment_bytes.size(), random_mask(0), OPTIONAL);
+            add_list_of_size(4096 - segment_bytes.size(), random_mask(0), REQUIRED);
             if (segment_bytes.size() != 4096) begin
                 fail($sformatf("bench: 256-window segment holds %0d bytes", segment_bytes.size()));
             end
@@ -1946,9 +1988,619 @@ module feu_tb;
             emit_segment();
             malformed_case("segment of more than 256 windows");
 
+            // Past window 257 the segment is closed, so a seg_first before its
+            // seg_last starts a new segment with no second error
+            while (4096 - segment_bytes.size() > 80) begin
+                queue_good_list(random_mask(1), REQUIRED, 4);
+            end
+            add_list_of_size(4096 - segment_bytes.size(), random_mask(0), REQUIRED);
+            for (int k = 0; k < 3; k++) begin
+                queue_good_list(random_mask(1), DROPPED);
+            end
+            emit_segment(-1, 1'b1);
+            malformed_case("seg_first after window 257");
+
             check_counters("malformed lists");
             sweep_level(32'h0000_0003);
             check_counters("format swept");
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Test: encodings
+        // ---------------------------------------------------------------------
+
+        function automatic int varint_size(longint unsigned value);
+            int size;
+            size = 1;
+            while ((value >> (7 * size)) != 0) begin
+                size++;
+            end
+            return size;
+        endfunction
+
+        // Bytes past the shortest form carry zero groups with bit 7 set, which
+        // the format allows up to five bytes in all.
+        function automatic void put_wide_varint(longint unsigned value, int width);
+            byte unsigned group;
+            for (int k = 0; k < width; k++) begin
+                group = byte'((value >> (7 * k)) & 64'h7F);
+                if (k < width - 1) begin
+                    group = group | 8'h80;
+                end
+                list_bytes.push_back(group);
+            end
+        endfunction
+
+        function automatic void put_field(longint unsigned value, int pad_permille);
+            int width;
+            width = varint_size(value);
+            if (width < 5 && chance(pad_permille)) begin
+                width = random_range(width + 1, 5);
+            end
+            put_wide_varint(value, width);
+        endfunction
+
+        // Encode field_starts, field_lengths and field_residuals as one list.
+        // An interval or residual that passes the top of the ID space is
+        // malformed, and none of its IDs is applied, nor any after it.
+        function automatic void add_field_list(logic [63:0] mask, int kind, int pad_permille);
+            longint unsigned previous;
+            longint unsigned last;
+            int              finish;
+            bit              over;
+
+            list_bytes.delete();
+            put_mask(mask);
+            put_field(field_starts.size(), pad_permille);
+            previous = 0;
+            over     = 1'b0;
+            foreach (field_starts[j]) begin
+                put_field(field_starts[j] - previous, pad_permille);
+                put_field(field_lengths[j], pad_permille);
+                last   = field_starts[j] + field_lengths[j] - 1;
+                finish = segment_bytes.size() + list_bytes.size();
+                over   = over || last > ID_MAX;
+                if (!over && kind != DROPPED) begin
+                    for (longint unsigned id = field_starts[j]; id <= last; id++) begin
+                        add_update(32'(id), mask, kind, finish);
+                    end
+                end
+                previous = last;
+            end
+            put_field(field_residuals.size(), pad_permille);
+            previous = 0;
+            foreach (field_residuals[k]) begin
+                put_field(field_residuals[k] - previous, pad_permille);
+                finish = segment_bytes.size() + list_bytes.size();
+                over   = over || field_residuals[k] > ID_MAX;
+                if (!over) begin
+                    add_update(32'(field_residuals[k]), mask, kind, finish);
+                end
+                previous = field_residuals[k];
+            end
+            add_raw_bytes();
+        endfunction
+
+        function automatic longint unsigned draw_gap();
+            case (random_below(20))
+                0, 1:                   return 0;
+                2, 3, 4, 5, 6, 7, 8, 9: return random_range(1, 8);
+                10, 11, 12, 13, 14, 15: return random_range(9, 300);
+                16, 17, 18:             return random_range(301, 3000);
+                default:                return random_range(1 << 14, 1 << 30);
+            endcase
+        endfunction
+
+        // A multiple of a random power of two, plus a few, below 2^30
+        function automatic longint unsigned draw_aligned();
+            int shift;
+            shift = random_range(4, 29);
+            return (((longint'(random32()) >> 2) >> shift) << shift) + random_range(1, 4);
+        endfunction
+
+        // Half the jumps are aligned, so that their sums carry out of whole
+        // blocks of bits and not only along a run of ones
+        function automatic longint unsigned draw_jump();
+            if (chance(500)) begin
+                return draw_aligned();
+            end
+            return 1 + (longint'(random32()) & ((longint'(1) << random_range(8, 30)) - 1));
+        endfunction
+
+        function automatic longint unsigned draw_length(int longest);
+            case (random_below(10))
+                0, 1, 2, 3: return random_range(1, 4);
+                4, 5, 6, 7: return random_range(5, 16);
+                default:    return random_range(1, longest);
+            endcase
+        endfunction
+
+        function automatic longint unsigned near_slice();
+            longint unsigned id;
+            id = longint'(range_base) - 64 + random_below(SLICE + 128);
+            return id > ID_MAX ? ID_MAX - random_below(64) : id;
+        endfunction
+
+        // Intervals, then residuals, each run starting near the slice and
+        // ending below the top of the ID space
+        function automatic void draw_fields(int intervals_max, int longest, int residuals_max);
+            longint unsigned cursor;
+            longint unsigned length;
+            int              count;
+
+            field_starts.delete();
+            field_lengths.delete();
+            field_residuals.delete();
+
+            cursor = near_slice();
+            count  = random_range(0, intervals_max);
+            for (int j = 0; j < count; j++) begin
+                if (j > 0) begin
+                    cursor += draw_gap();
+                end
+                length = draw_length(longest);
+                if (cursor + length - 1 > ID_MAX) begin
+                    break;
+                end
+                field_starts.push_back(cursor);
+                field_lengths.push_back(length);
+                cursor += length - 1;
+            end
+
+            cursor = near_slice();
+            count  = random_range(0, residuals_max);
+            for (int k = 0; k < count && cursor <= ID_MAX; k++) begin
+                field_residuals.push_back(cursor);
+                cursor += draw_gap();
+            end
+        endfunction
+
+        // Few IDs far apart, so that long varints fill every token slot
+        function automatic void draw_sparse_fields();
+            longint unsigned cursor;
+            longint unsigned length;
+
+            field_starts.delete();
+            field_lengths.delete();
+            field_residuals.delete();
+
+            cursor = near_slice();
+            for (int j = random_range(0, 4); j > 0; j--) begin
+                length = random_range(1, 6);
+                if (cursor + length - 1 > ID_MAX) begin
+                    break;
+                end
+                field_starts.push_back(cursor);
+                field_lengths.push_back(length);
+                cursor += length - 1 + draw_jump();
+            end
+
+            cursor = near_slice();
+            for (int k = random_range(0, 6); k > 0 && cursor <= ID_MAX; k--) begin
+                field_residuals.push_back(cursor);
+                cursor += draw_jump();
+            end
+        endfunction
+
+        function automatic void add_short_field_list(logic [63:0] mask);
+            draw_fields(3, 8, 4);
+            add_field_list(mask, REQUIRED, 200);
+        endfunction
+
+        // Lists are small next to the 4,096-byte limit, so a segment closes at
+        // the first list past windows_max windows.
+        function automatic void queue_field_segment(int windows_max, int intervals_max, int longest,
+                                                    int residuals_max, int pad_permille);
+            int limit;
+            limit = 16 * random_range(1, windows_max);
+            while (segment_bytes.size() < limit) begin
+                draw_fields(intervals_max, longest, residuals_max);
+                add_field_list(random_mask(1), REQUIRED, pad_permille);
+            end
+            emit_segment();
+        endfunction
+
+        // Two intervals of one list meeting at index 1024 of the slice
+        function automatic void add_long_pair(longint unsigned first_length, longint unsigned second_length,
+                                              logic [63:0] mask);
+            longint unsigned middle;
+            middle          = longint'(range_base) + 1024;
+            field_starts    = '{middle - first_length, middle};
+            field_lengths   = '{first_length, second_length};
+            field_residuals = '{};
+            add_field_list(mask, REQUIRED, 0);
+        endfunction
+
+        // One to five intervals and a few residuals, the last interval ending
+        // within 600 IDs of the top or at a random distance below it
+        function automatic void add_top_list(logic [63:0] mask, int pad_permille);
+            longint unsigned last;
+            longint unsigned length;
+            longint unsigned gap;
+            longint unsigned start;
+
+            field_starts.delete();
+            field_lengths.delete();
+            field_residuals.delete();
+            case (random_below(3))
+                0:       last = ID_MAX - random_below(600);
+                1:       last = ID_MAX - (longint'(1) << random_range(10, 31)) + random_below(64);
+                default: last = ID_MAX - draw_aligned();
+            endcase
+            for (int j = random_range(1, 5); j > 0; j--) begin
+                length = random_range(1, 12);
+                gap    = chance(300) ? draw_jump() : random_range(0, 12);
+                start  = last - length + 1;
+                gap    = gap + 64 > start ? 0 : gap;
+                field_starts.push_front(start);
+                field_lengths.push_front(length);
+                last = start - gap;
+            end
+            if (chance(400)) begin
+                start = ID_MAX - random_below(1500);
+                for (int k = random_range(1, 4); k > 0 && start <= ID_MAX; k--) begin
+                    field_residuals.push_back(start);
+                    start += random_range(0, 200);
+                end
+            end
+            add_field_list(mask, REQUIRED, pad_permille);
+        endfunction
+
+        // Intervals that end with one passing the top by up to 40 IDs, or
+        // residuals that end with one above the top, some reached by a long
+        // jump. The fields before it are applied and nothing from it on.
+        function automatic void add_past_top_list(logic [63:0] mask);
+            longint unsigned last;
+            longint unsigned length;
+            longint unsigned start;
+
+            field_starts.delete();
+            field_lengths.delete();
+            field_residuals.delete();
+            last = ID_MAX + random_range(1, 40);
+            if (chance(700)) begin
+                for (int j = random_range(1, 4); j > 0; j--) begin
+                    length = random_range(1, 40);
+                    start  = last - length + 1;
+                    field_starts.push_front(start);
+                    field_lengths.push_front(length);
+                    last = start - (chance(300) && start > 64'h8000_0000 ? draw_jump() : random_range(0, 12));
+                end
+            end else begin
+                for (int k = random_range(1, 5); k > 0; k--) begin
+                    field_residuals.push_front(last);
+                    last = last - (chance(300) && last > 64'h8000_0000 ? draw_jump() : random_range(0, 40));
+                end
+            end
+            add_field_list(mask, REQUIRED, 200);
+        endfunction
+
+        // Three intervals, the third past the top by up to 8 IDs after a long
+        // jump. The first two fill a decode step, so the third is checked
+        // against the base that they leave.
+        function automatic void add_third_past_top_list(logic [63:0] mask);
+            longint unsigned last;
+            longint unsigned length;
+            longint unsigned start;
+
+            field_starts.delete();
+            field_lengths.delete();
+            field_residuals.delete();
+            last = ID_MAX + random_range(1, 8);
+            for (int j = 0; j < 3; j++) begin
+                length = random_range(1, j == 0 ? 8 : 4);
+                start  = last - length + 1;
+                field_starts.push_front(start);
+                field_lengths.push_front(length);
+                last = start - (j == 0 ? draw_jump() : random_range(0, 12));
+            end
+            add_field_list(mask, REQUIRED, 0);
+        endfunction
+
+        // A segment of one to three lists that hold no IDs
+        function automatic void queue_empty_segment();
+            for (int k = random_range(1, 3); k > 0; k--) begin
+                field_starts.delete();
+                field_lengths.delete();
+                field_residuals.delete();
+                add_field_list(random_mask(1), REQUIRED, 200);
+            end
+            emit_segment();
+        endfunction
+
+        // A segment whose first token is already malformed
+        function automatic void queue_failing_segment();
+            put_list_head(random_mask(1));
+            list_bytes = {list_bytes, 8'h00, 8'h80, 8'h80, 8'h80, 8'h80, 8'h80, 8'h01};
+            add_raw_bytes();
+            queue_good_list(random_mask(1), DROPPED);
+            emit_segment();
+        endfunction
+
+        // One jump from an odd multiple of 2^shift, plus a few, to just past
+        // the top, so that the carry out of bit 31 starts in the block at shift.
+        // Repeats of the residual ahead put the jump in the given lane of a
+        // later decode step. A negative lane puts it between two intervals.
+        function automatic void add_jump_past_top_list(int shift, int lane, logic [63:0] mask);
+            longint unsigned past;
+            longint unsigned from;
+            longint unsigned length;
+
+            field_starts.delete();
+            field_lengths.delete();
+            field_residuals.delete();
+            past = ID_MAX + random_range(1, 40);
+            from = (((longint'(random32()) >> shift) | 1) << shift) + random_below(past - ID_MAX);
+            if (lane >= 0) begin
+                repeat (4 + lane) begin
+                    field_residuals.push_back(from);
+                end
+                field_residuals.push_back(past);
+            end else begin
+                length = random_range(1, 8);
+                field_starts.push_back(from - length + 1);
+                field_lengths.push_back(length);
+                length = random_range(1, past - ID_MAX + 6);
+                field_starts.push_back(past - length + 1);
+                field_lengths.push_back(length);
+            end
+            add_field_list(mask, REQUIRED, 100);
+        endfunction
+
+        // A value of exactly width bytes in the shortest form
+        function automatic longint unsigned value_of_width(int width);
+            longint unsigned low;
+            low = width == 1 ? 0 : longint'(1) << (7 * (width - 1));
+            return low + (longint'(random32()) % (width == 5 ? low : (longint'(1) << (7 * width)) - low));
+        endfunction
+
+        // Residuals whose first three varints take total bytes, so that the
+        // fourth, a four-byte varint of the given bits, starts at that byte of
+        // its step. With an interval ahead the residuals start a step of
+        // their own.
+        function automatic void add_width_list(int total, bit with_interval, logic [27:0] pattern,
+                                               logic [63:0] mask);
+            int              widths[3];
+            longint unsigned id;
+            widths = '{1, 1, 1};
+            for (int rest = total - 3; rest > 0; ) begin
+                int slot;
+                slot = random_below(3);
+                if (widths[slot] < 5) begin
+                    widths[slot]++;
+                    rest--;
+                end
+            end
+            field_starts.delete();
+            field_lengths.delete();
+            field_residuals.delete();
+            if (with_interval) begin
+                field_starts.push_back(200);
+                field_lengths.push_back(random_range(1, 4));
+            end
+            id = value_of_width(widths[0]);
+            field_residuals.push_back(id);
+            id += value_of_width(widths[1]);
+            field_residuals.push_back(id);
+            id += value_of_width(widths[2]);
+            field_residuals.push_back(id);
+            id += {pattern[27:21] | 7'h1, pattern[20:0]};
+            field_residuals.push_back(id);
+            for (int k = random_range(0, 3); k > 0; k--) begin
+                id += value_of_width(random_range(4, 5));
+                field_residuals.push_back(id);
+            end
+            add_field_list(mask, REQUIRED, 0);
+        endfunction
+
+        // IDs that cross a power of two under random upper bits, as a run, as
+        // a gap between intervals and as a residual gap
+        function automatic void add_carry_list(int bit_index, logic [63:0] mask);
+            longint unsigned edge_id;
+            edge_id = (longint'(random32()) >> bit_index) << bit_index;
+            if (edge_id < 16 || edge_id > ID_MAX - 16) begin
+                edge_id = longint'(1) << (bit_index < 6 ? 6 : bit_index);
+            end
+            field_starts    = '{edge_id - random_range(1, 6), edge_id + random_range(1, 4)};
+            field_lengths   = '{random_range(1, 8), random_range(1, 8)};
+            if (field_starts[0] + field_lengths[0] > field_starts[1]) begin
+                field_lengths[0] = field_starts[1] - field_starts[0];
+            end
+            field_residuals = '{edge_id - random_range(1, 4), edge_id + random_range(0, 3)};
+            add_field_list(mask, REQUIRED, 300);
+        endfunction
+
+        task automatic run_encodings();
+            longint unsigned start;
+            longint unsigned length;
+            longint unsigned pair_lengths [8][2];
+            int              jump_lanes [3] = '{0, 2, -1};
+
+            start_unit(32'h0040_1800, 64, 32'h0000_0061);
+
+            // Shortest forms at the full window rate
+            for (int k = 0; k < 10; k++) begin
+                queue_field_segment(24, 6, 24, 6, 0);
+            end
+            wait_idle();
+            check_counters("shortest varints");
+
+            // Padded forms, and windows that trickle in so that interval pairs
+            // split across decode steps
+            seg_rate = 50;
+            for (int k = 0; k < 10; k++) begin
+                queue_field_segment(6, 8, 12, 6, 500);
+            end
+            wait_idle();
+            seg_rate = 1000;
+            for (int k = 0; k < 10; k++) begin
+                queue_field_segment(24, 8, 40, 8, 300);
+            end
+            wait_idle();
+            check_counters("padded varints");
+            sweep_level(32'h0000_0061);
+
+            // Long jumps between few IDs, in padded varints
+            for (int k = 0; k < 24; k++) begin
+                draw_sparse_fields();
+                add_field_list(random_mask(1), REQUIRED, 500);
+                if (k % 3 == 2) begin
+                    emit_segment();
+                end
+            end
+            wait_idle();
+            check_counters("long jumps");
+
+            // The fourth token of a step at every start byte
+            for (int total = 3; total <= 15; total++) begin
+                add_width_list(total, 1'b1, 28'hFFF_FFFF, random_mask(1));
+                add_width_list(total, 1'b1, 28'h555_5555, random_mask(1));
+                add_width_list(total, 1'b1, 28'hAAA_AAAA, random_mask(1));
+                add_width_list(total, 1'b0, 28'h555_5555, random_mask(1));
+                add_width_list(total, 1'b0, 28'hAAA_AAAA, random_mask(1));
+                emit_segment();
+            end
+            wait_idle();
+            check_counters("token widths");
+
+            // A malformed list at the start of a segment behind a short one,
+            // so that the flush meets windows of both
+            for (int k = 0; k < 8; k++) begin
+                for (int w = 0; w <= k % 3; w++) begin
+                    add_short_field_list(random_mask(1));
+                end
+                emit_segment();
+                put_list_head(random_mask(1));
+                list_bytes = {list_bytes, 8'h01, 8'h05, 8'h00};
+                add_raw_bytes();
+                while (segment_bytes.size() < 16 * (2 + k % 4)) begin
+                    queue_good_list(random_mask(1), DROPPED);
+                end
+                emit_segment();
+                malformed_case("interval length 0 ahead of a flush");
+            end
+
+            // Interval lengths whose sum carries through every bit up to 12. The
+            // list ahead keeps the decoder busy until the window behind has
+            // arrived, so that both pairs are decoded in one step.
+            pair_lengths = '{'{1, 1}, '{3, 5}, '{127, 129}, '{255, 257}, '{511, 513}, '{1023, 1025},
+                             '{2048, 2048}, '{1365, 2731}};
+            foreach (pair_lengths[p]) begin
+                field_starts    = '{longint'(range_base) + 8 * p};
+                field_lengths   = '{64};
+                field_residuals = '{};
+                add_field_list(64'h1 << (8 * p + 1), REQUIRED, 0);
+                add_long_pair(pair_lengths[p][0], pair_lengths[p][1], 64'h1 << (8 * p));
+                emit_segment();
+            end
+            wait_idle();
+            check_counters("long interval pairs");
+            sweep_level(32'h0000_0062);
+
+            // Carries across every bit of the running ID
+            for (int bit_index = 1; bit_index < 32; bit_index++) begin
+                add_carry_list(bit_index, random_mask(1));
+                add_carry_list(bit_index, random_mask(1));
+                if (bit_index % 4 == 3) begin
+                    emit_segment();
+                end
+            end
+            emit_segment();
+            wait_idle();
+            check_counters("carries");
+
+            // Lists that end at the top of the ID space
+            set_range_base(32'hFFFF_F800);
+            for (int k = 0; k < 60; k++) begin
+                add_top_list(random_mask(1), 200);
+                if (k % 4 == 3) begin
+                    emit_segment();
+                end
+            end
+            wait_idle();
+            check_counters("lists at the top");
+
+            // Fields past the top end the list, after the fields before them
+            // have been applied
+            for (int k = 0; k < 12; k++) begin
+                queue_good_list(random_mask(1), REQUIRED);
+                add_past_top_list(random_mask(1));
+                queue_good_list(random_mask(1), DROPPED);
+                emit_segment();
+            end
+            malformed_case("fields past the top", 12);
+            for (int shift = 4; shift < 32; shift++) begin
+                foreach (jump_lanes[k]) begin
+                    queue_good_list(random_mask(1), REQUIRED);
+                    add_jump_past_top_list(shift, jump_lanes[k] < 0 ? -1 : (shift + jump_lanes[k]) % 4,
+                                           random_mask(1));
+                    queue_good_list(random_mask(1), DROPPED);
+                    emit_segment();
+                end
+            end
+            malformed_case("jump past the top", 28 * $size(jump_lanes));
+            for (int k = 0; k < 16; k++) begin
+                queue_good_list(random_mask(1), REQUIRED);
+                add_third_past_top_list(random_mask(1));
+                queue_good_list(random_mask(1), DROPPED);
+                emit_segment();
+            end
+            malformed_case("third interval past the top", 16);
+
+            // Segments that send nothing to the base stage, after a list
+            // dropped there and after other failing segments, up to past the
+            // count of segments in flight. The segment after them decodes.
+            for (int count = 1; count <= 10; count++) begin
+                field_starts    = '{};
+                field_lengths   = '{};
+                field_residuals = '{ID_MAX - 2, ID_MAX + 8};
+                add_field_list(random_mask(1), REQUIRED, 0);
+                emit_segment();
+                for (int k = 0; k < count; k++) begin
+                    queue_empty_segment();
+                end
+                queue_good_list(random_mask(1), REQUIRED);
+                emit_segment();
+            end
+            malformed_case("empty segments after a dropped list", 10);
+            for (int count = 1; count <= 10; count++) begin
+                for (int k = 0; k < count; k++) begin
+                    queue_failing_segment();
+                end
+                queue_good_list(random_mask(1), REQUIRED);
+                emit_segment();
+            end
+            malformed_case("failing segments in a row", 55);
+
+            // Decoding stops at the error point, so an interval of nearly the
+            // whole ID space behind it is never expanded
+            for (int k = 0; k < 4; k++) begin
+                field_starts    = '{};
+                field_lengths   = '{};
+                field_residuals = '{ID_MAX - random_range(0, 8), ID_MAX + random_range(1, 8)};
+                add_field_list(random_mask(1), REQUIRED, 0);
+                field_starts    = '{random_range(0, 64)};
+                field_lengths   = '{64'hFFFF_FF00};
+                field_residuals = '{};
+                add_field_list(random_mask(1), DROPPED, 0);
+                emit_segment();
+            end
+            malformed_case("huge interval behind an error", 4);
+            for (int k = 0; k < 4; k++) begin
+                queue_good_list(random_mask(1), REQUIRED);
+                length          = random_range(5, 16);
+                start           = 64'hFFFF_FF00 - random_below(256);
+                field_starts    = '{start, start + length - 1 + random_range(0, 3)};
+                field_lengths   = '{length, 64'h200 + random_below(256)};
+                field_residuals = '{};
+                add_field_list(random_mask(1), REQUIRED, 0);
+                queue_good_list(random_mask(1), DROPPED);
+                emit_segment();
+            end
+            malformed_case("second interval past the top", 4);
+            check_counters("intervals past the top");
+            sweep_level(32'h0000_0063);
+            check_counters("encodings swept");
         endtask
 
         // ---------------------------------------------------------------------
@@ -2411,6 +3063,19 @@ module feu_tb;
             phase_shift = 2;
             wait_cycles(2);
             expect_register(REG_RANGE_BASE, 32'h0, "RANGE_BASE after a phase shift");
+
+            // Phase moved by a high cycle at each offset from a read, so that a
+            // response is owed across the stretched bus cycle
+            for (int offset = 0; offset < 8; offset++) begin
+                axi_read_start(REG_LEVEL);
+                wait_cycles(offset);
+                phase_shift = 2;
+                axi_read_finish(value, resp);
+                if (value !== level_value || resp !== RESP_OKAY) begin
+                    fail($sformatf("LEVEL read across a phase shift gave %h (%b), expected %h", value, resp,
+                                   level_value));
+                end
+            end
             ri_auto_rate = 0;
             wait_idle();
             check_counters("after bus reset");
@@ -2581,6 +3246,11 @@ module feu_tb;
             check_counters("source count 3");
             sweep_level(32'h0000_0052);
             set_source_count(64);
+
+            // The sweep cleared next whole, so the inactive sources do not
+            // come back once SOURCE_COUNT rises
+            sweep_level(32'h0000_0055);
+
             for (int v = 0; v < 16; v++) begin
                 queue_remote(range_base + 100 + 13 * v, 64'hFF << (v % 4));
             end
@@ -2694,6 +3364,7 @@ module feu_tb;
             "commands":     begin watchdog_edges = 40000; sequences.run_commands();     end
             "resets":       begin watchdog_edges = 40000; sequences.run_resets();       end
             "registers":    begin watchdog_edges = 40000; sequences.run_registers();    end
+            "encodings":    begin watchdog_edges = 60000; sequences.run_encodings();    end
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
