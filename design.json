@@ -61,7 +61,8 @@
       "+test=batches +seed=7",
       "+test=commands +seed=8",
       "+test=resets +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=encodings +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
