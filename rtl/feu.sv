@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module feu #(
-    parameter int QUEUE_DEPTH = 6
+    parameter int QUEUE_DEPTH = 7
 ) (
     input  logic         clk,
     input  logic         rst_n,

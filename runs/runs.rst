@@ -54,3 +54,12 @@ SS and FF. Each run has a short record beside this file.
      - n/a
      - 23,221 (placed design area)
      - r04_decoder_timing.rst
+   * - r05 sizing after clock gating, depths 6 to 8
+     - synthesis
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,224 to 7,981
+     - r05_depth_after_gating.rst
