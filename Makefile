@@ -62,7 +62,7 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 # both see the same text.
 define synthesize
 	$(if $(RTL_FILES),,$(error no RTL files: design.json is missing or lists none))
-	rm -rf $@ $(@D)/stages $(@D)/source
+	rm -rf $@ $(@D)/stages $(@D)/hints $(@D)/source
 	mkdir -p $(@D)/source
 	cp --parents $(RTL_FILES) $(@D)/source
 	printf '$(@D)/source/%s\n' $(RTL_FILES) > $(@D)/rtl.f
@@ -98,29 +98,47 @@ depths: $(foreach depth,$(DEPTHS),$(SYN_DIR)/depth-$(depth)/feu.v)
 # -----------------------------------------------------------------------------
 
 # The layout stages, from floorplan to GDS, and the project's own checks come
-# from these. They may set EQUIV_NETLIST to the last netlist, EARLY_INPUT to
-# the placed DEF, FLOW_RESULTS to the final results and CLEAN_DIRS to their
-# folders.
+# from these. They may set EQUIV_NETLIST to the last netlist that CI builds,
+# FINAL_NETLIST to the routed one, EARLY_INPUT to the placed DEF, FLOW_RESULTS
+# to the final results and CLEAN_DIRS to their folders.
 include flow/flow.mk flow/route.mk flow/checks.mk
 
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
 
-EQUIV_NETLIST ?= $(SYN_DIR)/feu.v
+EQUIV_NETLIST   ?= $(SYN_DIR)/feu.v
+FINAL_NETLIST   ?= $(SYN_DIR)/feu.v
+FINAL_EQUIV_DIR := $(BUILD)/equiv-final
+
+# Stamp of a check's inputs and the check itself. Arguments: netlist.
+equiv_inputs = { $(EQUIV_VERSION); echo $(PARAMETERS) $(1); \
+                 sha256sum $(SYN_DIR)/feu.v $(1) $(RTL_FILES) tools/equiv.sh tools/tools.mk; }
+equiv_run    = $(EQUIV) $(1) $(SYN_DIR)/hints $(@D) $(SYN_DIR)/rtl.f $(PARAMETERS)
 
 $(EQUIV_DIR)/inputs.sha: $(SYN_DIR)/feu.v $(EQUIV_NETLIST) FORCE
 	@mkdir -p $(@D)
-	@{ $(EQUIV_VERSION); echo $(PARAMETERS) $(EQUIV_NETLIST); sha256sum $(SYN_DIR)/feu.v $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.sh tools/tools.mk; } > $@.new
+	@$(call equiv_inputs,$(EQUIV_NETLIST)) > $@.new
 	@$(keep_if_changed)
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	rm -f $@
-	$(EQUIV) $(EQUIV_NETLIST) $(SYN_DIR)/stages $(EQUIV_DIR) $(SYN_DIR)/rtl.f $(PARAMETERS)
+	$(call equiv_run,$(EQUIV_NETLIST))
 	cp $< $@
 
-.PHONY: equiv
-equiv: $(EQUIV_DIR)/passed
+$(FINAL_EQUIV_DIR)/inputs.sha: $(SYN_DIR)/feu.v $(FINAL_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@$(call equiv_inputs,$(FINAL_NETLIST)) > $@.new
+	@$(keep_if_changed)
+
+$(FINAL_EQUIV_DIR)/passed: $(FINAL_EQUIV_DIR)/inputs.sha
+	rm -f $@
+	$(call equiv_run,$(FINAL_NETLIST))
+	cp $< $@
+
+.PHONY: equiv equiv-final
+equiv:       $(EQUIV_DIR)/passed
+equiv-final: $(FINAL_EQUIV_DIR)/passed
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -144,10 +162,10 @@ signoff: all
 # -----------------------------------------------------------------------------
 
 .PHONY: all clean
-all: synth $(FLOW_RESULTS) equiv
+all: synth $(FLOW_RESULTS) equiv equiv-final
 
 clean:
-	rm -rf $(SYN_DIR) $(EQUIV_DIR) $(CLEAN_DIRS)
+	rm -rf $(SYN_DIR) $(EQUIV_DIR) $(FINAL_EQUIV_DIR) $(CLEAN_DIRS)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -166,6 +184,6 @@ ci-docs:
 	python3 scripts/check_docs.py doc/*.rst
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function -j 6
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 6
 
 ci: ci-model ci-docs ci-function place check-floorplan equiv early check-slvt check-scan-shift check-xprop

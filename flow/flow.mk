@@ -32,11 +32,11 @@ $(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/settings.tcl
 # Placement
 # -----------------------------------------------------------------------------
 
-$(PNR_DIR)/place.odb: $(PNR_DIR)/pdn.odb $(PNR_SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl
+# The DEF and netlist are written by the same run, so that every stage behind
+# them sees them change.
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v &: $(PNR_DIR)/pdn.odb $(PNR_SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl
 	$(call run_stage,flow/place.tcl,place)
 	grep -h "^worst slack\|^tns\|^place:" $(PNR_DIR)/place.log
-
-$(PNR_DIR)/place.def $(PNR_DIR)/place.v: $(PNR_DIR)/place.odb
 
 # -----------------------------------------------------------------------------
 # Picture and floorplan check

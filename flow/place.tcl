@@ -47,7 +47,9 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # Design repair
 # -----------------------------------------------------------------------------
 
+# A buffer of its own at every port that switches
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 
 # Setup repair is run here as well as after the clock tree, because the
@@ -71,6 +73,8 @@ set report_file $build_dir/place_timing.rpt
 report_worst_slack -max -digits 1 > $report_file
 report_tns -digits 1 >> $report_file
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay max -from [all_inputs -no_clocks] -digits 1 >> $report_file
+report_checks -path_delay max -to [all_outputs] -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_design_area >> $report_file
 # Worst setup slack of each unit, banks taken together
@@ -111,6 +115,12 @@ foreach unit [lsort [array names unit_worst]] {
 }
 close $slack_report
 puts [exec cat $build_dir/place_slack.rpt]
+
+# Worst slack of the port paths
+set input_path  [lindex [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -sort_by_slack] 0]
+set output_path [lindex [find_timing_paths -to [all_outputs] -path_delay max -sort_by_slack] 0]
+puts [format "worst slack inputs %.1f"  [get_property $input_path slack]]
+puts [format "worst slack outputs %.1f" [get_property $output_path slack]]
 
 puts "place: [expr {[clock seconds] - $start_time}] s"
 report_worst_slack -max -digits 1

@@ -53,11 +53,11 @@ FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ROUTE_DIR)/eco.odb,$(ROUTE_DIR)/route.
 # Finish
 # -----------------------------------------------------------------------------
 
-$(ROUTE_DIR)/final.odb: $(FINISH_INPUT) flow/finish.tcl $(ROUTE_INPUTS)
+# One run writes the database, DEF and netlist, so that the GDS and the
+# equivalence check are redone whenever the layout changes.
+$(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v &: $(FINISH_INPUT) flow/finish.tcl $(ROUTE_INPUTS)
 	ROUTED_DB=$(FINISH_INPUT) $(call route_stage,flow/finish.tcl,finish)
 	$(call route_figures,finish)
-
-$(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v: $(ROUTE_DIR)/final.odb
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -94,5 +94,6 @@ finish:      $(ROUTE_DIR)/final.odb
 gds:         $(ROUTE_DIR)/feu.gds
 route-image: $(ROUTE_DIR)/route.png
 
-FLOW_RESULTS += $(ROUTE_DIR)/feu.gds $(ROUTE_DIR)/final.v
-CLEAN_DIRS   += $(ROUTE_DIR)
+FINAL_NETLIST ?= $(ROUTE_DIR)/final.v
+FLOW_RESULTS  += $(ROUTE_DIR)/feu.gds $(ROUTE_DIR)/final.v
+CLEAN_DIRS    += $(ROUTE_DIR)

@@ -126,11 +126,87 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # Each level drives at most scan_en_fanout loads from a buffer at their centre.
 # The leaves follow the chain order, so that each group lies close together.
 set scan_en_master [$db findMaster $scan_en_buffer]
+set scan_en_net    [[$block findBTerm scan_en] getNet]
+
+# Synthesis ties the test enable of the clock gates that it infers low. Every
+# gate's test enable joins the tree, so that in shift each gate is open and
+# every register sees each scan clock edge. A gate's leaf follows the nearest
+# of its own registers in the chain order.
+set chain_position [dict create]
+set position 0
+foreach flops $chains {
+    foreach flop $flops {
+        dict set chain_position [$flop getName] $position
+        incr position
+    }
+}
+
+set gate_loads [dict create]
+set gate_count 0
+set tie_nets   [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp $clock_gate_pattern [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm $gate_test_pin]
+    set net [$pin getNet]
+    if {$net ne "NULL" && $net ne $scan_en_net} {
+        set driver_masters {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend driver_masters [[[$iterm getInst] getMaster] getName]
+            }
+        }
+        if {[llength $driver_masters] != 1 || ![string match TIELO* [lindex $driver_masters 0]]} {
+            error "[$inst getName]: test enable on [$net getName], which no tie-low cell drives"
+        }
+        dict set tie_nets [$net getName] $net
+    }
+    if {$net ne "NULL"} {
+        $pin disconnect
+    }
+
+    lassign [instance_centre $inst] gate_x gate_y
+    set nearest  $position
+    set distance Inf
+    set clock_net [[$inst findITerm $gate_clock_pin] getNet]
+    if {$clock_net ne "NULL"} {
+        foreach iterm [$clock_net getITerms] {
+            set flop [$iterm getInst]
+            if {![dict exists $chain_position [$flop getName]]} continue
+            lassign [instance_centre $flop] flop_x flop_y
+            set length [expr {abs($flop_x - $gate_x) + abs($flop_y - $gate_y)}]
+            if {$length < $distance} {
+                set distance $length
+                set nearest  [dict get $chain_position [$flop getName]]
+            }
+        }
+    }
+    dict lappend gate_loads $nearest [list $pin $gate_x $gate_y]
+    incr gate_count
+}
+
+# Tie cells left with no load go.
+dict for {name net} $tie_nets {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy [[lindex $iterms 0] getInst]
+        odb::dbNet_destroy $net
+    }
+}
+
+# Leaves in chain order, each gate behind its nearest register
 set loads {}
+set position 0
 foreach flops $chains {
     foreach flop $flops {
         lappend loads [list [$flop findITerm SE] {*}[instance_centre $flop]]
+        if {[dict exists $gate_loads $position]} {
+            lappend loads {*}[dict get $gate_loads $position]
+        }
+        incr position
     }
+}
+if {[dict exists $gate_loads $position]} {
+    lappend loads {*}[dict get $gate_loads $position]
 }
 
 set level 0
@@ -161,7 +237,6 @@ while {[llength $loads] > $scan_en_fanout} {
     set loads $next_loads
     incr level
 }
-set scan_en_net [[$block findBTerm scan_en] getNet]
 foreach load $loads {
     [lindex $load 0] connect $scan_en_net
 }
@@ -189,4 +264,4 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
 }
 close $order
-puts "scan enable tree: $level levels of $scan_en_buffer"
+puts "scan enable tree: $level levels of $scan_en_buffer, $gate_count clock gates"

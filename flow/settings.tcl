@@ -183,6 +183,11 @@ set strap_m9_offset    5.0
 set cut_pitch_m5_m8    {0.078 0.078}
 set cut_pitch_m8_m9    {0.114 0.114}
 
+# A stack from M5 to M8 across the whole 1.6 um strap leaves M6 pads taller
+# than the 0.64 um that M6 allows (M6.W.2) and V7 cuts without enclosure
+# (V7.M7.EN.1). Six rows of cuts keep the pads 0.44 um tall.
+set cut_rows_m5_m8     6
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
@@ -198,9 +203,13 @@ set scan_strip_flops   150
 set scan_out_buffer    BUFx2_ASAP7_75t_R
 set scan_en_buffer     BUFx4_ASAP7_75t_R
 set scan_en_fanout     24
+set clock_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(R|L|SL)$}
+set gate_test_pin      SE
+set gate_clock_pin     GCLK
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
 set place_density      0.62
+set port_buffer        BUFx2_ASAP7_75t_R

@@ -39,11 +39,24 @@ foreach clock $clock_names {
             lappend nets [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
         }
     }
+    set source_nets($clock) $nets
+}
+
+# A clock's walk stops where another clock begins, at the bus clock's gate.
+foreach clock $clock_names {
+    set stop_nets {}
+    foreach other $clock_names {
+        if {$other ne $clock} {
+            lappend stop_nets {*}[lmap net $source_nets($other) {$net getName}]
+        }
+    }
     set tree_buffers($clock) 0
+    set tree_gates($clock)   0
     set tree_sinks($clock)   0
-    foreach net $nets {
-        set network [clock_network $net]
+    foreach net $source_nets($clock) {
+        set network [clock_network $net $stop_nets]
         incr tree_buffers($clock) [dict get $network buffers]
+        incr tree_gates($clock)   [dict get $network gates]
         incr tree_sinks($clock)   [dict get $network sinks]
     }
     if {$tree_buffers($clock) == 0} {
@@ -86,7 +99,7 @@ foreach clock $clock_names {
                 $check [set ${check}_skew] $source $target]
         }
         lappend rows [list $clock [string toupper $corner] $tree_sinks($clock) $tree_buffers($clock) \
-            $earliest $latest $setup_skew $hold_skew]
+            $tree_gates($clock) $earliest $latest $setup_skew $hold_skew]
     }
 }
 
@@ -94,7 +107,7 @@ foreach clock $clock_names {
 # Table
 # -----------------------------------------------------------------------------
 
-set columns {Clock Corner Sinks Buffers {Earliest (ps)} {Latest (ps)} {Setup skew (ps)} {Hold skew (ps)}}
+set columns {Clock Corner Sinks Buffers Gates {Earliest (ps)} {Latest (ps)} {Setup skew (ps)} {Hold skew (ps)}}
 set widths  {}
 foreach column $columns {
     lappend widths [expr {max([string length $column], 8)}]

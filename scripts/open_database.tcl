@@ -64,10 +64,11 @@ proc is_repeater {master_name} {
 }
 
 # Walks the clock from a net down to its sinks and returns a dict with the
-# counts of tree buffers and sinks. A clock gate starts a clock of its own, so
-# the walk stops there and the gate counts as neither.
-proc clock_network {net} {
+# counts of tree buffers, clock gates and sinks. The walk passes through clock
+# gates but stops at the nets named in stop_nets, where another clock begins.
+proc clock_network {net {stop_nets {}}} {
     set buffers 0
+    set gates   0
     set sinks   0
     set pending [list $net]
     while {[llength $pending]} {
@@ -76,22 +77,33 @@ proc clock_network {net} {
             if {![$iterm isInputSignal]} continue
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match ICG* $master]} {
+            set gate   [string match ICG* $master]
+            if {!$gate && ![is_repeater $master]} {
+                incr sinks
                 continue
             }
-            if {[is_repeater $master]} {
-                incr buffers
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
+            set outputs {}
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend outputs [$output getNet]
+                }
+            }
+            if {$gate} {
+                set other_clock 0
+                foreach output $outputs {
+                    if {[$output getName] in $stop_nets} {
+                        set other_clock 1
                     }
                 }
+                if {$other_clock} continue
+                incr gates
             } else {
-                incr sinks
+                incr buffers
             }
+            lappend pending {*}$outputs
         }
     }
-    return [dict create buffers $buffers sinks $sinks]
+    return [dict create buffers $buffers gates $gates sinks $sinks]
 }
 
 set clock_bterm [$block findBTerm $clock_port]

@@ -7,6 +7,15 @@ include = "signoff/feu.limits.toml"
 design  = "design.json"
 
 # -----------------------------------------------------------------------------
+# Files
+# -----------------------------------------------------------------------------
+
+[files]
+synth = "build/syn/feu.v"
+def   = "build/route/final.def"
+gds   = "build/route/feu.gds"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
@@ -44,11 +53,6 @@ reason = "the layout swaps in scan flops and stitches the eight chains, so the R
 # -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
 
 [[allow]]
 what   = "unread_input"
