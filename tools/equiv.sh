@@ -7,7 +7,7 @@
 set -euo pipefail
 
 netlist=$1
-stages=$2
+hints=$2
 work_link=$3
 file_list=$4
 shift 4
@@ -24,7 +24,7 @@ mkdir -p "$work/in"
 # Inputs
 # -----------------------------------------------------------------------------
 
-cp -r "$stages" "$work/in/stages"
+cp -r "$hints" "$work/in/hints"
 
 # The scan outputs carry chain data that the RTL ties low, so they leave both
 # designs. The netlist copy keeps their drivers on internal wires.
@@ -73,7 +73,8 @@ fi
 # -----------------------------------------------------------------------------
 
 # Only clk is a clock input. The bus clock is a gated branch of it, so the
-# glitch rule on clocks is off and the clock gates are compared as cells.
+# glitch rule on clocks is off. The gates that synthesis inferred stand for
+# the enables of their registers.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -84,10 +85,11 @@ liberty_files: [$lib_list]
 mode:          replace
 golden_x:      $golden_x
 coarse_cells:  true
+clock_gates:   as_enables
 clock:         ['clk']
 control_rule:  off
 constants:     {scan_en: 0}
-hints:         ['in/stages']
+hints:         ['in/hints']
 threads:       ${EQUIV_THREADS:-4}
 budget_wall_s: ${EQUIV_BUDGET_S:-1800}
 report_json:   'report.json'

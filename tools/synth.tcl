@@ -29,8 +29,7 @@ flow_source $platform/setRC.tcl
 # -----------------------------------------------------------------------------
 
 # Weak cells as the platform bars them, scan flops (the layout swaps them in),
-# flops without a scan twin, latches, and clock gates other than the ICGx1
-# that the RTL places.
+# flops without a scan twin, latches, and clock gates other than the ICGx1.
 set_dont_use {
     *x1p*_ASAP7*
     *xp*_ASAP7*
@@ -66,6 +65,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Register groups with an enable get an ICGx1 in place of their multiplexer.
+# The inferred gates have SE tied low, and scan stitching moves it to scan_en.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set_clock_gating -cells $clock_gate_cell
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # -----------------------------------------------------------------------------
@@ -73,6 +77,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # -----------------------------------------------------------------------------
 
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 write_netlist $out_dir/feu.v
 
@@ -85,16 +90,18 @@ report_cell_usage           > $out_dir/cells.txt
 report_checks -path_count 4 > $out_dir/paths.txt
 report_estimate             > $out_dir/estimate.txt
 
-set cells     0
-set registers 0
-set area      0.0
-set by_vt     [dict create R 0 L 0 SL 0]
+set cells       0
+set registers   0
+set clock_gates 0
+set area        0.0
+set by_vt       [dict create R 0 L 0 SL 0]
 foreach cell [get_cells *] {
     if {[get_property $cell is_macro]} continue
     set master [get_property $cell ref_name]
     incr cells
     set area [expr {$area + [get_property $cell area]}]
     if {[string match DFF* $master]} { incr registers }
+    if {$master eq $clock_gate_cell} { incr clock_gates }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} { dict incr by_vt $vt }
 }
 
@@ -102,6 +109,7 @@ set channel [open $out_dir/summary.txt w]
 puts $channel [format "%-16s %s"     parameters  [expr {[llength $parameters] ? $parameters : "default"}]]
 puts $channel [format "%-16s %d"     cells       $cells]
 puts $channel [format "%-16s %d"     registers   $registers]
+puts $channel [format "%-16s %d"     clock_gates $clock_gates]
 puts $channel [format "%-16s %.1f"   cell_area   $area]
 puts $channel [format "%-16s %.1f"   ideal_slack [worst_slack -max]]
 puts $channel [format "%-16s %s"     clocks      [lmap clock [all_clocks] {get_name $clock}]]

@@ -17,7 +17,7 @@ SYNTH_VERSION   := gatesyn --version
 # Equivalence
 # -----------------------------------------------------------------------------
 
-# Arguments: netlist, synthesis stages, work folder, RTL file list, then
+# Arguments: netlist, synthesis hints, work folder, RTL file list, then
 # NAME=VALUE parameters of the top.
 EQUIV_THREADS   := 4
 EQUIV_BUDGET_S  := 1800
