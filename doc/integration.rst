@@ -44,15 +44,16 @@ spaced round it.
 2.2 West edge
 ~~~~~~~~~~~~~
 
-The west edge carries 126 pins at an average pitch of 1.9 um. They run from
-south to north in the order below.
+The west edge carries 126 pins on M4 at a pitch of 0.576 um, centred in
+the span below the lowest macro row. They run from north to south in the
+order below.
 
 ==============  ====  ==========================================================================
 Group           Pins  Order
 ==============  ====  ==========================================================================
-Control         2     ``rst_n``, ``axi_phase``
 AXI4-Lite       107   ``s_axi_aresetn``, then the AW, W, B, AR and R channels, each with its
                       data bits ascending before its valid and ready
+Control         2     ``rst_n``, ``axi_phase``
 Scan            17    ``scan_en``, ``scan_in[0..7]``, ``scan_out[0..7]``
 ==============  ====  ==========================================================================
 
@@ -131,7 +132,7 @@ None of them is kept in the repository.
 View             Format              Content
 ===============  ==================  ===============================================================
 Layout           GDS                 Routed block with its standard cells
-Abstract         LEF                 Outline, pins, M1 to M7 blockages, M9 supply straps
+Abstract         LEF                 Outline, pins, M1 to M9 blockages, M9 supply pins
 Timing model     Liberty             One file per corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C),
                                      FF (0.77 V, 0 C)
 Netlist          Verilog             Final netlist with scan chains stitched
@@ -143,6 +144,66 @@ Bus plan         Table               Stations, layers, repeaters and routed slac
 The platform provides the SRAM macros as LEF, Liberty and simulation models
 only, with no layout. The block's GDS therefore holds them as abstract
 cells, which the chip's SRAM layouts replace when the top is merged.
+
+6.1 Build and checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the views into ``build/views`` from the finished
+layout and then checks them. It reruns no layout stage. The files and their
+corners are listed below.
+
+=================  ============  ==========================================
+File               View          Corner or mode
+=================  ============  ==========================================
+``feu.gds``        Layout        All
+``feu.lef``        Abstract      All
+``feu_ss.lib``     Timing model  SS (0.63 V, 100 C), functional
+``feu_tt.lib``     Timing model  TT (0.70 V, 25 C), functional
+``feu_ff.lib``     Timing model  FF (0.77 V, 0 C), functional
+``feu.v``          Netlist       All
+``feu.spef``       Parasitics    All, from the kit's one set of rules
+``feu_func.sdc``   Constraints   Functional
+``feu_shift.sdc``  Constraints   Scan shift
+=================  ============  ==========================================
+
+Each timing model is written in a session of its own with only its
+corner's libraries loaded, from the functional constraints and the routed
+parasitics. With ``scan_en`` held low, shift mode is not in the models and
+is timed at the top from the netlist, the SPEF and ``feu_shift.sdc``. Every
+input has setup and hold arcs to ``clk`` except ``scan_en`` and the unused
+byte-offset bits ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``, which
+have no load. Each clock-to-output arc is given twice, and the group with
+an ``sdf_cond`` holds the early delays.
+
+The two SDC files are the block's constraints without their
+``set_driving_cell`` line. That line names a slow-corner buffer, which the
+timing model would count into every arc at every corner, so the top must
+set the real drivers. The files still source ``/opt/signoff/sdc.tcl`` for
+the port budgets.
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so
+the top meets the block only at its edge pins and at the VDD and VSS
+straps on M9.
+
+The check fails the target when a view is missing, when the ports of the
+abstract or of a timing model differ from the netlist's in name or
+direction, when a signal pin leaves its planned edge, layer or order, when
+an input lacks its setup and hold arcs, when the SDC files differ from the
+constraints by more than the driving cell, or when a clock-to-output delay
+does not fall from SS through TT to FF at every output. It passed on the
+current layout with the figures below, read at the first point of each
+table (no input slew, least load). It also failed, as it should, on
+copies with a pin removed from a model, with the SS and FF models swapped,
+with a pin moved off its edge or out of order, with a model missing and
+with an SDC that kept its driving cell.
+
+=======  ===============================  ==========================
+Corner   Clock to ``fr_data[112]`` (ps)   Clock insertion, max (ps)
+=======  ===============================  ==========================
+SS       576.3                            257.8
+TT       391.6                            193.3
+FF       288.6                            159.4
+=======  ===============================  ==========================
 
 -------------------
 7 Power and IR drop
