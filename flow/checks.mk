@@ -37,7 +37,10 @@ CHECK_LEFS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
 # Limits
 # -----------------------------------------------------------------------------
 
-SLVT_LIMIT_PCT := 28
+SLVT_LIMIT_PCT      := 28
+CLOCK_BOUND_CORNER  := ss
+CLOCK_INSERTION_PS  := 300
+CLOCK_SKEW_PS       := 40
 
 # -----------------------------------------------------------------------------
 # Check runner
@@ -109,7 +112,8 @@ check-clock-report:
 	$(call require_variable,PNR)
 	$(call run_check,clock_report,$(CHECK_DIR)/clock_report.log,\
 	    env CHECK_DB=$(CLOCK_DB) CHECK_CORNERS="ss tt" CHECK_REPORT=$(CHECK_DIR)/clock_report.rst \
-	    CHECK_SPEF=$(CHECK_DIR)/clock_report.spef \
+	    CHECK_SPEF=$(CHECK_DIR)/clock_report.spef CHECK_BOUND_CORNER=$(CLOCK_BOUND_CORNER) \
+	    CHECK_MAX_INSERTION_PS=$(CLOCK_INSERTION_PS) CHECK_MAX_SKEW_PS=$(CLOCK_SKEW_PS) \
 	    $(PNR) -no_init -exit scripts/clock_report.tcl,^clock_report: PASS,^clock_report: PASS)
 	@cat $(CHECK_DIR)/clock_report.rst
 
@@ -133,8 +137,33 @@ check-bus-plan:
 	    --netlist $(BUS_PLAN_NETLIST) --database $(CHECK_LAYOUT).odb --output $(CHECK_DIR)/bus_plan.rst
 
 # -----------------------------------------------------------------------------
+# Floorplan of the latest layout
+# -----------------------------------------------------------------------------
+
+# The floorplan check of flow.mk, on the latest layout and without building
+# it. On the routed design it also holds utilization to the repair limit.
+.PHONY: check-layout-floorplan
+check-layout-floorplan:
+	$(call run_check,check_floorplan,$(CHECK_DIR)/floorplan.log,\
+	    env CHECK_DEF=$(CHECK_LAYOUT).def \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl,^check_floorplan: PASS,^FAIL \|utilization\|^check_floorplan: PASS)
+
+# -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
 
 .PHONY: checks
-checks: check-scan-shift check-xprop check-slvt check-clock-report check-bus-plan
+checks: check-scan-shift check-xprop check-slvt check-clock-report check-bus-plan check-layout-floorplan
+
+# -----------------------------------------------------------------------------
+# Checks on bad inputs
+# -----------------------------------------------------------------------------
+
+NEGATIVE_DIR ?= build/negative
+
+# Each own check is run on a broken copy of its input, or against a lowered
+# limit, and must fail there with its own line.
+.PHONY: check-negative
+check-negative:
+	python3 scripts/negative_checks.py --output $(NEGATIVE_DIR) --placed $(PNR_DIR)/place \
+	    --netlist $(CHECK_LAYOUT).v --order $(SCAN_ORDER) --views $(or $(VIEWS_DIR),build/views) --rtl $(CHECK_RTL)

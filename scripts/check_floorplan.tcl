@@ -1,9 +1,9 @@
 # -----------------------------------------------------------------------------
 # check_floorplan.tcl
-# Placed design held to the floorplan and scan targets
+# Layout held to the floorplan and scan targets
 # -----------------------------------------------------------------------------
 
-source flow/settings.tcl
+source flow/route_settings.tcl
 
 set def_file [setting_from_env CHECK_DEF $build_dir/place.def]
 
@@ -23,8 +23,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set tech  [[ord::get_db] getTech]
 
 set failures 0
+set checks   0
 proc check {condition message} {
-    global failures
+    global failures checks
+    incr checks
     if {[uplevel 1 [list expr $condition]]} {
         puts "pass  $message"
     } else {
@@ -67,13 +69,25 @@ set aspect [expr {$core_height / $core_width}]
 check {abs($aspect - $aspect_ratio) <= $aspect_tolerance * $aspect_ratio} \
     [format "core aspect %.3f against %.2f" $aspect $aspect_ratio]
 
+proc is_fill {master_name} {
+    foreach pattern $::fill_cells {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
+set fills      0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[is_fill [$master getName]]} {
+        incr fills
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
     } else {
@@ -84,6 +98,11 @@ set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)
 check {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + $utilization_growth} \
     [format "utilization %.1f%% within %.0f%% to %.0f%%" [expr {100 * $utilization}] \
         [expr {100 * ($target_utilization - 0.01)}] [expr {100 * ($target_utilization + $utilization_growth)}]]
+
+set utilization_limit [setting_from_env CHECK_MAX_UTILIZATION $max_utilization]
+check {100 * $utilization <= $utilization_limit} \
+    [format "utilization %.1f%% within the repair limit of %g%% (%d fill cells not counted)" \
+        [expr {100 * $utilization}] $utilization_limit $fills]
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -257,7 +276,7 @@ check {$south_layers eq $south_pin_layer && $west_layers eq $west_pin_layer} \
 # -----------------------------------------------------------------------------
 
 proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
-proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+proc is_repeater {inst} { regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName] }
 
 # Follows a net through repeaters to the next scan input or scan output.
 proc next_in_chain {net} {
@@ -364,12 +383,14 @@ check {[[$tech findLayer [top_of_range $clock_layers]] getRoutingLevel] <= $top_
     "clock layers $clock_layers end at $top_signal_layer or below"
 
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
             incr high_wires
             break
         }
@@ -395,8 +416,8 @@ check {$high_pins == 0} "$high_pins signal pins above $top_signal_layer"
 # -----------------------------------------------------------------------------
 
 if {$failures} {
-    puts "floorplan check: $failures failed"
+    puts "check_floorplan: FAIL $failures of $checks items in $def_file"
     exit 1
 }
-puts "floorplan check: all passed"
+puts "check_floorplan: PASS $checks items in $def_file"
 exit 0

@@ -15,6 +15,19 @@ if {[catch {source scripts/open_database.tcl} message]} {
 
 set report_file [setting_from_env CHECK_REPORT build/checks/clock_report.rst]
 
+# -----------------------------------------------------------------------------
+# Bounds
+# -----------------------------------------------------------------------------
+
+set bound_corner     [setting_from_env CHECK_BOUND_CORNER ""]
+set max_insertion_ps [setting_from_env CHECK_MAX_INSERTION_PS ""]
+set max_skew_ps      [setting_from_env CHECK_MAX_SKEW_PS ""]
+if {$bound_corner ni $check_corners || ![string is double -strict $max_insertion_ps] ||
+        ![string is double -strict $max_skew_ps]} {
+    give_up "bounds not set: corner '$bound_corner' of '$check_corners', insertion '$max_insertion_ps',\
+        skew '$max_skew_ps'"
+}
+
 if {!$clock_tree_built} {
     give_up "$database_file has no clock tree: $clock_port drives [dict get $core_clock_network sinks] sinks directly"
 }
@@ -79,27 +92,73 @@ proc report_text {command} {
     return $text
 }
 
-set rows  {}
-set pairs {}
+proc worst_skew {clock corner check} {
+    set text [report_text [list report_clock_skew -$check -clock $clock -corner $corner -digits 1]]
+    if {![regexp "source latency (\\S+).*target latency (\\S+).*\\s(-?\[0-9.\]+) $check skew" \
+            $text -> source target skew]} {
+        give_up "clock $clock, corner $corner: $check skew report not read:\n$text"
+    }
+    return [list $skew $source $target]
+}
+
+proc pair_line {clock corner check found} {
+    lassign $found skew source target
+    return [format "%-8s %-3s %-6s %6s ps  %s to %s" $clock [string toupper $corner] $check $skew $source $target]
+}
+
+set all_pairs {}
 foreach clock $clock_names {
     foreach corner $check_corners {
         set latency [report_text [list report_clock_latency -clock $clock -corner $corner -digits 1]]
         if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\n} $latency -> earliest latest]} {
             give_up "clock $clock, corner $corner: latency report not read:\n$latency"
         }
-        set setup [report_text [list report_clock_skew -setup -clock $clock -corner $corner -digits 1]]
-        set hold  [report_text [list report_clock_skew -hold -clock $clock -corner $corner -digits 1]]
+        set insertion($clock,$corner) [list $earliest $latest]
         foreach check {setup hold} {
-            set text [set $check]
-            if {![regexp "source latency (\\S+).*target latency (\\S+).*\\s(-?\[0-9.\]+) $check skew" \
-                    $text -> source target ${check}_skew]} {
-                give_up "clock $clock, corner $corner: $check skew report not read:\n$text"
-            }
-            lappend pairs [format "%-8s %-3s %-6s %6s ps  %s to %s" $clock [string toupper $corner] \
-                $check [set ${check}_skew] $source $target]
+            lappend all_pairs [pair_line $clock $corner $check [worst_skew $clock $corner $check]]
+        }
+    }
+}
+
+# The SRAM clock pins are hung ahead of their registers on purpose, and the
+# clock gates sit above the leaf buffers, so their checks are switched off
+# before the skew between flops is measured.
+set_disable_timing -from clk [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_disable_timing -from CLK -to ENA $clock_gates
+set_disable_timing -from CLK -to SE  $clock_gates
+
+set rows       {}
+set flop_pairs {}
+foreach clock $clock_names {
+    foreach corner $check_corners {
+        foreach check {setup hold} {
+            set found [worst_skew $clock $corner $check]
+            set ${check}_skew [lindex $found 0]
+            lappend flop_pairs [pair_line $clock $corner $check $found]
         }
         lappend rows [list $clock [string toupper $corner] $tree_sinks($clock) $tree_buffers($clock) \
-            $tree_gates($clock) $earliest $latest $setup_skew $hold_skew]
+            $tree_gates($clock) {*}$insertion($clock,$corner) $setup_skew $hold_skew]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+set summary    {}
+set violations {}
+foreach row $rows {
+    lassign $row clock corner sinks buffers gates earliest latest setup_skew hold_skew
+    if {$corner ne [string toupper $bound_corner]} continue
+    lappend summary "$clock $corner insertion $latest ps, skew $setup_skew and $hold_skew ps"
+    if {$latest > $max_insertion_ps} {
+        lappend violations "$clock $corner insertion $latest ps over $max_insertion_ps ps"
+    }
+    foreach check {setup hold} skew [list $setup_skew $hold_skew] {
+        if {abs($skew) > $max_skew_ps} {
+            lappend violations "$clock $corner $check skew $skew ps over $max_skew_ps ps"
+        }
     }
 }
 
@@ -123,8 +182,10 @@ proc table_line {widths values} {
 
 file mkdir [file dirname $report_file]
 set output [open $report_file w]
-puts $output "Clock insertion delay (rising edge at the sinks) and skew between related"
-puts $output "registers, from $database_file with parasitics $parasitics."
+puts $output "Clock insertion delay (rising edge at the sinks) and skew between flops"
+puts $output "joined by a path, from $database_file with parasitics"
+puts $output "$parasitics. The bounds at [string toupper $bound_corner] are $max_insertion_ps ps of insertion"
+puts $output "delay and $max_skew_ps ps of skew."
 puts $output ""
 puts $output $rule
 puts $output [table_line $widths $columns]
@@ -134,15 +195,26 @@ foreach row $rows {
 }
 puts $output $rule
 puts $output ""
-puts $output "The worst skew of each check lies between these clock pins."
+puts $output "The worst skew between flops lies between these clock pins."
 puts $output ""
 puts $output "::"
 puts $output ""
-foreach pair $pairs {
+foreach pair $flop_pairs {
+    puts $output "    $pair"
+}
+puts $output ""
+puts $output "With the SRAM and clock-gate pins counted, the worst skew lies here."
+puts $output ""
+puts $output "::"
+puts $output ""
+foreach pair $all_pairs {
     puts $output "    $pair"
 }
 close $output
 
 puts [exec cat $report_file]
-set summary [lmap row $rows {format "%s %s insertion %s to %s ps, skew %s ps" {*}[lrange $row 0 1] {*}[lrange $row 4 6]}]
-puts "clock_report: PASS [join $summary {; }]"
+if {[llength $violations]} {
+    puts "clock_report: FAIL [join $violations {; }]"
+    exit 1
+}
+puts "clock_report: PASS [join $summary {; }] (bounds $max_insertion_ps and $max_skew_ps ps)"
