@@ -370,8 +370,8 @@ CLOSE    ``ri_ready`` is driven to 0                                        The 
 RUN      The clear or sweep pass runs with both inputs closed               The pass has ended
 =======  =================================================================  ===============================
 
-In DRAIN the first window of a new segment may be taken into the
-segment port's skid buffer, after which ``seg_ready`` falls. No window of
+In DRAIN up to two windows of a new segment may be taken into the
+segment port's two-entry skid buffer, after which ``seg_ready`` falls. No window of
 a new segment is decoded before the pass ends. At the end of RUN both
 inputs reopen and BUSY falls. The edge at which this happens is not fixed,
 and software polls STATUS for it.

@@ -22,7 +22,7 @@ that only synthesis and layout can give are collected in section 12.
 ~~~~~~~~~
 
 The units are listed below in data-flow order, with the storage at the
-chosen QUEUE_DEPTH of 6. The cell counts are the plan's estimate and the
+chosen QUEUE_DEPTH of 7. The cell counts are the plan's estimate and the
 trial synthesis of each unit alone, whose sum differs from the whole-block
 count of section 2.3. A unit marked x 8 is counted for all
 eight instances, and ``bank_queue`` is given at depths 4, 8 and 12. SRAMs
@@ -110,9 +110,24 @@ Depth  Cells   Flops   Model (upd/cycle)   Workload run
 =====  ======  ======  ==================  ==================
 
 Depth 4 reaches only 2.90 in the model, and depth 5 at most 2.93 in the
-workload run. QUEUE_DEPTH is therefore set to 6, which gives about 54,700
-cells, 9% over the estimate. Nothing was added or removed to move the
-count.
+workload run. QUEUE_DEPTH was first set to 6, about 54,700 cells.
+
+Once synthesis inferred clock gates in place of the enable multiplexers and
+the list decoder was restructured, the counts fell, and the sizing was
+repeated (run r05) with the synthesis of the final flow. It gave the
+figures below.
+
+=====  ======  ======  ===========  ==================
+Depth  Cells   Flops   Clock gates  Workload run
+=====  ======  ======  ===========  ==================
+6      46,277  12,474  913          3.03
+7      50,358  13,074  929          3.08 to 3.13
+8      51,138  13,682  929          3.16 to 3.20
+=====  ======  ======  ===========  ==================
+
+Every depth from 6 up reaches 3.0 updates per cycle, and depth 7 comes
+nearest 50,000 cells, so QUEUE_DEPTH is set to 7. Nothing was added or
+removed to move the count.
 
 2.4 Running vertex base
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,7 +180,40 @@ scan_clk    Port ``clk``                        10.0 ns     5.0 ns          shif
 
 ``axi_clk`` is a gated branch of the core tree, enabled every other cycle
 by the divider register, so the two clocks are synchronous and have no
-crossing. The resets are synchronous and active low.
+crossing.
+
+The clock tree of each functional clock is held to the bounds below at SS.
+The figures are the tree's own, with derates and uncertainty taken off.
+Skew is taken between flops joined by a path. The SRAM clock pins lead
+their registers on purpose (section 6.5) and the clock gates sit above the
+leaf buffers, so their skew is reported but not bounded.
+
+===============================  =======  ==========================================
+Figure                           Bound    Basis
+===============================  =======  ==========================================
+Insertion delay, latest sink     300 ps   OCV on the port paths at the tile
+Setup skew between flops         40 ps    Setup uncertainty and logic share
+Hold skew between flops          40 ps    Flop clock-to-output, hold uncertainty
+===============================  =======  ==========================================
+
+The register budget of section 7.1 has no term for skew, so skew on a
+critical path is taken from the 850 ps left for logic. Placement times
+ideal clocks, with the 30 ps setup uncertainty as its only allowance for
+the tree. The bound gives the tree that allowance and 10 ps more, which is
+about 1% of the logic share. For hold, an RVT flop (97% of the flops) has
+at least 67 ps of clock-to-output at SS after the 5% early derate, and
+needs up to about 20 ps of hold at the tree's slews. Back-to-back RVT
+flops therefore hold against 40 ps of skew and the 8 ps hold uncertainty
+without a buffer.
+
+Port budgets count from the mean clock arrival at the block's registers,
+so the insertion delay does not shorten them inside the block. At the tile,
+the clock paths to the block and to its neighbours part above the ``clk``
+pin. With the neighbours balanced to the same insertion delay, the 5% early
+and late derates cost 10% of it on every port path. A 300 ps tree costs
+30 ps, which fits in the 50 ps OCV term of section 7.1.
+
+The resets are synchronous and active low.
 
 ====================  ===========  ================================================
 Reset                 Domain       Pipeline
@@ -499,15 +547,15 @@ West   126    241          1.91         40 at the M4 pitch
 -------
 
 Scan is full, on eight chains through ``scan_in[7:0]``, ``scan_out[7:0]``
-and ``scan_en``. At QUEUE_DEPTH 6 the trial synthesis has 12,470 flops
-(section 2.3), or about 1,560 a chain.
+and ``scan_en``. At QUEUE_DEPTH 7 synthesis gives 13,074 flops
+(section 2.3), or about 1,640 a chain.
 ASAP7 scan flops have only an inverted output and no asynchronous reset,
 which the synchronous resets suit. The flops are swapped for scan flops
 after the floorplan and the chains are stitched by location after the
 first global placement. The clock gates take ``scan_en`` on their test
 enable, so in shift all registers, the bus domain's included, see each
 scan clock edge. ``scan_en`` is driven by a buffer tree. One load of
-1,560 bits takes 15.6 us at 100 MHz.
+1,640 bits takes 16.4 us at 100 MHz.
 
 --------------------
 11 Verification plan
@@ -599,7 +647,7 @@ Figure                                 Planned               Measured
 =====================================  ====================  =================
 Cells, total                           50,000                to be measured
 Cells per unit                         Section 2.1           to be measured
-QUEUE_DEPTH                            4 to 12               6, run r01
+QUEUE_DEPTH                            4 to 12               7, run r05
 Flops and longest scan chain           12,470, 1,560         to be measured
 SLVT share of cells                    at most 28%           to be measured
 Standard-cell area (um2)               7,500                 to be measured
@@ -609,7 +657,7 @@ Density of each bank channel           about 25%             to be measured
 Hold buffers on SRAM inputs            under 7,300           to be measured
 Setup WNS and TNS, SS (ps)             0 or more             to be measured
 Hold WNS, SS and FF (ps)               0 or more             to be measured
-Clock insertion delay and skew (ps)                          to be measured
+Clock insertion delay and skew (ps)    at most 300 and 40    to be measured
 Logic power, workload activity (mW)    40 to 70              to be measured
 Static IR drop, VDD and VSS            at most 3%            to be measured
 updates_per_cycle                      3.0 or more           to be measured
