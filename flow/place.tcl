@@ -50,6 +50,15 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # A buffer of its own at every port that switches
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Setup repair removes buffers on its worst paths, the port buffers among
+# them, so the nets between the ports and their buffers are held.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ne $clock_port} {
+        $net setDoNotTouch 1
+    }
+}
 repair_design
 
 # Setup repair is run here as well as after the clock tree, because the

@@ -71,9 +71,10 @@ set site_name          asap7sc7p5t
 set target_utilization 0.52
 set aspect_ratio       1.4
 
-# A fixed outline replaces the derived one once the RTL is frozen (um).
-set fixed_core_width   ""
-set fixed_core_height  ""
+# Core outline frozen with the RTL (um). It was derived from 52% at
+# QUEUE_DEPTH 7 and gives a die of 180.792 x 250.560 um.
+set fixed_core_width   176.256
+set fixed_core_height  246.240
 
 # With the core width in steps of 0.864 um and a side margin of 2.268 um, the
 # die centre falls on an M5 track (0.012 + n x 0.048 um) for clk, and the
@@ -115,6 +116,7 @@ set buffer_channel     16.2
 # Pins
 # -----------------------------------------------------------------------------
 
+set clock_port         clk
 set south_pin_layer    M5
 set west_pin_layer     M4
 set pin_corner_margin  3.0
