@@ -96,6 +96,25 @@ check-xprop:
 	$(call run_check,xprop,$(XPROP_DIR)/simulation.log,$(call SIM_FOUR_STATE,$(XPROP_DIR)/files.f,xprop_tb),^xprop: PASS,^xprop: PASS)
 
 # -----------------------------------------------------------------------------
+# Latencies
+# -----------------------------------------------------------------------------
+
+LATENCY_DIR  := $(CHECK_DIR)/latency
+LATENCY_ARGS ?= +remote_latency_max=7 +sweep_latency_max=6
+
+# The testbench's latency run on the RTL, which fails when the worst remote
+# or sweep latency it sees is over its bound.
+.PHONY: check-latency
+check-latency:
+	$(call require_variable,SIM_FOUR_STATE)
+	$(call require_variable,CHECK_RTL)
+	@mkdir -p $(LATENCY_DIR)
+	printf '%s\n' $(CHECK_RTL) $(MACRO_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    tb/feu_tb.sv > $(LATENCY_DIR)/files.f
+	$(call run_check,latency,$(LATENCY_DIR)/simulation.log,\
+	    $(call SIM_FOUR_STATE,$(LATENCY_DIR)/files.f,feu_tb) +test=latency $(LATENCY_ARGS),^BENCH PASS,^FIGURE\|^BENCH PASS\|exceeds)
+
+# -----------------------------------------------------------------------------
 # SLVT share
 # -----------------------------------------------------------------------------
 
@@ -153,7 +172,7 @@ check-layout-floorplan:
 # -----------------------------------------------------------------------------
 
 .PHONY: checks
-checks: check-scan-shift check-xprop check-slvt check-clock-report check-bus-plan check-layout-floorplan
+checks: check-scan-shift check-xprop check-latency check-slvt check-clock-report check-bus-plan check-layout-floorplan
 
 # -----------------------------------------------------------------------------
 # Checks on bad inputs

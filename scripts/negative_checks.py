@@ -212,6 +212,12 @@ def prepare_xprop(folder, arguments):
         make_command("check-xprop", folder, CHECK_RTL=" ".join(files)), {}
 
 
+def prepare_latency(folder, arguments):
+    return "latency bounds lowered to 3 cycles", \
+        make_command("check-latency", folder, CHECK_RTL=" ".join(arguments.rtl),
+                     LATENCY_ARGS="+remote_latency_max=3 +sweep_latency_max=3"), {}
+
+
 def prepare_slvt(folder, arguments):
     text, renamed, cells = rename_to_slvt(read(arguments.placed + ".def"), 0.30)
     write(os.path.join(folder, "place.def"), text)
@@ -251,6 +257,8 @@ CASES = [
      [r"^chain 5: .* [1-9][0-9]* wrong", r"^scan_shift: FAIL 1 of 8 chains"]),
     ("xprop_reset", prepare_xprop,
      [r"^xprop: FAIL .* first seg_ready ri_ready fr_valid ro_valid scan_out = 0000[01]{3}x[01]{8} "]),
+    ("latency_bounds", prepare_latency,
+     [r"remote latency [0-9]+ cycles exceeds 3", r"sweep latency [0-9]+ cycles exceeds 3"]),
     ("slvt", prepare_slvt,
      [r"^slvt_share: FAIL 30\.[0-9]% SLVT .* limit 28%"]),
     ("clock_bounds", prepare_clock_bounds,

@@ -129,6 +129,8 @@ module feu_tb;
     real         period_ns      = 1.0;
     int          error_total    = 0;
     int          watchdog_edges = 200000;
+    int          remote_latency_max = 7;
+    int          sweep_latency_max  = 6;
 
     int          edge_number    = 0;
     int          slot_edge      = 0;
@@ -1601,8 +1603,8 @@ module feu_tb;
                 end
             end
             $display("FIGURE remote_latency_cycles %0d", worst);
-            if (worst > 7) begin
-                fail($sformatf("remote latency %0d cycles exceeds 7", worst));
+            if (worst > remote_latency_max) begin
+                fail($sformatf("remote latency %0d cycles exceeds %0d", worst, remote_latency_max));
             end
             wait_cycles(20);
             expect_register(REG_UPDATE_COUNT, count, "latency trials");
@@ -1632,8 +1634,8 @@ module feu_tb;
             end
             $display("latency: %0d frontier records, sweep command at edge %0d", sweep_records, command_edge);
             $display("FIGURE sweep_latency_cycles %0d", worst);
-            if (worst > 6) begin
-                fail($sformatf("sweep latency %0d cycles exceeds 6", worst));
+            if (worst > sweep_latency_max) begin
+                fail($sformatf("sweep latency %0d cycles exceeds %0d", worst, sweep_latency_max));
             end
             check_counters("latency sweep");
         endtask
@@ -3348,6 +3350,8 @@ module feu_tb;
 
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("remote_latency_max=%d", remote_latency_max));
+        void'($value$plusargs("sweep_latency_max=%d", sweep_latency_max));
         random_state = random_state ^ (64'(seed) * 64'h0000_0100_0000_01B3);
         $display("test %s, seed %0d, clock period %.3f ns", test_name, seed, period_ns);
 
