@@ -85,6 +85,13 @@ $(ROUTE_DIR)/route.png: $(ROUTE_DIR)/final.def flow/route_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui flow/route_image.tcl \
 	    > $(ROUTE_DIR)/route_image.log 2>&1 || { tail -20 $(ROUTE_DIR)/route_image.log; exit 1; }
 
+# The pictures in doc/images are small copies of these, made with
+# ImageMagick, because the viewer leaves out cells that are under a pixel.
+.PHONY: doc-images
+doc-images: $(ROUTE_DIR)/route.png $(PNR_DIR)/place.png
+	convert $(ROUTE_DIR)/route.png -resize 450x -strip doc/images/routed.png
+	convert $(PNR_DIR)/place.png -resize 450x -strip doc/images/placed.png
+
 .PHONY: cts groute route eco finish gds route-image
 cts:         $(ROUTE_DIR)/cts.odb
 groute:      $(ROUTE_DIR)/groute.odb
