@@ -181,7 +181,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 ci-docs:
-	python3 scripts/check_docs.py doc/*.rst
+	python3 scripts/check_docs.py doc/*.rst runs/*.rst tools/README.rst
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 6

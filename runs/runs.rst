@@ -63,3 +63,12 @@ SS and FF. Each run has a short record beside this file.
      - n/a
      - 7,224 to 7,981
      - r05_depth_after_gating.rst
+   * - r06 first whole sign-off, depth 7
+     - detailed route, GDS, whole sign-off
+     - +48.2
+     - 0
+     - +2.2 (SS)
+     - 31 tracks after global route, 0 after detailed route
+     - 0
+     - 9,619 (placed cells, fill excluded)
+     - r06_first_signoff.rst

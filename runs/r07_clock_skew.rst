@@ -1,0 +1,42 @@
+=========================
+r07: Clock skew trials
+=========================
+
+The clock report of r06 found 40.3 ps of hold skew between flops of
+``clk`` at SS, over the plan's bound of 40 ps. The tree builder reported
+14.7 ps of its own skew at the clock-tree stage and expected routing to add
+up to 25 ps. The registers' arrivals spread from 253 to 286 ps with
+estimated wires, and the latest sinks are registers behind clock gates
+(``u_level_sweep.command_word``, ``u_level_sweep.pass_source_count``)
+while the earliest hang directly on leaf buffers, so the skew lies between
+gated and free branches.
+
+Five changes were tried from the placed database of r06, each judged with
+the clock report at the clock-tree stage (estimated wires), and one on the
+routed layout.
+
+====================================================  ==================  ===============
+Change                                                Skew at SS (ps)     Insertion (ps)
+====================================================  ==================  ===============
+None, tree skew limit 30 ps (r06)                     36.4 / -39.2        281.3
+Tree evened out again after it was built              33.6 / -37.9        279.0
+Sink clusters of 12 in place of 24                    36.0 / -43.6        291.5
+Slew aim of 25 ps at the registers                    27.6 / -28.9        329.5
+Slew aim of 31 ps at the registers                    37.1 / -43.1        280.9
+Tree skew limit 20 ps, whole flow, routed             44.0 / -44.1        272.2
+Tree evened out on the routed layout                  round undone        n/a
+====================================================  ==================  ===============
+
+The second row gained 1.3 ps before routing, less than routing adds. The
+smaller clusters raised the skew. A slew aim of 25 ps cut the skew but
+pushed insertion past its bound of 300 ps, and an aim of 31 ps kept
+insertion but lost the gain in skew. On the routed layout the tree repair
+undid its only round because hold slack went negative (-4.6 ps). The whole flow
+after the port-buffer fix of r06 gave the same routed figures with a tree
+skew limit of 20 ps and of 30 ps (setup +49.3 ps, hold at FF +4.7 ps, skew
+44.0 / -44.1 ps), so the limit does not bind. The rise from the 40.3 ps of
+r06 came with the new placement.
+
+The limit stays at 30 ps and the flow is unchanged. The miss is listed
+as open in the README. Setup and hold at every corner pass in sign-off
+with this skew, so it costs no timing check.
