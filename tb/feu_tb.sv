@@ -518,6 +518,7 @@ module feu_tb;
     logic [63:0] sweep_result [SLICE];
     int          sweep_load_edge [SLICE];
     int          sweep_records    = 0;
+    int          sweep_last_edge  = -1;
 
     // -------------------------------------------------------------------------
     // Output scoreboards
@@ -539,6 +540,7 @@ module feu_tb;
             fail($sformatf("frontier record %h outside a sweep", record));
             return;
         end
+        sweep_last_edge = slot_edge;
         if (level !== frontier_level) begin
             fail($sformatf("frontier record %h has level %h, expected %h", record, level, frontier_level));
         end
@@ -1401,7 +1403,8 @@ module feu_tb;
                 sweep_load_edge[i] = -1;
             end
             close_update_epoch();
-            sweep_records = 0;
+            sweep_records   = 0;
+            sweep_last_edge = -1;
             frontier_level = level;
             sweep_open    = 1'b1;
         endtask
@@ -1533,6 +1536,8 @@ module feu_tb;
             int          command_edge;
             int          index;
             int          latency;
+            int          mistimed;
+            int          cycles;
             logic [31:0] value;
             logic [1:0]  resp;
             bit          landed;
@@ -1638,6 +1643,51 @@ module feu_tb;
                 fail($sformatf("sweep latency %0d cycles exceeds %0d", worst, sweep_latency_max));
             end
             check_counters("latency sweep");
+
+            // Dense level, one interval list per 256-vertex stripe. Each stripe
+            // mask leaves out one byte only, and no vertex has more than one
+            // seen bit yet, so every vertex of the slice is reported.
+            for (int stripe = 0; stripe < 8; stripe++) begin
+                list_ids.delete();
+                for (int k = 0; k < 256; k++) begin
+                    list_ids.push_back(range_base + 256 * stripe + k);
+                end
+                add_list(~(64'hFF << (8 * stripe)), REQUIRED);
+            end
+            emit_segment();
+            wait_idle();
+            check_counters("dense level");
+
+            // Timed dense sweep
+            sweep(32'h0000_000A, command_edge);
+            if (sweep_records != SLICE) begin
+                fail($sformatf("dense sweep gave %0d records, expected %0d", sweep_records, SLICE));
+            end
+
+            // Record i is loaded at C + 8 + i and, with fr_ready held high, taken
+            // one edge later (interface, section 5.5). The last record is
+            // therefore taken SLICE + 8 edges after the command.
+            mistimed = 0;
+            for (int i = 0; i < SLICE; i++) begin
+                if (sweep_load_edge[i] != command_edge + 8 + i) begin
+                    if (mistimed == 0) begin
+                        fail($sformatf("dense sweep record of index %0d loaded at edge %0d, expected %0d", i,
+                                       sweep_load_edge[i], command_edge + 8 + i));
+                    end
+                    mistimed++;
+                end
+            end
+            if (mistimed > 1) begin
+                fail($sformatf("%0d dense sweep records off the pass schedule", mistimed));
+            end
+            cycles = sweep_last_edge - command_edge;
+            $display("latency: dense sweep of %0d records, %0d cycles from the command to the last record",
+                     sweep_records, cycles);
+            if (cycles != SLICE + 8) begin
+                fail($sformatf("dense sweep took %0d cycles from the command to the last record, expected %0d",
+                               cycles, SLICE + 8));
+            end
+            check_counters("dense sweep");
         endtask
 
         // ---------------------------------------------------------------------
