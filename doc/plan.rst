@@ -633,62 +633,70 @@ sections 6 and 10.
 -------------------------
 
 This section holds the figures that synthesis, layout or the bench must
-give. Each row shows the planned value and is filled in from the run
-records in ``runs/``. Until then the measured column reads "to be
-measured".
+give. Each row shows the planned value and the measured one, from the run
+records in ``runs/``.
 
 12.1 Block figures
 ~~~~~~~~~~~~~~~~~~
 
-The block's figures are listed below.
+The block's figures are listed below. The measured column comes from run
+r08: its sign-off report, the own checks on its layout, and the latency
+run of the testbench for the dense-level sweep. Synthesis is flat, so no
+count is made for each unit, and the channel density was not measured.
+Hold buffers are counted for the whole block only. Logic power is the
+power of the standard cells at the workload's activity, with the SRAMs'
+109 mW left out.
 
 =====================================  ====================  =================
 Figure                                 Planned               Measured
 =====================================  ====================  =================
-Cells, total                           50,000                to be measured
-Cells per unit                         Section 2.1           to be measured
+Cells, total                           50,000                50,358, run r08
+Cells per unit                         Section 2.1           not measured
 QUEUE_DEPTH                            4 to 12               7, run r05
-Flops and longest scan chain           12,470, 1,560         to be measured
-SLVT share of cells                    at most 28%           to be measured
-Standard-cell area (um2)               7,500                 to be measured
-Utilization at the floorplan           52%                   to be measured
-Core outline (um)                      172 x 241             to be measured
-Density of each bank channel           about 25%             to be measured
-Hold buffers on SRAM inputs            under 7,300           to be measured
-Setup WNS and TNS, SS (ps)             0 or more             to be measured
-Hold WNS, SS and FF (ps)               0 or more             to be measured
-Clock insertion delay and skew (ps)    at most 300 and 40    to be measured
-Logic power, workload activity (mW)    40 to 70              to be measured
-Static IR drop, VDD and VSS            at most 3%            to be measured
-updates_per_cycle                      3.0 or more           to be measured
-remote_latency_cycles                  4                     to be measured
-sweep_latency_cycles                   4                     to be measured
-Dense-level sweep (cycles)             about 2,060           to be measured
-Sign-off verdict                       SIGNOFF PASS          to be measured
+Flops and longest scan chain           13,074, 1,640         13,074, 1,635
+SLVT share of cells                    at most 28%           5.4%
+Standard-cell area (um2)               7,500                 7,679, 9,618 placed
+Utilization at the floorplan           52%                   52.25%
+Core outline (um)                      172 x 241             176.256 x 246.240
+Density of each bank channel           about 25%             not measured
+Hold buffers on SRAM inputs            under 7,300           2,882 in all
+Setup WNS and TNS, SS (ps)             0 or more             +60.0, 0
+Hold WNS, SS and FF (ps)               0 or more             +3.8, +2.1
+Clock insertion delay and skew (ps)    at most 300 and 40    272, 44.0 (open)
+Logic power, workload activity (mW)    40 to 70              27
+Static IR drop, VDD and VSS            at most 3%            2.08%
+updates_per_cycle                      3.0 or more           3.08
+remote_latency_cycles                  4                     4
+sweep_latency_cycles                   4                     4
+Dense-level sweep (cycles)             about 2,060           2,056
+Sign-off verdict                       SIGNOFF PASS          SIGNOFF PASS
 =====================================  ====================  =================
 
 12.2 Bus plan figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-The routed figures of each bus of section 6.4 are listed below.
+The routed figures of each bus of section 6.4 are listed below, from the
+bus-plan check (``make check-bus-plan``) on the layout of run r08.
+Repeaters are the buffers and inverters that the layout added on the bus,
+and the return rows leave out the 93 repeaters of the shared OR tree.
 
 ==========  ================  =================  ========================
 Bus         Station           Repeaters          Worst routed slack (ps)
 ==========  ================  =================  ========================
-Bank 0      Channel A, row 1  to be measured     to be measured
-Bank 1      Channel A, row 2  to be measured     to be measured
-Bank 2      Channel A, row 3  to be measured     to be measured
-Bank 3      Channel B, row 1  to be measured     to be measured
-Bank 4      Channel B, row 2  to be measured     to be measured
-Bank 5      Channel C, row 1  to be measured     to be measured
-Bank 6      Channel C, row 2  to be measured     to be measured
-Bank 7      Channel C, row 3  to be measured     to be measured
-Return 0    Centre, after OR  to be measured     to be measured
-Return 1    Centre, after OR  to be measured     to be measured
-Return 2    Centre, after OR  to be measured     to be measured
-Return 3    Centre, after OR  to be measured     to be measured
-Return 4    Centre, after OR  to be measured     to be measured
-Return 5    Centre, after OR  to be measured     to be measured
-Return 6    Centre, after OR  to be measured     to be measured
-Return 7    Centre, after OR  to be measured     to be measured
+Bank 0      Channel A, row 1  21                 634.5
+Bank 1      Channel A, row 2  19                 633.5
+Bank 2      Channel A, row 3  84                 657.9
+Bank 3      Channel B, row 1  1                  659.2
+Bank 4      Channel B, row 2  48                 670.5
+Bank 5      Channel C, row 1  5                  673.8
+Bank 6      Channel C, row 2  3                  697.4
+Bank 7      Channel C, row 3  7                  761.7
+Return 0    Centre, after OR  3                  313.5
+Return 1    Centre, after OR  2                  340.0
+Return 2    Centre, after OR  3                  312.0
+Return 3    Centre, after OR  5                  281.0
+Return 4    Centre, after OR  0                  563.9
+Return 5    Centre, after OR  33                 484.9
+Return 6    Centre, after OR  11                 476.8
+Return 7    Centre, after OR  20                 384.5
 ==========  ================  =================  ========================

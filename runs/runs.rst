@@ -72,3 +72,21 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,619 (placed cells, fill excluded)
      - r06_first_signoff.rst
+   * - r07 clock skew trials
+     - clock tree (trials), detailed route
+     - +49.3
+     - 0
+     - +4.7 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - r07_clock_skew.rst
+   * - r08 whole sign-off, SIGNOFF PASS
+     - detailed route, GDS, whole sign-off
+     - +60.0
+     - 0
+     - +2.1 (FF)
+     - 26 tracks after global route, 0 after detailed route
+     - 0
+     - 9,618 (placed cells, fill excluded)
+     - r08_final_signoff.rst
