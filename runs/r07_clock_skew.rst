@@ -11,7 +11,7 @@ estimated wires, and the latest sinks are registers behind clock gates
 while the earliest hang directly on leaf buffers, so the skew lies between
 gated and free branches.
 
-Five changes were tried from the placed database of r06, each judged with
+Seven changes were tried from the placed databases of r06 and r08, each judged with
 the clock report at the clock-tree stage (estimated wires), and one on the
 routed layout.
 
@@ -25,6 +25,8 @@ Slew aim of 25 ps at the registers                    27.6 / -28.9        329.5
 Slew aim of 31 ps at the registers                    37.1 / -43.1        280.9
 Tree skew limit 20 ps, whole flow, routed             44.0 / -44.1        272.2
 Tree evened out on the routed layout                  round undone        n/a
+Buffer ahead of 87 early leaves, BUFx4                103.3 / -98.7       389.8
+Buffer ahead of 87 early leaves, BUFx12               51.1 / -53.9        320.6
 ====================================================  ==================  ===============
 
 The second row gained 1.3 ps before routing, less than routing adds. The
@@ -36,6 +38,10 @@ after the port-buffer fix of r06 gave the same routed figures with a tree
 skew limit of 20 ps and of 30 ps (setup +49.3 ps, hold at FF +4.7 ps, skew
 44.0 / -44.1 ps), so the limit does not bind. The rise from the 40.3 ps of
 r06 came with the new placement.
+
+The last two rows put one more buffer ahead of each leaf whose registers
+arrived over 18 ps before the latest leaf. The buffer added far more delay
+than the 18 to 30 ps that these leaves lacked, so they became the latest.
 
 The limit stays at 30 ps and the flow is unchanged. The miss is listed
 as open in the README. Setup and hold at every corner pass in sign-off
