@@ -52,6 +52,16 @@ keep_if_changed = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 .PHONY: FORCE
 FORCE:
 
+# Content stamp of a stage's scripts, settings and constraints. Arguments:
+# stamp file, files. The stamp is rewritten only when their content changes,
+# so that a file that was only touched reruns no stage.
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@$$(keep_if_changed)
+endef
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------

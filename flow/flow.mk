@@ -17,7 +17,8 @@ run_stage = $(PNR) -no_init -exit $(1) > $(PNR_DIR)/$(2).log 2>&1 \
 # Floorplan
 # -----------------------------------------------------------------------------
 
-$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/settings.tcl
+$(eval $(call content_stamp,$(PNR_DIR)/floorplan.sha,flow/floorplan.tcl flow/scan_swap.tcl flow/settings.tcl))
+$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) $(PNR_DIR)/floorplan.sha
 	@mkdir -p $(@D)
 	$(call run_stage,flow/floorplan.tcl,floorplan)
 
@@ -25,7 +26,8 @@ $(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl f
 # Power grid
 # -----------------------------------------------------------------------------
 
-$(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/settings.tcl
+$(eval $(call content_stamp,$(PNR_DIR)/pdn.sha,flow/pdn.tcl flow/settings.tcl))
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb $(PNR_DIR)/pdn.sha
 	$(call run_stage,flow/pdn.tcl,pdn)
 
 # -----------------------------------------------------------------------------
@@ -34,7 +36,8 @@ $(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb flow/pdn.tcl flow/settings.tcl
 
 # The DEF and netlist are written by the same run, so that every stage behind
 # them sees them change.
-$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v &: $(PNR_DIR)/pdn.odb $(PNR_SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl
+$(eval $(call content_stamp,$(PNR_DIR)/place.sha,$(PNR_SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl))
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v &: $(PNR_DIR)/pdn.odb $(PNR_DIR)/place.sha
 	$(call run_stage,flow/place.tcl,place)
 	grep -h "^worst slack\|^tns\|^place:" $(PNR_DIR)/place.log
 
@@ -42,7 +45,8 @@ $(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v &: $(PNR_DIR)/pdn.o
 # Picture and floorplan check
 # -----------------------------------------------------------------------------
 
-$(PNR_DIR)/place.png: $(PNR_DIR)/place.def flow/image.tcl
+$(eval $(call content_stamp,$(PNR_DIR)/image.sha,flow/image.tcl))
+$(PNR_DIR)/place.png: $(PNR_DIR)/place.def $(PNR_DIR)/image.sha
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui flow/image.tcl \
 	    > $(PNR_DIR)/image.log 2>&1 || { tail -20 $(PNR_DIR)/image.log; exit 1; }
 

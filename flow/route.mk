@@ -20,7 +20,8 @@ route_figures = grep -h "^[a-z ]*: setup SS\|^[a-z ]*: [0-9]* s$$\|^[a-z ]*route
 # Clock tree
 # -----------------------------------------------------------------------------
 
-$(ROUTE_DIR)/cts.odb: $(PNR_DIR)/place.odb $(PNR_SDC) flow/cts.tcl $(ROUTE_INPUTS)
+$(eval $(call content_stamp,$(ROUTE_DIR)/cts.sha,$(PNR_SDC) flow/cts.tcl $(ROUTE_INPUTS)))
+$(ROUTE_DIR)/cts.odb: $(PNR_DIR)/place.odb $(ROUTE_DIR)/cts.sha
 	@mkdir -p $(@D)
 	$(call route_stage,flow/cts.tcl,cts)
 	$(call route_figures,cts)
@@ -30,11 +31,12 @@ $(ROUTE_DIR)/cts.odb: $(PNR_DIR)/place.odb $(PNR_SDC) flow/cts.tcl $(ROUTE_INPUT
 # -----------------------------------------------------------------------------
 
 # groute stops after global routing and its repair, to judge settings there.
-$(ROUTE_DIR)/groute.odb: $(ROUTE_DIR)/cts.odb flow/route.tcl $(ROUTE_INPUTS)
+$(eval $(call content_stamp,$(ROUTE_DIR)/route.sha,$(PNR_SDC) flow/route.tcl $(ROUTE_INPUTS)))
+$(ROUTE_DIR)/groute.odb: $(ROUTE_DIR)/cts.odb $(ROUTE_DIR)/route.sha
 	ROUTE_STOP_AFTER=global $(call route_stage,flow/route.tcl,groute)
 	$(call route_figures,groute)
 
-$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/cts.odb flow/route.tcl $(ROUTE_INPUTS)
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/cts.odb $(ROUTE_DIR)/route.sha
 	$(call route_stage,flow/route.tcl,route)
 	$(call route_figures,route)
 
@@ -43,7 +45,8 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/cts.odb flow/route.tcl $(ROUTE_INPUTS)
 # -----------------------------------------------------------------------------
 
 # Run only when sign-off leaves violations: make eco, then make gds ECO=1.
-$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/route.odb flow/eco.tcl $(ROUTE_INPUTS)
+$(eval $(call content_stamp,$(ROUTE_DIR)/eco.sha,$(PNR_SDC) flow/eco.tcl $(ROUTE_INPUTS)))
+$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/eco.sha
 	$(call route_stage,flow/eco.tcl,eco)
 	$(call route_figures,eco)
 
@@ -55,7 +58,8 @@ FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ROUTE_DIR)/eco.odb,$(ROUTE_DIR)/route.
 
 # One run writes the database, DEF and netlist, so that the GDS and the
 # equivalence check are redone whenever the layout changes.
-$(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v &: $(FINISH_INPUT) flow/finish.tcl $(ROUTE_INPUTS)
+$(eval $(call content_stamp,$(ROUTE_DIR)/finish.sha,$(PNR_SDC) flow/finish.tcl $(ROUTE_INPUTS)))
+$(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v &: $(FINISH_INPUT) $(ROUTE_DIR)/finish.sha
 	ROUTED_DB=$(FINISH_INPUT) $(call route_stage,flow/finish.tcl,finish)
 	$(call route_figures,finish)
 
@@ -69,7 +73,8 @@ GDS_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
              $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef
 CELL_GDS  := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(ROUTE_DIR)/feu.gds: $(ROUTE_DIR)/final.def flow/merge_gds.py
+$(eval $(call content_stamp,$(ROUTE_DIR)/gds.sha,flow/merge_gds.py))
+$(ROUTE_DIR)/feu.gds: $(ROUTE_DIR)/final.def $(ROUTE_DIR)/gds.sha
 	$(KLAYOUT) -zz -r flow/merge_gds.py \
 	    -rd def=$(ROUTE_DIR)/final.def -rd gds=$@ -rd top=feu \
 	    -rd lyt=$(ASAP7_DIR)/KLayout/asap7.lyt \
@@ -81,7 +86,8 @@ $(ROUTE_DIR)/feu.gds: $(ROUTE_DIR)/final.def flow/merge_gds.py
 # Picture
 # -----------------------------------------------------------------------------
 
-$(ROUTE_DIR)/route.png: $(ROUTE_DIR)/final.def flow/route_image.tcl
+$(eval $(call content_stamp,$(ROUTE_DIR)/image.sha,flow/route_image.tcl))
+$(ROUTE_DIR)/route.png: $(ROUTE_DIR)/final.def $(ROUTE_DIR)/image.sha
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui flow/route_image.tcl \
 	    > $(ROUTE_DIR)/route_image.log 2>&1 || { tail -20 $(ROUTE_DIR)/route_image.log; exit 1; }
 

@@ -36,12 +36,13 @@ $(VIEWS_DIR)/feu_%.sdc: constraints/%.sdc
 # The finish run writes the SPEF after the database.
 $(ROUTE_DIR)/final.spef: $(ROUTE_DIR)/final.odb ;
 
-$(VIEWS_DIR)/feu.lef: $(ROUTE_DIR)/final.odb flow/views.tcl $(ROUTE_INPUTS)
+$(eval $(call content_stamp,$(VIEWS_DIR)/views.sha,flow/views.tcl $(ROUTE_INPUTS)))
+$(VIEWS_DIR)/feu.lef: $(ROUTE_DIR)/final.odb $(VIEWS_DIR)/views.sha
 	@mkdir -p $(@D)
 	$(call view_run,abstract)
 
 $(VIEWS_DIR)/feu_%.lib: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef $(VIEWS_DIR)/feu_func.sdc \
-                        flow/views.tcl $(ROUTE_INPUTS)
+                        $(VIEWS_DIR)/views.sha
 	PNR_SDC=$(VIEWS_DIR)/feu_func.sdc $(call view_run,$*)
 	grep -h "^worst slack" $(VIEWS_DIR)/$*.log
 
