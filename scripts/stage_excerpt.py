@@ -44,8 +44,14 @@ for stage, log, patterns in STAGES:
             missing.append(f"{stage}: no line matches {pattern!r} in {path}")
             continue
         # The overflow is reported after each pass, and only the last counts.
-        kept = found[-1:] if pattern.startswith("Overflow") else found
-        lines.extend(f"    {line}" for line in kept)
+        if pattern.startswith("Overflow"):
+            numbers = re.search(r"Overflow: (\d+) tracks on (\d+) gcell edges, (\d+) edges short", found[-1])
+            if not numbers:
+                missing.append(f"{stage}: overflow line not read: {found[-1]}")
+                continue
+            found = ["global route overflow: %s tracks on %s gcell edges, %s edges short of tracks"
+                     % numbers.groups()]
+        lines.extend(f"    {line}" for line in found)
     lines.append("")
 
 print("\n".join(lines).rstrip())
