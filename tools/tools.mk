@@ -13,6 +13,9 @@ SYNTH_THREADS   := 4
 SYNTH           := gatesyn tools/synth.tcl
 SYNTH_VERSION   := gatesyn --version
 
+# The log line that gives the cells, area and estimated slack. Argument: log.
+SYNTH_LOG_LINE   = grep -h '\[FLOW-040\]' $(1)
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
