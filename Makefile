@@ -77,7 +77,7 @@ define synthesize
 	cp --parents $(RTL_FILES) $(@D)/source
 	printf '$(@D)/source/%s\n' $(RTL_FILES) > $(@D)/rtl.f
 	$(SYNTH) $(@D) $(@D)/rtl.f constraints/func.sdc $(SYNTH_THREADS) $(1) > $(@D)/synth.log 2>&1
-	grep -h '\[FLOW-040\]' $(@D)/synth.log
+	$(call SYNTH_LOG_LINE,$(@D)/synth.log)
 	cat $(@D)/summary.txt
 endef
 
