@@ -54,3 +54,7 @@ the run went on, so the checks after the bench may have compiled either
 version. The bench, coverage and mutants checks passed again in CI at that
 commit, and gate-level simulation was run again on its own with the new
 testbench.
+
+A later ``make all`` from the committed files of commit aea8726 rebuilt
+the synthesized netlist, the final DEF and the final netlist byte for byte
+equal to those of this run.
