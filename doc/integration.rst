@@ -191,7 +191,7 @@ direction, when a signal pin leaves its planned edge, layer or order, when
 an input lacks its setup and hold arcs, when the SDC files differ from the
 constraints by more than the driving cell, or when a clock-to-output delay
 does not fall from SS through TT to FF at every output. It passed on the
-current layout with the figures below, read at the first point of each
+layout of run r08 with the figures below, read at the first point of each
 table (no input slew, least load). It also failed, as it should, on
 copies with a pin removed from a model, with the SS and FF models swapped,
 with a pin moved off its edge or out of order, with a model missing and
@@ -200,9 +200,9 @@ with an SDC that kept its driving cell.
 =======  ===============================  ==========================
 Corner   Clock to ``fr_data[112]`` (ps)   Clock insertion, max (ps)
 =======  ===============================  ==========================
-SS       576.3                            257.8
-TT       391.6                            193.3
-FF       288.6                            159.4
+SS       569.9                            261.2
+TT       386.5                            196.7
+FF       284.7                            162.7
 =======  ===============================  ==========================
 
 -------------------
@@ -211,9 +211,10 @@ FF       288.6                            159.4
 
 The block is signed off with a static drop of at most 3% of the supply on
 each rail, measured from its M9 straps taken as ideal sources. At 0.7 V
-that is about 21 mV, for an estimated 120 mW and 170 mA. The 18 macros draw
-58 mW of it and stand mostly in the north part of the block, so the top's
-straps should be densest there.
+that is about 21 mV. In run r08 the block drew 136 mW at the workload's
+activity and dropped 2.08% (14.6 mV). The 18 macros draw 109 mW of it and
+stand mostly in the north part of the block, so the top's straps should be
+densest there.
 
 In a hierarchy the drops add, because the top grid's drop from the chip
 supply to the block's straps comes on top of the drop inside the block.
@@ -232,8 +233,7 @@ The macros' Liberty is a typical view only, which sign-off derates by 10%.
 Each timing figure that involves an SRAM (the bank read-modify-write, the
 first stage of the sweep path, the hold at the macro inputs, and the
 block's Liberty arcs through them) is therefore an estimate. The power for
-IR analysis uses the specification's per-macro figures and an estimated
-logic power until the workload run gives its activity. The cell count,
-outline, timing, IR drop and bus figures come from synthesis and layout
-and are collected in the plan, section 12. Until a sign-off run passes all
-checks, the block is not signed off and the README says so.
+IR analysis takes the standard cells' activity from the workload run. The
+cell count, outline, timing, IR drop and bus figures come from synthesis
+and layout and are collected in the plan, section 12. The block passed
+sign-off in run r08, and any change to it needs a new passing run.
