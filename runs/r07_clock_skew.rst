@@ -11,7 +11,7 @@ estimated wires, and the latest sinks are registers behind clock gates
 while the earliest hang directly on leaf buffers, so the skew lies between
 gated and free branches.
 
-Seven changes were tried from the placed databases of r06 and r08, each judged with
+Eight changes were tried from the placed databases of r06 and r08, each judged with
 the clock report at the clock-tree stage (estimated wires), and one on the
 routed layout.
 
@@ -27,6 +27,7 @@ Tree skew limit 20 ps, whole flow, routed             44.0 / -44.1        272.2
 Tree evened out on the routed layout                  round undone        n/a
 Buffer ahead of 87 early leaves, BUFx4                103.3 / -98.7       389.8
 Buffer ahead of 87 early leaves, BUFx12               51.1 / -53.9        320.6
+No clock wire RC setting for the tree builder          36.4 / -39.2        281.3
 ====================================================  ==================  ===============
 
 The second row gained 1.3 ps before routing, less than routing adds. The
@@ -42,6 +43,9 @@ r06 came with the new placement.
 The last two rows put one more buffer ahead of each leaf whose registers
 arrived over 18 ps before the latest leaf. The buffer added far more delay
 than the 18 to 30 ps that these leaves lacked, so they became the latest.
+
+Without the clock wire setting the tree came out the same, because the
+builder prices clock wires by the layers they will be routed on.
 
 The limit stays at 30 ps and the flow is unchanged. The miss is listed
 as open in the README. Setup and hold at every corner pass in sign-off
