@@ -35,6 +35,7 @@ results. Figures marked r08 come from the whole sign-off run of commit
 | Updates per cycle, workload | 3.0 or more | 3.08 | r08 |
 | Remote latency | 7 cycles or fewer | 4 cycles | r08 |
 | Sweep latency | 6 cycles or fewer | 4 cycles | r08 |
+| Dense-level sweep | about 2,060 cycles (plan) | 2,056 cycles | latency run, commit 8e91f55 |
 | Utilization | 52% at the floorplan | 52.25% at the floorplan, 54.9% routed | r08 |
 | Die | outline 1.4:1 from 52% | 180.792 x 250.560 um (45,299 um2) | r08 |
 | Static IR drop | 3% or less | 2.08% | r08 |
@@ -44,7 +45,7 @@ results. Figures marked r08 come from the whole sign-off run of commit
 | Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | insertion 272 ps, skew 44.0 ps (open) | r08 |
 | Scan chains | 8, balanced | 8 of 1,634 to 1,635 flops, shift simulation passes | r08 |
 | Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | r08 |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 100% caught | r08 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 caught | r08 |
 | Power, workload activity | no bound | 136 mW (109 mW in the SRAMs) | r08 |
 
 ## 2 Status
@@ -64,7 +65,7 @@ Closed:
 Open:
 
 - Clock skew of `clk` at SS is 44.0 ps between flops, over the plan's own
-  bound of 40 ps (clock report, `make check-clock-report`). Five tree
+  bound of 40 ps (clock report, `make check-clock-report`). Eight tree
   settings were tried without meeting it (`runs/r07_clock_skew.rst`).
   Setup and hold pass at every corner with this skew.
 - One mutant survives out of 30 drawn: `~group_valid` stuck at 0 in the
@@ -129,7 +130,7 @@ and four-state checks. Other targets:
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | Layout scripts, settings and make includes |
 | `scripts/` | The project's own checks and report excerpts |
-| `signoff/` | Sign-off configuration, locked limits, open items |
+| `signoff/` | Sign-off configuration and locked limits |
 | `tools/` | Everything that names the implementation tools |
 | `doc/` | Specification, interface, integration notes, review table |
 | `runs/` | Run table, run records and report excerpts |
