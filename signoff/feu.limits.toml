@@ -108,3 +108,19 @@ max = 7
 [[goal]]
 figure = "bench_sweep_latency_cycles"
 max = 6
+
+# Outline, frozen with the RTL from 52% starting utilization at 1.4:1
+[[goal]]
+figure = "die_width_um"
+min = 180.79
+max = 180.80
+
+[[goal]]
+figure = "die_height_um"
+min = 250.55
+max = 250.57
+
+[[goal]]
+figure = "die_area_um2"
+min = 45290
+max = 45310
