@@ -231,6 +231,38 @@ port takes one window per cycle while a segment buffer is free. The unit
 sustains at least 3.0 updates per cycle on the workload run (plan,
 section 11.2).
 
+3.5 Back-pressure
+~~~~~~~~~~~~~~~~~
+
+The decoder hands its IDs to the local and remote split in groups, each
+holding up to four IDs of one list. The split holds two groups and takes
+a group only while it holds at most one. A full split stops the decoder
+only once a group waits in the decoder's output register. Decoding goes
+on until then, so a stall leaves no empty stage at the decoder's output,
+and the waiting group enters the split at the first edge at which the
+split takes groups again.
+
+Behind the split, remote IDs pass through an egress FIFO of eight records
+to the ``ro_`` output register. The FIFO takes the remote IDs of a group
+only while it holds four records or fewer. With ``ro_ready`` held low and
+lists that each give one remote ID, the path therefore fills as below
+before the unit stops.
+
+===========================  =======
+Stage                        Records
+===========================  =======
+``ro_`` output register      1
+Egress FIFO                  5
+Split                        2
+Decoder output register      1
+Total                        9
+===========================  =======
+
+When ``ro_ready`` then rises at edge R and more such lists remain to be
+decoded, the nine records are transferred at the edges R to R + 8. This
+holds however slowly the lists behind them decode, for example with empty
+lists between them.
+
 -----------
 4 Registers
 -----------

@@ -460,6 +460,9 @@ module feu_tb;
     logic [95:0]  ro_previous = '0;
     int  fr_load_edge         = 0;
     int  frontier_quiet       = 0;
+    bit  ro_timed             = 1'b0;
+    int  ro_release_edge      = -1;
+    int  ro_edges[$];
 
     int  bready_permille      = 1000;
     int  rready_permille      = 1000;
@@ -599,6 +602,7 @@ module feu_tb;
             0:       return 1'b1;
             1:       return slot_edge[0];
             2:       return chance(permille);
+            4:       return 1'b0;
             default: return (slot_edge % (low_cycles + high_cycles)) >= low_cycles;
         endcase
     endfunction
@@ -744,8 +748,14 @@ module feu_tb;
         end
         ready    = ready_pattern(ro_mode, ro_permille, ro_low, ro_high);
         ro_ready = ready;
+        if (ro_timed && ready && ro_release_edge < 0) begin
+            ro_release_edge = slot_edge;
+        end
         if (ro_valid === 1'b1 && ready && monitor_on) begin
             remote_check(ro_data);
+            if (ro_timed) begin
+                ro_edges.push_back(slot_edge);
+            end
         end
         ro_hold     = ro_valid === 1'b1 && !ready;
         ro_previous = ro_data;
@@ -1688,6 +1698,65 @@ module feu_tb;
                                cycles, SLICE + 8));
             end
             check_counters("dense sweep");
+
+            // Decoder held by a full split, with the lists close and far apart
+            for (int spacing = 0; spacing <= 8; spacing += 4) begin
+                resume_after_stall(spacing);
+            end
+            check_counters("stalled decoder");
+        endtask
+
+        // Lists of one remote ID each, with empty lists between them, and
+        // ro_ready low until the unit has stopped, then high from edge R. The
+        // remote path then holds nine records: the ro_ register, five in the
+        // egress FIFO, two groups in the split and one in the decoder's output
+        // register. They must leave at R to R + 8, however slowly the lists
+        // behind them decode.
+        task automatic resume_after_stall(int spacing);
+            int    held;
+            int    waited;
+            string trial;
+
+            trial = $sformatf("decoder stall with %0d empty lists between IDs", spacing);
+            wait_idle();
+            ro_mode = 4;
+            for (int list = 0; list < 16; list++) begin
+                list_ids = '{remote_id()};
+                add_list(64'h1 << list, REQUIRED);
+                for (int gap = 0; gap < spacing; gap++) begin
+                    list_ids.delete();
+                    add_list(64'h1 << list, REQUIRED);
+                end
+            end
+            emit_segment();
+            wait_streams_empty();
+            wait_cycles(200);
+            if (ro_valid !== 1'b1) begin
+                fail($sformatf("%s: ro_valid low with ro_ready held low for 200 cycles", trial));
+            end
+
+            // Release and time the records
+            ro_edges.delete();
+            ro_release_edge = -1;
+            ro_timed        = 1'b1;
+            ro_mode         = 0;
+            waited          = 0;
+            while (ro_edges.size() < 16) begin
+                @(posedge clk);
+                if (++waited > 2000) begin
+                    abort_run($sformatf("%s: %0d of 16 records sent", trial, ro_edges.size()));
+                end
+            end
+            ro_timed = 1'b0;
+            held     = 0;
+            while (held < ro_edges.size() && ro_edges[held] == ro_release_edge + held) begin
+                held++;
+            end
+            $display("latency: %s, %0d records on consecutive edges from the release", trial, held);
+            if (held < 9) begin
+                fail($sformatf("%s: %0d records on consecutive edges after ro_ready rose, expected 9", trial,
+                               held));
+            end
         endtask
 
         // ---------------------------------------------------------------------
