@@ -218,6 +218,21 @@ def prepare_latency(folder, arguments):
                      LATENCY_ARGS="+remote_latency_max=3 +sweep_latency_max=3"), {}
 
 
+def prepare_decoder_stall(folder, arguments):
+    source = next((path for path in arguments.rtl if os.path.basename(path) == "list_decoder.sv"), None)
+    if source is None:
+        raise PrepareError("list_decoder.sv is not in the RTL list")
+    text, count = re.subn(r"assign advance = ~group_valid \| group_ready;", "assign advance = group_ready;",
+                          read(source))
+    if count != 1:
+        raise PrepareError(f"{count} advance terms found in {source}")
+    copy = os.path.join(folder, "list_decoder.sv")
+    write(copy, text)
+    files = [copy if path == source else path for path in arguments.rtl]
+    return "decoder held whenever the split is full, in a copy of list_decoder.sv", \
+        make_command("check-latency", folder, CHECK_RTL=" ".join(files)), {}
+
+
 def prepare_slvt(folder, arguments):
     text, renamed, cells = rename_to_slvt(read(arguments.placed + ".def"), 0.30)
     write(os.path.join(folder, "place.def"), text)
@@ -259,6 +274,9 @@ CASES = [
      [r"^xprop: FAIL .* first seg_ready ri_ready fr_valid ro_valid scan_out = 0000[01]{3}x[01]{8} "]),
     ("latency_bounds", prepare_latency,
      [r"remote latency [0-9]+ cycles exceeds 3", r"sweep latency [0-9]+ cycles exceeds 3"]),
+    ("decoder_stall", prepare_decoder_stall,
+     [r"decoder stall with [0-9]+ empty lists between IDs: [0-8] records on consecutive edges after ro_ready rose, "
+      r"expected 9", r"^latency: FAIL exit status 1"]),
     ("slvt", prepare_slvt,
      [r"^slvt_share: FAIL 30\.[0-9]% SLVT .* limit 28%"]),
     ("clock_bounds", prepare_clock_bounds,
