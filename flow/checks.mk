@@ -168,11 +168,34 @@ check-layout-floorplan:
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl,^check_floorplan: PASS,^FAIL \|utilization\|^check_floorplan: PASS)
 
 # -----------------------------------------------------------------------------
+# Cells per unit, channel density and hold buffers
+# -----------------------------------------------------------------------------
+
+UNIT_FIGURES_DIR    ?= build/measure
+
+# Global placement spreads cells to at most 62% of a bin (place_density), so
+# a channel above that was filled after placement, by repair or hold buffers.
+# The SRAM hold buffers are held to the 7,300 that the outline allows.
+CHANNEL_DENSITY_PCT := 62
+SRAM_HOLD_LIMIT     := 7300
+
+.PHONY: check-unit-figures
+check-unit-figures:
+	$(call run_check,unit_figures,$(UNIT_FIGURES_DIR)/unit_figures.log,\
+	    python3 scripts/unit_figures.py --def $(CHECK_LAYOUT).def --lef $(CHECK_LEFS) --plan doc/plan.rst \
+	    --channel-limit $(CHANNEL_DENSITY_PCT) --sram-hold-limit $(SRAM_HOLD_LIMIT) \
+	    --output $(UNIT_FIGURES_DIR),^unit_figures: PASS,^unit_figures: PASS)
+	@cat $(UNIT_FIGURES_DIR)/unit_figures.txt
+
+# -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
 
+OWN_CHECKS := check-scan-shift check-xprop check-latency check-slvt check-clock-report check-bus-plan \
+              check-layout-floorplan check-unit-figures
+
 .PHONY: checks
-checks: check-scan-shift check-xprop check-latency check-slvt check-clock-report check-bus-plan check-layout-floorplan
+checks: $(OWN_CHECKS)
 
 # -----------------------------------------------------------------------------
 # Checks on bad inputs

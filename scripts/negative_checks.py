@@ -245,6 +245,19 @@ def prepare_clock_bounds(folder, arguments):
         make_command("check-clock-report", folder, CLOCK_INSERTION_PS=200, CLOCK_SKEW_PS=20), {}
 
 
+def prepare_unit_bounds(folder, arguments):
+    return "channel density limit lowered to 30% and SRAM hold buffers to 100", \
+        make_command("check-unit-figures", folder, UNIT_FIGURES_DIR=folder, CHANNEL_DENSITY_PCT=30,
+                     SRAM_HOLD_LIMIT=100), {}
+
+
+def prepare_unit_channels(folder, arguments):
+    text = set_orientation(read(arguments.placed + ".def"), r"g_bank\[3\].u_bitmap_bank.u_seen.u_ram", "N")
+    write(os.path.join(folder, "place.def"), text)
+    return "seen macro of bank 3 unmirrored, so channel B has no facing columns", \
+        make_command("check-unit-figures", folder, UNIT_FIGURES_DIR=folder, CHECK_LAYOUT=f"{folder}/place"), {}
+
+
 # The views target of make would build the views into the case's folder, so
 # the check is run here with the arguments that make gives it.
 def prepare_views(folder, arguments):
@@ -282,6 +295,11 @@ CASES = [
     ("clock_bounds", prepare_clock_bounds,
      [r"^clock_report: FAIL .*clk SS insertion [0-9.]+ ps over 200 ps",
       r"^clock_report: FAIL .*clk SS (setup|hold) skew -?[0-9.]+ ps over 20 ps"]),
+    ("unit_bounds", prepare_unit_bounds,
+     [r"^unit_figures: FAIL channel [ABC] density [0-9.]+% over 30%",
+      r"^unit_figures: FAIL [0-9]+ hold buffers on SRAM inputs, over 100"]),
+    ("unit_channels", prepare_unit_channels,
+     [r"^unit_figures: FAIL 2 channels between facing columns found"]),
     ("views_pin_order", prepare_views,
      [r"^check_views: FAIL .*feu\.lef: south pins out of the planned order", r"^check_views: FAIL$"]),
 ]
