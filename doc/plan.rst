@@ -641,25 +641,24 @@ records in ``runs/``.
 
 The block's figures are listed below. The measured column comes from run
 r08: its sign-off report, the own checks on its layout, and the latency
-run of the testbench for the dense-level sweep. Synthesis is flat, so no
-count is made for each unit, and the channel density was not measured.
-Hold buffers are counted for the whole block only. Logic power is the
-power of the standard cells at the workload's activity, with the SRAMs'
-109 mW left out.
+run of the testbench for the dense-level sweep. The rows marked r09 come
+from the unit figures of section 12.3, measured on the layout of r09.
+Logic power is the power of the standard cells at the workload's activity,
+with the SRAMs' 109 mW left out.
 
-=====================================  ====================  =================
+=====================================  ====================  ======================
 Figure                                 Planned               Measured
-=====================================  ====================  =================
+=====================================  ====================  ======================
 Cells, total                           50,000                50,358, run r08
-Cells per unit                         Section 2.1           not measured
+Cells per unit                         Section 2.1           section 12.3, r09
 QUEUE_DEPTH                            4 to 12               7, run r05
 Flops and longest scan chain           13,074, 1,640         13,074, 1,635
 SLVT share of cells                    at most 28%           5.4%
 Standard-cell area (um2)               7,500                 7,679, 9,618 placed
 Utilization at the floorplan           52%                   52.25%
 Core outline (um)                      172 x 241             176.256 x 246.240
-Density of each bank channel           about 25%             not measured
-Hold buffers on SRAM inputs            under 7,300           2,882 in all
+Density of each bank channel           about 25%             16.2 to 43.5%, r09
+Hold buffers on SRAM inputs            under 7,300           397 of 2,882, r09
 Setup WNS and TNS, SS (ps)             0 or more             +60.0, 0
 Hold WNS, SS and FF (ps)               0 or more             +3.8, +2.1
 Clock insertion delay and skew (ps)    at most 300 and 40    272, 44.0 (open)
@@ -670,7 +669,7 @@ remote_latency_cycles                  4                     4
 sweep_latency_cycles                   4                     4
 Dense-level sweep (cycles)             about 2,060           2,056
 Sign-off verdict                       SIGNOFF PASS          SIGNOFF PASS
-=====================================  ====================  =================
+=====================================  ====================  ======================
 
 12.2 Bus plan figures
 ~~~~~~~~~~~~~~~~~~~~~
@@ -700,3 +699,96 @@ Return 5    Centre, after OR  33                 484.9
 Return 6    Centre, after OR  11                 476.8
 Return 7    Centre, after OR  20                 384.5
 ==========  ================  =================  ========================
+
+12.3 Unit figures
+~~~~~~~~~~~~~~~~~
+
+The figures below are measured by ``make check-unit-figures``
+(``scripts/unit_figures.py``) on the layout of r09, whose final DEF is the
+one that the current flow rebuilds. The netlist is flat and only registers,
+macros and tie cells keep their unit's instance path. Every other cell of
+synthesis, and the logic that timing repair remapped, is given the unit of
+the nearest named cells that it drives, or of those that drive it where it
+drives none. A unit that is only logic between the registers of other units
+is therefore counted with the unit whose registers it feeds. The crossbar's
+grant and steering logic falls to ``bank_queue`` in this way, and the
+counts of ``scatter_xbar``, ``level_sweep`` and ``clock_reset`` are only
+their registers and the logic in front of them. Cells that the layout adds
+are counted in groups of their own, by the names that the flow gives them.
+
+The cells of each unit and group are listed below against the estimate of
+section 2.1. The groups and units add up to the 59,581 placed standard
+cells that the sign-off reports.
+
+========================  ========  ======  ======  ==========
+Unit or group             Estimate  Named   Cells   Area (um2)
+========================  ========  ======  ======  ==========
+``seg_ingress``           2,000     342     775     183.0
+``list_decoder``          11,000    2,132   13,026  1,972.5
+``vertex_split``          1,000     519     1,037   246.9
+``remote_egress``         3,000     876     2,360   519.5
+``remote_ingress``        500       230     560     117.4
+``scatter_xbar``          4,000     8       65      7.2
+``bank_queue`` x 8        15,000    5,992   22,951  3,971.9
+``bitmap_bank`` x 8       8,000     1,688   5,883   921.8
+``level_sweep``           1,000     56      208     35.0
+``frontier_merge``        3,000     917     2,036   454.7
+``csr_axi``               2,500     314     1,477   223.5
+``clock_reset``           500       8       14      3.1
+Units                     51,500    13,082  50,392  8,656.5
+Repair buffers                              3,831   271.7
+Hold buffers                                2,882   233.0
+Clock tree                                  1,374   358.9
+Port buffers                                585     43.1
+Scan enable and output                      517     55.1
+Placed standard cells                       59,581  9,618.3
+========================  ========  ======  ======  ==========
+
+The bank queues with the crossbar's logic come to 22,951 cells, 1.5 times
+the estimate and about 2,700 more than the queues alone at depth 8 in the
+trial synthesis. The list decoder is 1.2 times its estimate. The SRAM
+macros, 6,223 taps and end caps and the fill cells are not counted above.
+
+A bank channel is the space between a mirrored bitmap column and the
+unmirrored column east of it, over the height of the macros of both. Its
+box is taken from the macro placement in the database. The density is the
+standard-cell area inside the box over the row area inside it, less the
+taps and end caps. Channel B has macros in rows 1 and 2 only, so its box
+ends at the south edge of row 2. The densities are listed below.
+
+=======  ===============  ===============  ==========  ===========  =====  ====  =======
+Channel  Box x (um)       Box y (um)       Rows (um2)  Cells (um2)  Cells  Hold  Density
+=======  ===============  ===============  ==========  ===========  =====  ====  =======
+A        19.0 to 43.0     121.4 to 248.4   2,756.0     445.7        2,971  305   16.2%
+B        78.4 to 102.4    163.9 to 248.4   1,833.9     751.2        4,745  313   41.0%
+C        137.9 to 161.8   121.4 to 248.4   2,742.3     1,191.7      7,550  288   43.5%
+=======  ===============  ===============  ==========  ===========  =====  ====  =======
+
+Channel A holds what section 6.2 plans, the engines of banks 0 to 2 at
+342 um2 with the buffers that serve them. Channels B and C are denser
+because queues were placed there, against the plan that keeps them at the
+centre. They hold 485 and 861 um2 of ``bank_queue`` cells, among them 792
+registers of the queues of banks 0 and 3 in B and 1,360 of banks 5 and 6
+in C. The check holds each channel to 62%, the target density of global
+placement, above which the channel would have been filled after placement.
+
+The hold buffers are classed below by the pins that their output finally
+reaches, through any other buffers of the layout. A scan input is the
+``SI`` pin of a scan flop or a ``scan_out`` port.
+
+=================================  =======
+Load of the hold buffer            Buffers
+=================================  =======
+Scan input                         1,512
+Functional path                    917
+SRAM input                         397
+Functional path and scan input     56
+All                                2,882
+=================================  =======
+
+The 397 buffers on SRAM inputs sit on 237 of the 1,460 data and control
+inputs of the macros, against the 7,300 that section 6.5 reckons for hold
+met with buffers alone. The early SRAM clocks of section 6.5 thus leave
+hold buffers on about a sixth of the inputs. Most hold buffers serve the
+scan chains, where a flop's output drives the next flop's ``SI`` with
+little wire between them.
