@@ -156,16 +156,16 @@ equiv-final: $(FINAL_EQUIV_DIR)/passed
 
 EARLY_INPUT ?= $(SYN_DIR)/feu.v
 
-.PHONY: bench early signoff
+.PHONY: bench early
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-signoff: all
-	$(MAKE) checks
-	signoff run $(SIGNOFF_CONFIG)
+# The rebuild, every own check, the whole sign-off and the views, each run
+# whatever failed before, with a summary against signoff/pending.
+include flow/signoff.mk
 
 # -----------------------------------------------------------------------------
 # Everything
