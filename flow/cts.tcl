@@ -216,6 +216,70 @@ for {set round 0} {$round < 4} {incr round} {
 }
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Branch balance
+# -----------------------------------------------------------------------------
+
+# Arrivals at the register clock pins below a tree net, through clock gates,
+# and the branches of the tree below it with theirs.
+proc branch_arrivals {net} {
+    global clock_buffers clock_root_buffer branch_min_registers branches clock_port
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set below [[$inst findITerm GCLK] getNet]
+        } elseif {$master in [concat $clock_buffers $clock_root_buffer $::branch_buffers]} {
+            set below [[$inst findITerm Y] getNet]
+        } else {
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] && ![[$inst getMaster] isBlock] && [get_property $pin is_register_clock] &&
+                $clock_port in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+            continue
+        }
+        if {$below eq "NULL"} continue
+        set sub [branch_arrivals $below]
+        if {[llength $sub] >= $branch_min_registers && [$inst findITerm Y] ne "NULL"} {
+            dict lappend branches [$net getName] [list $inst [expr {[tcl::mathop::+ {*}$sub] / [llength $sub]}]]
+        }
+        lappend arrivals {*}$sub
+    }
+    return $arrivals
+}
+
+# The SRAM taps load the tree after it was balanced, most of them on the
+# branch above the banks, which then arrived 8 ps behind its siblings here and
+# 13 ps once routed (r09). A branch whose registers arrive later on average
+# than those of its earliest sibling by more than the limit gets the next
+# larger buffer.
+set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+for {set round 0} {$round < $branch_rounds} {incr round} {
+    set branches [dict create]
+    branch_arrivals $clock_net
+    set resized 0
+    dict for {parent children} $branches {
+        if {[llength $children] < 2} continue
+        set earliest [tcl::mathfunc::min {*}[lmap child $children {lindex $child 1}]]
+        foreach child $children {
+            lassign $child inst mean
+            set step [lsearch -exact $branch_buffers [[$inst getMaster] getName]]
+            if {$mean - $earliest <= $branch_balance_ps || $step < 0 ||
+                $step == [llength $branch_buffers] - 1} continue
+            set larger [lindex $branch_buffers [expr {$step + 1}]]
+            puts [format "branch %s: %.1f ps behind, %s" [$inst getName] [expr {$mean - $earliest}] $larger]
+            replace_cell [$inst getName] $larger
+            incr resized
+        }
+    }
+    if {!$resized} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 set report [open $route_dir/sram_clock.rpt w]
 puts $report [format "%-44s %10s %10s %8s" SRAM registers clock lead]
 dict for {name pins} $register_pins {

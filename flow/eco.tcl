@@ -13,14 +13,14 @@ set block [ord::get_db_block]
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# Sign-off's own SPEF files (SS.spef, FF.spef) are used where they exist, so
-# that the repair sees the slack that sign-off reported.
-set spef_dir [setting_from_env ECO_SPEF_DIR build/signoff/feu/parasitics]
-if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
+# The flow extracts its own parasitics, so that the stage rebuilds from
+# committed files alone. ECO_SPEF_DIR can name a sign-off run's SPEF files
+# (SS.spef, FF.spef) for a repair against the slack that sign-off reported.
+set spef_dir [setting_from_env ECO_SPEF_DIR ""]
+if {$spef_dir ne ""} {
     read_spef -corner ss $spef_dir/SS.spef
     read_spef -corner ff $spef_dir/FF.spef
 } else {
-    puts "no sign-off parasitics in $spef_dir, extracting"
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $route_dir/route.spef
     read_spef  $route_dir/route.spef
@@ -37,8 +37,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
 # Cells that kept their master and place are locked while the new and resized
 # ones are legalized, so that only those move.

@@ -26,6 +26,31 @@ set_dont_use $dont_use_cells
 set start_time [clock seconds]
 
 # -----------------------------------------------------------------------------
+# Strip under the segment buffers
+# -----------------------------------------------------------------------------
+
+# The decoder's ring lies between the buffers' read ports and the decoder
+# east of them, so the placer packed it into the strip under the buffers, and
+# its outputs overflowed the global routes there at the M5 strap columns
+# (r10). The strip is held to the placement density while cells find their
+# places. The blockage is then removed, because the taps stand in it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set strip_x0 Inf
+set strip_x1 -Inf
+set strip_y1 Inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $buffer_master} continue
+    set box [$inst getBBox]
+    set strip_x0 [expr {min($strip_x0, [$box xMin] / double($dbu) - $macro_halo)}]
+    set strip_x1 [expr {max($strip_x1, [$box xMax] / double($dbu) + $macro_halo)}]
+    set strip_y1 [expr {min($strip_y1, [$box yMin] / double($dbu) - $macro_halo)}]
+}
+set strip_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set strip_blockage [create_blockage -region [list $strip_x0 $strip_y0 $strip_x1 $strip_y1] \
+    -max_density [expr {round(100 * $place_density)}]]
+
+# -----------------------------------------------------------------------------
 # First global placement
 # -----------------------------------------------------------------------------
 
@@ -42,6 +67,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # -----------------------------------------------------------------------------
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $strip_blockage
 
 # -----------------------------------------------------------------------------
 # Design repair

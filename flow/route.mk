@@ -44,12 +44,14 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/cts.odb $(ROUTE_DIR)/route.sha
 # ECO
 # -----------------------------------------------------------------------------
 
-# Run only when sign-off leaves violations: make eco, then make gds ECO=1.
+# Timing repair on the routed and extracted design, on the way to the finish.
+# ECO=0 finishes from the routed database without it.
 $(eval $(call content_stamp,$(ROUTE_DIR)/eco.sha,$(PNR_SDC) flow/eco.tcl $(ROUTE_INPUTS)))
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/eco.sha
 	$(call route_stage,flow/eco.tcl,eco)
 	$(call route_figures,eco)
 
+ECO          ?= 1
 FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ROUTE_DIR)/eco.odb,$(ROUTE_DIR)/route.odb)
 
 # -----------------------------------------------------------------------------

@@ -35,6 +35,14 @@ set clock_buffers      {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     30
 set clock_cluster_size 24
 
+# Branches of the tree with at least this many registers are balanced by
+# buffer size, latest first, until none is later than its earliest sibling
+# by more than the limit (ps).
+set branch_buffers       {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set branch_min_registers 500
+set branch_balance_ps    4.0
+set branch_rounds        4
+
 # The SRAM clock pins are hung on the register tree this far ahead of the
 # registers that drive their inputs, which buys their 50 ps of hold. A tap is
 # looked for within the reach (um), and its delay to the pin is first taken
@@ -52,6 +60,13 @@ set sram_wire_delay    0.6
 set setup_margin       20
 set hold_margin        15
 set max_utilization    75
+
+# The routed design's ECO repairs hold at FF to this margin on the flow's own
+# extraction. Sign-off read FF hold 2.5 and 2.6 ps worse than the flow's last
+# stage (r06, r08), and flat timing at a top can read hold inside a block
+# some 6 ps worse than the block alone, so the margin covers both (ps).
+set eco_setup_margin   20
+set eco_hold_margin    10
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -123,16 +138,17 @@ proc open_stage {database {tree_built 1}} {
     set_dont_use $dont_use_cells
 }
 
-# Worst setup at SS and hold at FF, in ps, printed for the run table.
+# Worst setup and hold at SS and FF, in ps, printed for the run table.
 proc report_corners {stage} {
     set ss [sta::find_scene ss]
     set ff [sta::find_scene ff]
-    puts [format "%s: setup SS wns %.1f tns %.1f, hold FF wns %.1f tns %.1f, hold SS wns %.1f (ps)" $stage \
+    puts [format "%s: setup SS wns %.1f tns %.1f, hold FF wns %.1f tns %.1f, hold SS wns %.1f, setup FF wns %.1f (ps)" $stage \
         [expr {1e12 * [sta::worst_slack_scene $ss max]}] \
         [expr {1e12 * [sta::total_negative_slack_scene_cmd $ss max]}] \
         [expr {1e12 * [sta::worst_slack_scene $ff min]}] \
         [expr {1e12 * [sta::total_negative_slack_scene_cmd $ff min]}] \
-        [expr {1e12 * [sta::worst_slack_scene $ss min]}]]
+        [expr {1e12 * [sta::worst_slack_scene $ss min]}] \
+        [expr {1e12 * [sta::worst_slack_scene $ff max]}]]
 }
 
 # Violations left in a report of the detailed router.
