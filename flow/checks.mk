@@ -188,11 +188,24 @@ check-unit-figures:
 	@cat $(UNIT_FIGURES_DIR)/unit_figures.txt
 
 # -----------------------------------------------------------------------------
+# Global-route overflow
+# -----------------------------------------------------------------------------
+
+# Detailed routing starts from the global routes repaired last, whose
+# congestion report must hold no gcell over capacity.
+GROUTE_OVERFLOW_TRACKS ?= 0
+
+.PHONY: check-groute-overflow
+check-groute-overflow:
+	$(call run_check,groute_overflow,$(CHECK_DIR)/groute_overflow.log,\
+	    python3 scripts/groute_overflow.py $(ROUTE_DIR)/congestion.rpt --limit $(GROUTE_OVERFLOW_TRACKS),^groute_overflow: PASS,^groute_overflow: PASS\|^Horizontal\|^Vertical)
+
+# -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
 
 OWN_CHECKS := check-scan-shift check-xprop check-latency check-slvt check-clock-report check-bus-plan \
-              check-layout-floorplan check-unit-figures
+              check-layout-floorplan check-unit-figures check-groute-overflow
 
 .PHONY: checks
 checks: $(OWN_CHECKS)

@@ -13,6 +13,8 @@ set stop_after [setting_from_env ROUTE_STOP_AFTER detailed]
 # Global route
 # -----------------------------------------------------------------------------
 
+# The own overflow check reads the report of this run alone.
+file delete -force $route_dir/congestion.rpt
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
