@@ -59,3 +59,8 @@ bound. The outline was frozen at this run's figures: core 176.256 x
 246.240 um, die 180.792 x 250.560 um.
 
 The sign-off excerpt is in ``excerpts/r06_signoff.txt``.
+
+The run's timing reports were not kept, and its layout, built before the
+port buffers were held through repair, is not rebuilt by the current flow.
+No excerpt of its worst paths can therefore be made, and only the worst
+slacks of the table above remain.

@@ -58,3 +58,20 @@ testbench.
 A later ``make all`` from the committed files of commit aea8726 rebuilt
 the synthesized netlist, the final DEF and the final netlist byte for byte
 equal to those of this run.
+
+The worst paths of the r09 sign-off are in ``excerpts/r09_worst_paths.txt``
+(``scripts/worst_paths.py``). Setup at SS is limited by the ``ro_ready``
+input path into ``u_remote_egress.remote_room`` (+60.0 ps), where the
+500 ps port budget and a capture clock 48 ps early leave 404 ps for ten
+cells, and next by the list decoder's clock-gate enables (+61.0 ps), whose
+gate is clocked 102 ps before the launching register. Hold at FF is limited
+in both modes by the ``ri_data`` inputs of ``u_remote_ingress``, whose port
+buffer and wire give 24.5 ps against a capture clock 15 ps after the mean
+arrival (+2.1 ps in func mode, +2.5 ps in shift mode).
+
+r09 judged a layout rebuilt from the committed flow, and a rebuild from a
+clean checkout gave the same final DEF (sha256 85d3dc67142a6ec0). Every
+figure that this record gives and r09 reports is equal: placed cells, cell
+area, wire length, power, IR drop and the slacks of both modes. This record
+kept no checksum of its own final DEF, so r09's layout is not confirmed to
+be r08's byte for byte, and the excerpt stands for r09.
