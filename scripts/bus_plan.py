@@ -11,6 +11,7 @@ import re
 import sys
 
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+HOLD = re.compile(r"^hold[0-9]+$")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 
 
@@ -126,13 +127,16 @@ def add_wires(lengths, words):
         index += 1
 
 
-def layer_shares(lengths):
-    total = sum(lengths.values())
-    if total == 0:
-        return "not routed"
-    ordered = sorted(lengths, key=lambda layer: (len(layer), layer))
-    return ", ".join(f"{layer} {100 * lengths[layer] / total:.0f}%" for layer in ordered
-                     if lengths[layer] >= 0.005 * total)
+def planned_stations(path):
+    text = open(path).read()
+    match = re.search(r"^set\s+bank_slots\s+\{(.*?)^\}", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        fail(f"{path}: no bank_slots setting")
+    slots = {}
+    for bank, slot in re.findall(r"(\d+)\s+\{(\w+\s+\d+)\}", match.group(1)):
+        channel, row = slot.split()
+        slots[bank] = f"Channel {channel}, row {row}"
+    return slots
 
 
 # -----------------------------------------------------------------------------
@@ -146,6 +150,11 @@ parser.add_argument("--instances", required=True, help="instances and masters of
 parser.add_argument("--netlist", required=True, help="netlist that the layout started from")
 parser.add_argument("--database", required=True, help="database named in the caption")
 parser.add_argument("--output", required=True, help="reStructuredText table")
+parser.add_argument("--csv", help="the same figures as comma-separated values")
+parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings with the bank slots")
+parser.add_argument("--parasitics", help="SPEF that the slack must have been timed with")
+parser.add_argument("--run", help="run named in the caption")
+parser.add_argument("--routed", action="store_true", help="fail unless every bus net is routed")
 arguments = parser.parse_args()
 
 try:
@@ -153,8 +162,11 @@ try:
     synthesized = instance_masters(arguments.netlist)
     all_nets = {net for bus in buses for net in bus["nets"]}
     layers, units = net_layers(arguments.def_file, all_nets)
+    slots = planned_stations(arguments.settings)
 except (OSError, KeyError, ValueError) as error:
     fail(str(error))
+if arguments.parasitics and parasitics != f"read from {arguments.parasitics}":
+    fail(f"{arguments.buses} was timed with parasitics {parasitics}, not {arguments.parasitics}")
 
 # The layout keeps every register name of synthesis, so the two register sets
 # must be equal, or the layout was built from another netlist.
@@ -174,65 +186,115 @@ if database_registers != netlist_registers:
     fail(f"{arguments.database} was not built from {arguments.netlist}: {len(extra)} registers only in the"
          f" database ({extra[:1]}), {len(lost)} only in the netlist ({lost[:1]})")
 
-# The return buses meet in one OR tree before their station. Its repeaters
-# are counted once for the tree and not for each bank.
+
+# Buffers and inverters that the layout added. Hold repair names its buffers
+# hold<N>, so they are told from the repeaters that drive the wire.
+def added(bus, kind):
+    cells = []
+    for cell, master in bus["cells"]:
+        if not REPEATER.match(master) or plain(cell) in synthesized:
+            continue
+        if (kind == "hold") == bool(HOLD.match(plain(cell).rsplit(".", 1)[-1])):
+            cells.append(cell)
+    return cells
+
+
+# The return buses meet in one OR tree before their station. Its cells are
+# counted once for the tree and not for each bank.
 return_cells = [{cell for cell, master in bus["cells"]} for bus in buses if bus["kind"] == "return"]
 tree_cells = {cell for cells in return_cells for cell in cells
-                if sum(cell in other for other in return_cells) > 1}
-tree_repeaters = {cell for bus in buses for cell, master in bus["cells"]
-                    if cell in tree_cells and REPEATER.match(master) and plain(cell) not in synthesized}
+              if sum(cell in other for other in return_cells) > 1}
+tree_added = {kind: {cell for bus in buses for cell in added(bus, kind) if cell in tree_cells}
+              for kind in ("repeater", "hold")}
 
 routed_nets = sum(1 for net in all_nets if sum(layers[net].values()) > 0)
+used_layers = sorted({layer for net in all_nets for layer, length in layers[net].items() if length > 0},
+                     key=lambda layer: (len(layer), layer))
 rows = []
 for bus in buses:
     bank = bus["bank"]
     if bus["kind"] == "out":
-        name = f"Bank {bank} out"
-        launch = f"g_bank[{bank}].u_bank_queue.bus_word, bus_mask"
-        station = f"g_bank[{bank}].u_bitmap_bank.station_word_q, station_mask_q"
+        name = f"Bank {bank}"
+        plan = slots.get(bank, "not planned")
     else:
-        name = f"Bank {bank} return"
-        launch = f"g_bank[{bank}].u_bitmap_bank.result"
-        station = "u_frontier_merge.station_q"
+        name = f"Return {bank}"
+        plan = "Centre, after the OR"
     lengths = sum((layers[net] for net in bus["nets"]), collections.Counter())
-    repeaters = [cell for cell, master in bus["cells"]
-                 if REPEATER.match(master) and plain(cell) not in synthesized and cell not in tree_cells]
     launch_x, launch_y = bus["launch_at"].split()
     station_x, station_y = bus["station_at"].split()
-    rows.append([
-        name,
-        bus["bits"],
-        f"{launch} ({launch_x}, {launch_y})",
-        f"{station} ({station_x}, {station_y})",
-        f"{sum(lengths.values()) / units:.0f}",
-        layer_shares(lengths),
-        str(len(repeaters)),
-        bus["slack"],
-    ])
-
-headers = ["Bus", "Bits", "Launch registers (x, y um)", "Station registers (x, y um)",
-           "Wire (um)", "Wire by layer", "Repeaters", "Worst slack (ps)"]
-widths = [max(len(row[column]) for row in rows + [headers]) for column in range(len(headers))]
-rule = "  ".join("=" * width for width in widths)
-
-
-def line(values):
-    return "  ".join(value.ljust(width) for value, width in zip(values, widths)).rstrip()
-
+    rows.append({
+        "bus": name,
+        "kind": bus["kind"],
+        "bank": bank,
+        "bits": bus["bits"],
+        "station": plan,
+        "station_x": station_x,
+        "station_y": station_y,
+        "launch_x": launch_x,
+        "launch_y": launch_y,
+        "distance_um": bus["distance"],
+        "wire_um": f"{sum(lengths.values()) / units:.0f}",
+        **{f"{layer}_um": f"{lengths[layer] / units:.0f}" for layer in used_layers},
+        "repeaters": str(len([cell for cell in added(bus, "repeater") if cell not in tree_cells])),
+        "hold_buffers": str(len([cell for cell in added(bus, "hold") if cell not in tree_cells])),
+        "skew_ps": bus["skew"],
+        "slack_ps": bus["slack"],
+    })
 
 state = "routed" if routed_nets == len(all_nets) else \
     "placed, not routed" if routed_nets == 0 else f"partly routed ({routed_nets} of {len(all_nets)} nets)"
-with open(arguments.output, "w") as output:
-    output.write(f"The bus plan below is read from {arguments.database} ({state}). Slack is the worst\n"
-                 "setup slack at SS from the launch registers to the station registers, with\n"
-                 f"parasitics {parasitics}. Positions are the mean of each register group, and\n"
-                 "repeaters are the buffers and inverters that the layout added on those paths.\n"
-                 "The wire of each return bus includes the OR tree that the return buses share,\n"
-                 f"whose {len(tree_repeaters)} repeaters are left out of the bank rows.\n\n")
-    output.write("\n".join([rule, line(headers), rule] + [line(row) for row in rows] + [rule]) + "\n")
+if arguments.routed and state != "routed":
+    fail(f"{arguments.database} is {state}")
+run = f", run {arguments.run}" if arguments.run else ""
 
-with open(arguments.output) as table:
-    print(table.read(), end="")
+if arguments.csv:
+    with open(arguments.csv, "w", newline="") as handle:
+        handle.write(f"# Written by scripts/bus_plan.py from {arguments.database} ({state}{run}),"
+                     f" parasitics {parasitics}\n")
+        writer = csv.DictWriter(handle, fieldnames=list(rows[0]), lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def table(headers, keys):
+    cells = [[row[key] for key in keys] for row in rows]
+    widths = [max(len(line[column]) for line in cells + [headers]) for column in range(len(headers))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(values):
+        return "  ".join(value.ljust(width) for value, width in zip(values, widths)).rstrip()
+
+    return "\n".join([rule, line(headers), rule] + [line(values) for values in cells] + [rule]) + "\n"
+
+
+for row in rows:
+    row["station_at"] = f"{row['station_x']}, {row['station_y']}"
+    row["launch_at"] = f"{row['launch_x']}, {row['launch_y']}"
+
+with open(arguments.output, "w") as output:
+    output.write(f".. Written by scripts/bus_plan.py from {arguments.database} ({state}{run}),\n"
+                 f"   parasitics {parasitics}.\n\n")
+    output.write("Each bus is listed below with its planned station, the mean place of its station\n"
+                 "and launch registers, and the mean distance between the two registers of a bit.\n"
+                 "Repeaters are the buffers and inverters that the layout added on the bus, and\n"
+                 "hold buffers those that hold repair added. Skew is the most by which a station\n"
+                 "register's clock arrives after its launch register's, and slack the worst setup\n"
+                 "slack from launch to station, both at SS.\n\n")
+    output.write(table(["Bus", "Bits", "Station", "Station (um)", "Launch (um)", "Apart (um)",
+                        "Repeaters", "Hold buffers", "Skew (ps)", "Slack (ps)"],
+                       ["bus", "bits", "station", "station_at", "launch_at", "distance_um",
+                        "repeaters", "hold_buffers", "skew_ps", "slack_ps"]))
+    output.write("\nThe routed wire of each bus is given below by layer, in um. The return rows\n"
+                 "include the OR tree that the eight return buses share, whose "
+                 f"{len(tree_added['repeater'])} repeaters\n"
+                 f"and {len(tree_added['hold'])} hold buffers are left out of the rows above.\n\n")
+    output.write(table(["Bus", "Wire"] + used_layers,
+                       ["bus", "wire_um"] + [f"{layer}_um" for layer in used_layers]))
+
+with open(arguments.output) as text:
+    print(text.read(), end="")
 worst = min(float(bus["slack"]) for bus in buses)
-total = sum(int(row[6]) for row in rows) + len(tree_repeaters)
-print(f"bus_plan: PASS 16 buses, {state}, {total} repeaters, worst slack {worst:.1f} ps")
+repeaters = sum(int(row["repeaters"]) for row in rows) + len(tree_added["repeater"])
+holds = sum(int(row["hold_buffers"]) for row in rows) + len(tree_added["hold"])
+print(f"bus_plan: PASS 16 buses, {state}, {repeaters} repeaters, {holds} hold buffers, "
+      f"worst slack {worst:.1f} ps")

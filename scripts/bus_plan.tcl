@@ -15,23 +15,34 @@ if {[catch {source scripts/open_database.tcl} message]} {
 set table_file    [setting_from_env CHECK_TABLE build/checks/bus_plan.tsv]
 set instance_file [setting_from_env CHECK_INSTANCES build/checks/bus_plan_instances.txt]
 
+# The signed-off extraction, where given, replaces the one made on opening.
+set signed_spef [setting_from_env BUS_PLAN_SPEF ""]
+if {$signed_spef ne ""} {
+    if {![file isfile $signed_spef]} {
+        give_up "no parasitics file $signed_spef"
+    }
+    read_spef $signed_spef
+    set parasitics "read from $signed_spef"
+}
+
 # -----------------------------------------------------------------------------
 # Register names
 # -----------------------------------------------------------------------------
 
 # Names are matched without the escapes of the database. The first group is
-# the bank, and one return station serves all banks.
+# the bank, empty where one return station serves all banks, and the other
+# groups name the bit, which pairs a launch register with its station.
 set bank_count 8
 set bus_registers {
     out {
         bits    72
-        launch  {^g_bank\[([0-9]+)\]\.u_bank_queue\.bus_(word|mask)\[[0-9]+\]}
-        station {^g_bank\[([0-9]+)\]\.u_bitmap_bank\.station_(word|mask)_q\[[0-9]+\]}
+        launch  {^g_bank\[([0-9]+)\]\.u_bank_queue\.bus_(word|mask)\[([0-9]+)\]}
+        station {^g_bank\[([0-9]+)\]\.u_bitmap_bank\.station_(word|mask)_q\[([0-9]+)\]}
     }
     return {
         bits    64
-        launch  {^g_bank\[([0-9]+)\]\.u_bitmap_bank\.result\[[0-9]+\]}
-        station {^u_frontier_merge\.station_q\[[0-9]+\]}
+        launch  {^g_bank\[([0-9]+)\]\.u_bitmap_bank\.result\[([0-9]+)\]}
+        station {^()u_frontier_merge\.station_q\[([0-9]+)\]}
     }
 }
 
@@ -47,6 +58,7 @@ foreach inst [$block getInsts] {
         foreach side {launch station} {
             set match [regexp -inline [dict get $patterns $side] $name]
             if {![llength $match]} continue
+            set bit_of($inst) [lrange $match 2 end]
             if {[lindex $match 1] ne ""} {
                 lappend ${side}($kind,[lindex $match 1]) $inst
                 continue
@@ -142,6 +154,39 @@ proc centre {insts} {
     return [format "%.0f %.0f" [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
 }
 
+# Clock arrival at a register, midway between early and late (ps).
+proc clock_arrival {inst} {
+    global clock_port
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock_port] $text -> early late]} {
+        give_up "no arrival of $clock_port at [$inst getName]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Mean distance (um) between the registers of a bit, and the most by which
+# the station's clock arrives after the launch register's (ps), over the bits.
+proc bit_pairs {launch_insts station_insts} {
+    global bit_of dbu
+    foreach inst $station_insts {
+        set station_of($bit_of($inst)) $inst
+    }
+    set distance 0.0
+    set skew     -1e9
+    foreach inst $launch_insts {
+        if {![info exists station_of($bit_of($inst))]} {
+            give_up "no station register for bit $bit_of($inst) of [$inst getName]"
+        }
+        set station $station_of($bit_of($inst))
+        set from [$inst getBBox]
+        set to   [$station getBBox]
+        set distance [expr {$distance + (abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double($dbu)}]
+        set skew [expr {max($skew, [clock_arrival $station] - [clock_arrival $inst])}]
+    }
+    return [list [format %.1f [expr {$distance / [llength $launch_insts]}]] [format %.1f $skew]]
+}
+
 proc sta_cells {insts} {
     set cells {}
     foreach inst $insts {
@@ -156,7 +201,7 @@ proc sta_cells {insts} {
 
 set table [open $table_file w]
 puts $table "# parasitics $parasitics"
-puts $table [join {kind bank bits launch_count station_count launch_at station_at slack nets cells} \t]
+puts $table [join {kind bank bits launch_count station_count launch_at station_at distance skew slack nets cells} \t]
 dict for {kind patterns} $bus_registers {
     for {set bank 0} {$bank < $bank_count} {incr bank} {
         set bits [dict get $patterns bits]
@@ -185,9 +230,10 @@ dict for {kind patterns} $bus_registers {
             give_up "bank $bank, $kind bus: no timed path from launch to station"
         }
         set slack [get_property [lindex $paths 0] slack]
+        lassign [bit_pairs $launch_insts $station_insts] distance skew
 
         puts $table [join [list $kind $bank $bits [llength $launch_insts] [llength $station_insts] \
-            [centre $launch_insts] [centre $station_insts] [format %.1f $slack] \
+            [centre $launch_insts] [centre $station_insts] $distance $skew [format %.1f $slack] \
             [join [lmap net $nets {$net getName}] " "] \
             [join [lmap inst $cells {format "%s:%s" [$inst getName] [[$inst getMaster] getName]}] " "]] \t]
     }
