@@ -32,6 +32,10 @@ EQUIV_VERSION   := eqcheck --version
 # -----------------------------------------------------------------------------
 
 PNR             := laypnr
+
+# Tracks of overflow after the first global route and after its repair, one
+# figure a line. Argument: log of the routing stage.
+ROUTE_OVERFLOW   = bash tools/route_overflow.sh $(1)
 SIM             := poppy
 
 # Four-state run of a file list, from X, without cell delays. Arguments: file
