@@ -191,14 +191,18 @@ check-unit-figures:
 # Global-route overflow
 # -----------------------------------------------------------------------------
 
-# Detailed routing starts from the global routes repaired last, whose
-# congestion report must hold no gcell over capacity.
+# Detailed routing starts from the global routes repaired last, which must
+# leave no gcell over capacity.
 GROUTE_OVERFLOW_TRACKS ?= 0
 
 .PHONY: check-groute-overflow
 check-groute-overflow:
+	$(call require_variable,ROUTE_OVERFLOW)
+	@mkdir -p $(CHECK_DIR)
+	$(call ROUTE_OVERFLOW,$(ROUTE_DIR)/route.log) > $(CHECK_DIR)/groute_overflow.txt
 	$(call run_check,groute_overflow,$(CHECK_DIR)/groute_overflow.log,\
-	    python3 scripts/groute_overflow.py $(ROUTE_DIR)/congestion.rpt --limit $(GROUTE_OVERFLOW_TRACKS),^groute_overflow: PASS,^groute_overflow: PASS\|^Horizontal\|^Vertical)
+	    python3 scripts/groute_overflow.py $(CHECK_DIR)/groute_overflow.txt --report $(ROUTE_DIR)/congestion.rpt \
+	    --limit $(GROUTE_OVERFLOW_TRACKS),^groute_overflow: PASS,^groute_overflow: PASS\|^Horizontal\|^Vertical)
 
 # -----------------------------------------------------------------------------
 # All checks

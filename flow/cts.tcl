@@ -220,37 +220,6 @@ estimate_parasitics -placement
 # Branch balance
 # -----------------------------------------------------------------------------
 
-# Arrivals at the register clock pins below a tree net, through clock gates,
-# and the branches of the tree below it with theirs.
-proc branch_arrivals {net} {
-    global clock_buffers clock_root_buffer branch_min_registers branches clock_port
-    set arrivals {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$inst findITerm GCLK] ne "NULL"} {
-            set below [[$inst findITerm GCLK] getNet]
-        } elseif {$master in [concat $clock_buffers $clock_root_buffer $::branch_buffers]} {
-            set below [[$inst findITerm Y] getNet]
-        } else {
-            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-            if {[llength $pin] && ![[$inst getMaster] isBlock] && [get_property $pin is_register_clock] &&
-                $clock_port in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-                lappend arrivals [get_property $pin arrival_max_rise]
-            }
-            continue
-        }
-        if {$below eq "NULL"} continue
-        set sub [branch_arrivals $below]
-        if {[llength $sub] >= $branch_min_registers && [$inst findITerm Y] ne "NULL"} {
-            dict lappend branches [$net getName] [list $inst [expr {[tcl::mathop::+ {*}$sub] / [llength $sub]}]]
-        }
-        lappend arrivals {*}$sub
-    }
-    return $arrivals
-}
-
 # The SRAM taps load the tree after it was balanced, most of them on the
 # branch above the banks, which then arrived 8 ps behind its siblings here and
 # 13 ps once routed (r09). A branch whose registers arrive later on average

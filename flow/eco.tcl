@@ -28,6 +28,35 @@ if {$spef_dir ne ""} {
 report_corners "eco start"
 
 # -----------------------------------------------------------------------------
+# Branch balance on extracted wires
+# -----------------------------------------------------------------------------
+
+# The tree builder and the balance after it price the trunk north to the bank
+# rows short, so that branch still arrived 15 ps behind its siblings once
+# routed (r10). The early branches are slowed here, where the wires are known.
+set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+for {set round 0} {$round < $eco_branch_rounds} {incr round} {
+    set branches [dict create]
+    branch_arrivals $clock_net
+    set resized 0
+    dict for {parent children} $branches {
+        if {[llength $children] < 2} continue
+        set latest [tcl::mathfunc::max {*}[lmap child $children {lindex $child 1}]]
+        foreach child $children {
+            lassign $child inst mean
+            set step [lsearch -exact $eco_branch_buffers [[$inst getMaster] getName]]
+            if {$latest - $mean <= $branch_balance_ps || $step <= 0} continue
+            set smaller [lindex $eco_branch_buffers [expr {$step - 1}]]
+            puts [format "branch %s: %.1f ps ahead, %s" [$inst getName] [expr {$latest - $mean}] $smaller]
+            replace_cell [$inst getName] $smaller
+            incr resized
+        }
+    }
+    if {!$resized} break
+}
+report_corners "branches balanced"
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 

@@ -68,6 +68,12 @@ set max_utilization    75
 set eco_setup_margin   20
 set eco_hold_margin    10
 
+# On the extracted wires the ECO slows a branch that arrives ahead of its
+# latest sibling by more than branch_balance_ps, one buffer size a round.
+set eco_branch_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                        BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set eco_branch_rounds  6
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
@@ -162,4 +168,36 @@ proc drc_count {report} {
     }
     close $file
     return $count
+}
+
+# Arrivals at the register clock pins below a tree net, through clock gates,
+# and the branches of the tree below it with theirs.
+proc branch_arrivals {net} {
+    global clock_buffers clock_root_buffer branch_buffers eco_branch_buffers
+    global branch_min_registers branches clock_port
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set below [[$inst findITerm GCLK] getNet]
+        } elseif {$master in [concat $clock_buffers $clock_root_buffer $branch_buffers $eco_branch_buffers]} {
+            set below [[$inst findITerm Y] getNet]
+        } else {
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] && ![[$inst getMaster] isBlock] && [get_property $pin is_register_clock] &&
+                $clock_port in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+            continue
+        }
+        if {$below eq "NULL"} continue
+        set sub [branch_arrivals $below]
+        if {[llength $sub] >= $branch_min_registers && [$inst findITerm Y] ne "NULL"} {
+            dict lappend branches [$net getName] [list $inst [expr {[tcl::mathop::+ {*}$sub] / [llength $sub]}]]
+        }
+        lappend arrivals {*}$sub
+    }
+    return $arrivals
 }

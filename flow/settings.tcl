@@ -213,5 +213,9 @@ set gate_clock_pin     GCLK
 # Placement
 # -----------------------------------------------------------------------------
 
-set place_density      0.62
+# At 62% the south logic filled to the target beside an empty south-east
+# quarter, and the cells that the strip under the segment buffers turned away
+# crowded its neighbours (r10). At 55% global routing had no overflow in
+# three placement draws.
+set place_density      0.55
 set port_buffer        BUFx2_ASAP7_75t_R
