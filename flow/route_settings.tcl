@@ -68,6 +68,12 @@ set max_utilization    75
 set eco_setup_margin   20
 set eco_hold_margin    10
 
+# Slew and load are repaired with a margin (%) on the routed design, because
+# the scan-enable nets of one trial layout read 325 ps at sign-off against
+# the 320 ps limit while the flow saw none over (r10).
+set eco_slew_margin    20
+set eco_cap_margin     20
+
 # On the extracted wires the ECO slows a branch that arrives ahead of its
 # latest sibling by more than branch_balance_ps, one buffer size a round.
 set eco_branch_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
