@@ -58,12 +58,12 @@ R8   medium    An update merged into the queue head in the   The leaving entry t
 R9   medium    The bus clock divider had no reset that       The divider is in the core domain and loads   resets run (no control output
                could set it, so axi_clk and all bus          its phase from the registered axi_phase       unknown after reset, axi_phase
                registers stayed unknown after reset.         while either reset is asserted.               misaligned after reset)
-R10  medium    With the queues in the channels a bank        Queues at the centre (R1), and the bank       unit figures of the layout of r09
+R10  medium    With the queues in the channels a bank        Queues at the centre (R1), and the bank       unit figures of the layout of r10
                needed about 512 of its 823 um2 at depth 8    keeps only its station and receive            (plan, section 12.3): channels at
-               and 668 at depth 12, before some five hold    registers, with no receive buffer or credit   16 to 44% density, 397 hold
-               buffers on each of its 148 SRAM inputs.       logic. The SRAM clock pins are hung about     buffers on 237 of 1,460 SRAM
-                                                             50 ps early, and the outline allows for the   inputs
-                                                             hold buffers that remain.
+               and 668 at depth 12, before some five hold    registers, with no receive buffer or credit   33 to 41% density with queue
+               buffers on each of its 148 SRAM inputs.       logic. The SRAM clock pins are hung about     registers in all three, 415 hold
+                                                             50 ps early, and the outline allows for the   buffers on 304 of 1,460 SRAM
+                                                             hold buffers that remain.                     inputs
 R11  medium    With RANGE_BASE = 0xFFFF_FC00 the modular     RANGE_BASE is a multiple of 2,048, and the    format run (slice edges, top of
                local test took ID 5 as local index 1029.     local test compares id[31:11].                the ID space)
 R12  medium    Choosing QUEUE_DEPTH to reach 50,000 cells    None. Queue depth is the specification's      trial synthesis record in runs/

@@ -641,8 +641,8 @@ records in ``runs/``.
 
 The block's figures are listed below. The measured column comes from run
 r08: its sign-off report, the own checks on its layout, and the latency
-run of the testbench for the dense-level sweep. The rows marked r09 come
-from the unit figures of section 12.3, measured on the layout of r09.
+run of the testbench for the dense-level sweep. The rows marked r10 come
+from the unit figures of section 12.3, measured on the layout of r10.
 Logic power is the power of the standard cells at the workload's activity,
 with the SRAMs' 109 mW left out.
 
@@ -650,15 +650,15 @@ with the SRAMs' 109 mW left out.
 Figure                                 Planned               Measured
 =====================================  ====================  ======================
 Cells, total                           50,000                50,358, run r08
-Cells per unit                         Section 2.1           section 12.3, r09
+Cells per unit                         Section 2.1           section 12.3, r10
 QUEUE_DEPTH                            4 to 12               7, run r05
 Flops and longest scan chain           13,074, 1,640         13,074, 1,635
 SLVT share of cells                    at most 28%           5.4%
 Standard-cell area (um2)               7,500                 7,679, 9,618 placed
 Utilization at the floorplan           52%                   52.25%
 Core outline (um)                      172 x 241             176.256 x 246.240
-Density of each bank channel           about 25%             16.2 to 43.5%, r09
-Hold buffers on SRAM inputs            under 7,300           397 of 2,882, r09
+Density of each bank channel           about 25%             32.7 to 41.0%, r10
+Hold buffers on SRAM inputs            under 7,300           415 of 4,596, r10
 Setup WNS and TNS, SS (ps)             0 or more             +60.0, 0
 Hold WNS, SS and FF (ps)               0 or more             +3.8, +2.1
 Clock insertion delay and skew (ps)    at most 300 and 40    272, 44.0 (open)
@@ -704,48 +704,49 @@ Return 7    Centre, after OR  20                 384.5
 ~~~~~~~~~~~~~~~~~
 
 The figures below are measured by ``make check-unit-figures``
-(``scripts/unit_figures.py``) on the layout of r09, whose final DEF is the
-one that the current flow rebuilds. The netlist is flat and only registers,
-macros and tie cells keep their unit's instance path. Every other cell of
-synthesis, and the logic that timing repair remapped, is given the unit of
-the nearest named cells that it drives, or of those that drive it where it
-drives none. A unit that is only logic between the registers of other units
-is therefore counted with the unit whose registers it feeds. The crossbar's
-grant and steering logic falls to ``bank_queue`` in this way, and the
-counts of ``scatter_xbar``, ``level_sweep`` and ``clock_reset`` are only
-their registers and the logic in front of them. Cells that the layout adds
-are counted in groups of their own, by the names that the flow gives them.
+(``scripts/unit_figures.py``) on the layout of r10, whose final DEF
+(sha256 4d245547bad491b4) is the one that the current flow rebuilds. The
+netlist is flat and only registers, macros and tie cells keep their unit's
+instance path. Every other cell of synthesis, and the logic that timing
+repair remapped, is given the unit of the nearest named cells that it
+drives, or of those that drive it where it drives none. A unit that is
+only logic between the registers of other units is therefore counted with
+the unit whose registers it feeds. The crossbar's grant and steering logic
+falls to ``bank_queue`` in this way, and the counts of ``scatter_xbar``,
+``level_sweep`` and ``clock_reset`` are only their registers and the logic
+in front of them. Cells that the layout adds are counted in groups of their
+own, by the names that the flow gives them.
 
 The cells of each unit and group are listed below against the estimate of
-section 2.1. The groups and units add up to the 59,581 placed standard
-cells that the sign-off reports.
+section 2.1. The groups and units add up to the 61,343 placed standard
+cells of the final DEF.
 
 ========================  ========  ======  ======  ==========
 Unit or group             Estimate  Named   Cells   Area (um2)
 ========================  ========  ======  ======  ==========
-``seg_ingress``           2,000     342     775     183.0
-``list_decoder``          11,000    2,132   13,026  1,972.5
-``vertex_split``          1,000     519     1,037   246.9
-``remote_egress``         3,000     876     2,360   519.5
-``remote_ingress``        500       230     560     117.4
-``scatter_xbar``          4,000     8       65      7.2
-``bank_queue`` x 8        15,000    5,992   22,951  3,971.9
-``bitmap_bank`` x 8       8,000     1,688   5,883   921.8
-``level_sweep``           1,000     56      208     35.0
-``frontier_merge``        3,000     917     2,036   454.7
-``csr_axi``               2,500     314     1,477   223.5
+``seg_ingress``           2,000     342     772     182.6
+``list_decoder``          11,000    2,132   12,958  1,969.5
+``vertex_split``          1,000     519     1,036   246.8
+``remote_egress``         3,000     876     2,357   519.4
+``remote_ingress``        500       230     564     116.9
+``scatter_xbar``          4,000     8       57      6.6
+``bank_queue`` x 8        15,000    5,992   23,112  3,990.1
+``bitmap_bank`` x 8       8,000     1,688   5,877   919.7
+``level_sweep``           1,000     56      207     34.9
+``frontier_merge``        3,000     917     2,043   455.0
+``csr_axi``               2,500     314     1,444   221.3
 ``clock_reset``           500       8       14      3.1
-Units                     51,500    13,082  50,392  8,656.5
-Repair buffers                              3,831   271.7
-Hold buffers                                2,882   233.0
-Clock tree                                  1,374   358.9
-Port buffers                                585     43.1
-Scan enable and output                      517     55.1
-Placed standard cells                       59,581  9,618.3
+Units                     51,500    13,082  50,441  8,666.1
+Hold buffers                                4,596   368.7
+Repair buffers                              3,830   275.9
+Clock tree                                  1,349   344.6
+Port buffers                                588     44.0
+Scan enable and output                      539     57.8
+Placed standard cells                       61,343  9,757.1
 ========================  ========  ======  ======  ==========
 
-The bank queues with the crossbar's logic come to 22,951 cells, 1.5 times
-the estimate and about 2,700 more than the queues alone at depth 8 in the
+The bank queues with the crossbar's logic come to 23,112 cells, 1.5 times
+the estimate and about 2,800 more than the queues alone at depth 8 in the
 trial synthesis. The list decoder is 1.2 times its estimate. The SRAM
 macros, 6,223 taps and end caps and the fill cells are not counted above.
 
@@ -759,36 +760,56 @@ ends at the south edge of row 2. The densities are listed below.
 =======  ===============  ===============  ==========  ===========  =====  ====  =======
 Channel  Box x (um)       Box y (um)       Rows (um2)  Cells (um2)  Cells  Hold  Density
 =======  ===============  ===============  ==========  ===========  =====  ====  =======
-A        19.0 to 43.0     121.4 to 248.4   2,756.0     445.7        2,971  305   16.2%
-B        78.4 to 102.4    163.9 to 248.4   1,833.9     751.2        4,745  313   41.0%
-C        137.9 to 161.8   121.4 to 248.4   2,742.3     1,191.7      7,550  288   43.5%
+A        19.0 to 43.0     121.4 to 248.4   2,756.0     900.0        5,733  431   32.7%
+B        78.4 to 102.4    163.9 to 248.4   1,833.9     726.9        4,766  478   39.6%
+C        137.9 to 161.8   121.4 to 248.4   2,742.3     1,123.5      7,197  577   41.0%
 =======  ===============  ===============  ==========  ===========  =====  ====  =======
 
-Channel A holds what section 6.2 plans, the engines of banks 0 to 2 at
-342 um2 with the buffers that serve them. Channels B and C are denser
-because queues were placed there, against the plan that keeps them at the
-centre. They hold 485 and 861 um2 of ``bank_queue`` cells, among them 792
-registers of the queues of banks 0 and 3 in B and 1,360 of banks 5 and 6
-in C. The check holds each channel to 62%, the target density of global
-placement, above which the channel would have been filled after placement.
+Queue cells were placed in all three channels, against the plan that keeps
+the queues at the centre. Channels B and C still hold queues, with 477 and
+758 um2 of ``bank_queue`` cells, among them 771 registers of the queues of
+banks 0 and 3 in B and 1,231 of banks 5 and 6 in C. Channel A held the
+bank engines and only 23 um2 of ``bank_queue`` cells in r09. It now holds
+427 um2 of ``bank_queue`` cells beside 364 um2 of bank engines, and its 682
+queue registers are mostly those of bank 1 (553). The three channels are
+therefore closer in density than in r09, where A stood at 16.2%.
 
-The hold buffers are classed below by the pins that their output finally
-reaches, through any other buffers of the layout. A scan input is the
-``SI`` pin of a scan flop or a ``scan_out`` port.
+The check holds each channel to 62%, which was the target density of
+global placement in r09, so that a channel above it must have been filled
+after placement. The layout of r10 is placed at 55%, and the limit in
+``flow/checks.mk`` was not lowered with it, so a channel filled after
+placement to between 55% and 62% would still pass. The densest channel of
+r10 stands at 41.0%, under both.
+
+The hold buffers come from three repairs, whose counts are read from the
+stage logs: 2,404 after the clock tree, 882 on the global routes and 1,310
+in the routed-design ECO, which repairs hold at FF to a 10 ps margin. They
+are classed below by the pins that their output finally reaches, through
+any other buffers of the layout. A scan input is the ``SI`` pin of a scan
+flop or a ``scan_out`` port.
 
 =================================  =======
 Load of the hold buffer            Buffers
 =================================  =======
-Scan input                         1,512
-Functional path                    917
-SRAM input                         397
-Functional path and scan input     56
-All                                2,882
+Scan input                         2,423
+Functional path                    1,649
+SRAM input                         415
+Functional path and scan input     109
+All                                4,596
 =================================  =======
 
-The 397 buffers on SRAM inputs sit on 237 of the 1,460 data and control
-inputs of the macros, against the 7,300 that section 6.5 reckons for hold
-met with buffers alone. The early SRAM clocks of section 6.5 thus leave
-hold buffers on about a sixth of the inputs. Most hold buffers serve the
-scan chains, where a flop's output drives the next flop's ``SI`` with
-little wire between them.
+The ECO's buffers were told apart by comparing the hold buffers of the
+final DEF with those of the routed design before the ECO, as named in its
+parasitics (``build/route/route.spef``). None of the 1,310 is on an SRAM
+input. They reach scan inputs (836), functional paths (432) or both (42).
+By the origin of each cell, 820 stand in the south part, 294 in the channel
+boxes (115 in A, 56 in B and 123 in C), 98 in the free slot of channel B at
+the centre, 97 along the south edge of the macro field and one elsewhere.
+This comparison was made once on r10 and is not part of the check.
+
+The 415 buffers on SRAM inputs, all placed before the ECO, sit on 304 of
+the 1,460 data and control inputs of the macros, against the 7,300 that
+section 6.5 reckons for hold met with buffers alone. The early SRAM clocks
+of section 6.5 thus leave hold buffers on about a fifth of the inputs. More
+than half of the hold buffers serve the scan chains, where a flop's output
+drives the next flop's ``SI`` with little wire between them.
