@@ -774,12 +774,9 @@ bank engines and only 23 um2 of ``bank_queue`` cells in r09. It now holds
 queue registers are mostly those of bank 1 (553). The three channels are
 therefore closer in density than in r09, where A stood at 16.2%.
 
-The check holds each channel to 62%, which was the target density of
-global placement in r09, so that a channel above it must have been filled
-after placement. The layout of r10 is placed at 55%, and the limit in
-``flow/checks.mk`` was not lowered with it, so a channel filled after
-placement to between 55% and 62% would still pass. The densest channel of
-r10 stands at 41.0%, under both.
+The check holds each channel to 55%, the target density of global
+placement, so that a channel above it must have been filled after
+placement. The densest channel of r10 stands at 41.0%.
 
 The hold buffers come from three repairs, whose counts are read from the
 stage logs: 2,404 after the clock tree, 882 on the global routes and 1,310

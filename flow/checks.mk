@@ -173,10 +173,10 @@ check-layout-floorplan:
 
 UNIT_FIGURES_DIR    ?= build/measure
 
-# Global placement spreads cells to at most 62% of a bin (place_density), so
+# Global placement spreads cells to at most 55% of a bin (place_density), so
 # a channel above that was filled after placement, by repair or hold buffers.
 # The SRAM hold buffers are held to the 7,300 that the outline allows.
-CHANNEL_DENSITY_PCT := 62
+CHANNEL_DENSITY_PCT := 55
 SRAM_HOLD_LIMIT     := 7300
 
 .PHONY: check-unit-figures
