@@ -41,10 +41,11 @@ if {![info exists corner_libs($view)]} {
 }
 
 # One corner a session, because with several loaded the fast model gets the
-# slow corner's clock-to-output delays.
+# slow corner's clock-to-output delays. The parasitics are the signed-off
+# ones of the corner.
 set corners [list $view]
 open_stage $route_dir/final.odb
-read_spef $route_dir/final.spef
+read_spef [setting_from_env VIEW_SPEF $route_dir/final.spef]
 
 # -----------------------------------------------------------------------------
 # Timing model

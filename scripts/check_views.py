@@ -4,8 +4,11 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import csv
+import fnmatch
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 TOP = "feu"
@@ -354,24 +357,159 @@ def check_corners(models, corners):
     print(f"clock to {worst} (ps): {figures}; order {' > '.join(corners)} holds on {len(outputs)} outputs")
 
 
-def check_constraints(views, constraints, modes):
-    for mode in modes:
-        view = views / f"feu_{mode}.sdc"
-        source = constraints / f"{mode}.sdc"
-        if not view.is_file() or not source.is_file():
+# -----------------------------------------------------------------------------
+# Stand-alone constraints
+# -----------------------------------------------------------------------------
+
+INSERTION = re.compile(r"^#\s+(\w+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\S+)$")
+PORT_DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+-clock\s+(\S+)\s+-(max|min)\s+(-?\d+\.\d+)\s+"
+                        r"\[get_ports \{([^}]*)\}\]\s*$")
+
+
+# Budget (ps) of a port in a mode: the first entry of the limits that names
+# it, as [least, most] for its direction.
+def port_budget(limits, port, mode, direction):
+    for entry in limits:
+        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+        if mode not in entry.get("modes", [mode]):
             continue
-        kept = [line for line in source.read_text().splitlines()
-                if not line.strip().startswith("set_driving_cell")]
-        if view.read_text().splitlines() != kept:
-            fail(f"{view}: not {source} without its set_driving_cell lines")
-        print(f"{view}: {len(source.read_text().splitlines()) - len(kept)} set_driving_cell lines left out")
+        if any(fnmatch.fnmatchcase(port, name) for name in names):
+            key = "input_ns" if direction == "input" else "output_ns"
+            return [1000 * value for value in entry[key]]
+    return None
+
+
+def check_standalone(path, mode, netlist, clocks, limits):
+    text = path.read_text()
+    insertion = {}
+    delays = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        if re.match(r"^\s*source\b", line) or "/opt/" in line or re.search(r"at_mean_arrival|-reference_pin", line):
+            fail(f"{path}:{number}: needs more than the file itself: {line.strip()}")
+        match = INSERTION.match(line)
+        if match:
+            clock, early, late = match.group(1), float(match.group(2)), float(match.group(3))
+            insertion[clock] = (early, late)
+            continue
+        if not line.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        match = PORT_DELAY.match(line)
+        if not match:
+            fail(f"{path}:{number}: unread port delay: {line.strip()}")
+            continue
+        command, clock, side, value, names = match.groups()
+        for name in names.split():
+            ports = [port for port in netlist if base_name(port) == name[:-3]] if name.endswith("[*]") else [name]
+            if not ports or any(port not in netlist for port in ports):
+                fail(f"{path}:{number}: {name} names no port of the netlist")
+            for port in ports:
+                if (port, side) in delays:
+                    fail(f"{path}:{number}: second {side} delay on {port}")
+                delays[port, side] = (command, clock, float(value))
+    if not insertion:
+        fail(f"{path}: no clock insertion")
+        return {}
+
+    wrong = []
+    for port, direction in netlist.items():
+        if port in clocks:
+            continue
+        budget = port_budget(limits, port, mode, direction)
+        for index, side in enumerate(("min", "max")):
+            if (port, side) not in delays:
+                wrong.append(f"{port} has no {side} delay")
+                continue
+            command, clock, value = delays[port, side]
+            if command != ("set_input_delay" if direction == "input" else "set_output_delay"):
+                wrong.append(f"{port} ({direction}) has a {command}")
+                continue
+            if clock not in insertion:
+                wrong.append(f"{port}: no insertion of {clock}")
+                continue
+            arrival = insertion[clock][index]
+            external = value - arrival if direction == "input" else value + arrival
+            if budget is None or abs(external - budget[index]) > 0.002:
+                wrong.append(f"{port} {side} {external:.3f} ps past {clock}'s arrival, "
+                             f"budget {budget[index] if budget else 'none'}")
+    if wrong:
+        fail(f"{path}: {len(wrong)} port delays off the specification's budgets, e.g. {wrong[:3]}")
+    figures = ", ".join(f"{clock} {early:.1f} to {late:.1f} ps" for clock, (early, late) in insertion.items())
+    print(f"{path}: {len({port for port, side in delays})} ports at the specification's budgets, "
+          f"insertion {figures}")
+    return insertion
+
+
+def check_insertion_order(insertions, corners):
+    for slower, faster in zip(corners, corners[1:]):
+        for clock, (early, late) in insertions.get(slower, {}).items():
+            other = insertions.get(faster, {}).get(clock)
+            if other is None or not late > other[1]:
+                fail(f"{clock} insertion at {slower} ({late:.1f} ps) not above {faster} "
+                     f"({other[1] if other else 'none'})")
+
+
+# -----------------------------------------------------------------------------
+# Bus plan and pin map
+# -----------------------------------------------------------------------------
+
+BUSES = [f"Bank {bank}" for bank in range(8)] + [f"Return {bank}" for bank in range(8)]
+
+
+def check_bus_plan(path, blocked_layers):
+    lines = path.read_text().splitlines()
+    if not lines or not re.match(r"^# Written by \S+ from .*\(routed.*\), parasitics read from \S+", lines[0]):
+        fail(f"{path}: the first line does not name a routed database and signed-off parasitics")
+        return
+    rows = list(csv.DictReader(lines[1:]))
+    if [row.get("bus") for row in rows] != BUSES:
+        fail(f"{path}: buses {[row.get('bus') for row in rows]}, expected {BUSES}")
+        return
+    layers = [key[:-3] for key in rows[0] if re.match(r"^M\d+_um$", key)]
+    for row in rows:
+        try:
+            wire = float(row["wire_um"])
+            by_layer = {layer: float(row[f"{layer}_um"]) for layer in layers}
+            counts = [int(row["repeaters"]), int(row["hold_buffers"])]
+            float(row["slack_ps"]), float(row["skew_ps"]), float(row["distance_um"])
+        except (KeyError, ValueError) as error:
+            fail(f"{path}: {row['bus']}: unreadable figure ({error})")
+            continue
+        outside = [layer for layer, length in by_layer.items() if length > 0 and layer not in blocked_layers]
+        if outside:
+            fail(f"{path}: {row['bus']} is routed on {outside}, outside the signal layers")
+        if wire <= 0 or abs(sum(by_layer.values()) - wire) > len(layers):
+            fail(f"{path}: {row['bus']}: {wire} um of wire against {sum(by_layer.values())} by layer")
+        if min(counts) < 0:
+            fail(f"{path}: {row['bus']}: negative cell count")
+    worst = min(float(row["slack_ps"]) for row in rows)
+    print(f"{path}: 16 buses on {', '.join(layers)}, "
+          f"{sum(int(row['repeaters']) for row in rows)} repeaters and "
+          f"{sum(int(row['hold_buffers']) for row in rows)} hold buffers in the rows, worst slack {worst} ps")
+
+
+def check_pin_map(path, netlist, edges, clocks):
+    lines = path.read_text().splitlines()
+    rows = list(csv.DictReader(lines[1:])) if lines and lines[0].startswith("# Written by") else []
+    if not rows:
+        fail(f"{path}: no generator line or no pins")
+        return
+    ports = [row["port"] for row in rows]
+    if sorted(ports) != sorted(netlist):
+        fail(f"{path}: pins differ from the netlist's ports, missing {sorted(set(netlist) - set(ports))[:4]}, "
+             f"extra {sorted(set(ports) - set(netlist))[:4]}")
+    edge_of = {field: edge for edge, fields in edges.items() for field in fields}
+    edge_of.update({clock: CLOCK_EDGE for clock in clocks})
+    misplaced = [row["port"] for row in rows if edge_of.get(base_name(row["port"])) != row["edge"]]
+    if misplaced:
+        fail(f"{path}: pins on another edge than planned: {misplaced[:8]}")
+    print(f"{path}: {len(rows)} pins in order along their edges")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--settings", type=Path, required=True)
-    parser.add_argument("--constraints", type=Path, required=True)
+    parser.add_argument("--limits", type=Path, required=True, help="sign-off limits with the port budgets")
     parser.add_argument("--corners", nargs="+", required=True, help="slowest first")
     parser.add_argument("--modes", nargs="+", required=True)
     options = parser.parse_args()
@@ -379,7 +517,8 @@ def main():
 
     expected = [views / name for name in ["feu.lef", "feu.v", "feu.spef", "feu.gds"]]
     expected += [views / f"feu_{corner}.lib" for corner in options.corners]
-    expected += [views / f"feu_{mode}.sdc" for mode in options.modes]
+    expected += [views / f"feu_{mode}_{corner}.sdc" for mode in options.modes for corner in options.corners]
+    expected += [views / "feu_bus_plan.csv", views / "feu_pins.csv"]
     for path in expected:
         if not path.is_file() or path.stat().st_size == 0:
             fail(f"{path}: missing or empty")
@@ -406,11 +545,16 @@ def main():
     high = tcl_value(text, "signal_layers").split("-")[-1]
     settings["blocked_layers"] = [f"M{index}" for index in range(1, int(high[1:]) + 1)]
 
-    func = (views / "feu_func.sdc").read_text()
+    func = (views / f"feu_func_{options.corners[0]}.sdc").read_text()
     clocks = set(sdc_ports(func, "create_clock"))
     held = set(sdc_ports(func, "set_case_analysis"))
     if not clocks:
-        fail("feu_func.sdc: no clock port")
+        fail(f"feu_func_{options.corners[0]}.sdc: no clock port")
+    try:
+        limits = tomllib.loads(options.limits.read_text())["timing"]["port"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        fail(f"{options.limits}: no port budgets ({error})")
+        return 1
 
     netlist, connected = netlist_ports(views / "feu.v")
     if not netlist:
@@ -429,7 +573,12 @@ def main():
             check_liberty(path, models[corner], netlist, clocks, held | set(unloaded))
     if all(models.values()):
         check_corners(models, options.corners)
-    check_constraints(views, options.constraints, options.modes)
+    for mode in options.modes:
+        insertions = {corner: check_standalone(views / f"feu_{mode}_{corner}.sdc", mode, netlist, clocks, limits)
+                      for corner in options.corners}
+        check_insertion_order(insertions, options.corners)
+    check_bus_plan(views / "feu_bus_plan.csv", settings["blocked_layers"])
+    check_pin_map(views / "feu_pins.csv", netlist, settings["edges"], clocks)
     return 1 if failures else 0
 
 

@@ -266,9 +266,72 @@ def prepare_views(folder, arguments):
             os.symlink(os.path.abspath(os.path.join(arguments.views, name)), os.path.join(folder, name))
     text = swap_pin_shapes(read(os.path.join(arguments.views, "feu.lef")), "ro_data[0]", "ro_data[1]")
     write(os.path.join(folder, "feu.lef"), text)
-    command = ["python3", "scripts/check_views.py", "--views", folder, "--settings", "flow/settings.tcl",
-               "--constraints", "constraints", "--corners", "ss", "tt", "ff", "--modes", "func", "shift"]
-    return "ro_data[0] and ro_data[1] swapped in the LEF abstract", command, {}
+    return "ro_data[0] and ro_data[1] swapped in the LEF abstract", views_check(folder), {}
+
+
+def views_check(folder):
+    return ["python3", "scripts/check_views.py", "--views", folder, "--settings", "flow/settings.tcl",
+            "--limits", "signoff/feu.limits.toml", "--corners", "ss", "tt", "ff", "--modes", "func", "shift"]
+
+
+# Adds to the delay of the first line of a stand-alone SDC that sets the
+# given delay on a port group.
+def shift_delay(text, command, side, port, offset):
+    pattern = re.compile(r"^(%s\s+-clock\s+\S+\s+-%s\s+)(-?\d+\.\d+)(\s+\[get_ports \{[^}]*%s)"
+                         % (command, side, re.escape(port)), re.M)
+    text, count = pattern.subn(lambda match: f"{match.group(1)}{float(match.group(2)) + offset:9.3f}{match.group(3)}",
+                               text, count=1)
+    if count != 1:
+        raise PrepareError(f"no {command} -{side} line on {port}")
+    return text
+
+
+def prepare_views_budget(folder, arguments):
+    for name in os.listdir(arguments.views):
+        if name.startswith("feu") and name != "feu_func_ff.sdc":
+            os.symlink(os.path.abspath(os.path.join(arguments.views, name)), os.path.join(folder, name))
+    text = shift_delay(read(os.path.join(arguments.views, "feu_func_ff.sdc")), "set_input_delay", "max", "ri_data", 50)
+    write(os.path.join(folder, "feu_func_ff.sdc"), text)
+    return "ri_ input delay 50 ps over its budget in feu_func_ff.sdc", views_check(folder), {}
+
+
+# The stand-alone file is timed as make times it, then compared with the
+# project's constraints at the same corner.
+def prepare_port_slack(folder, arguments):
+    slack = os.path.join(arguments.views, "slack")
+    text = shift_delay(read(os.path.join(arguments.views, "feu_func_ss.sdc")), "set_input_delay", "max", "seg_data", 20)
+    sdc = os.path.join(folder, "feu_func_ss.sdc")
+    write(sdc, text)
+    os.symlink(os.path.abspath(os.path.join(slack, "func_ss_project.tsv")), os.path.join(folder, "func_ss_project.tsv"))
+    timing = (f"HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_NETLIST={arguments.views}/feu.v "
+              f"HANDOFF_SPEF={arguments.views}/feu.spef HANDOFF_SDC={sdc} "
+              f"HANDOFF_SLACK={folder}/func_ss_standalone.tsv sta -no_init -exit scripts/handoff_sdc.tcl "
+              f"> {folder}/timing.log 2>&1")
+    compare = (f"python3 scripts/port_slack.py --folder {folder} --cases func_ss --tolerance 0.5 --run bad "
+               f"--csv {folder}/port_slack.csv --output {folder}/port_slack.rst")
+    return "seg_ input delay 20 ps over the generated one in feu_func_ss.sdc", \
+        ["sh", "-c", f"{timing} && {compare}"], {}
+
+
+# A sign-off folder with its parasitics but another layout's DEF, here the
+# head of the routed one.
+def prepare_signed_layout(folder, arguments):
+    signoff = os.path.join(folder, "signoff")
+    os.makedirs(os.path.join(signoff, "parasitics"))
+    os.makedirs(os.path.join(signoff, "layout"))
+    os.symlink(os.path.abspath(os.path.join(arguments.views, "feu.spef")),
+               os.path.join(signoff, "parasitics", "SS.spef"))
+    with open(os.path.join(arguments.layout, "final.def")) as source:
+        write(os.path.join(signoff, "layout", "final.def"), "".join(next(source) for _ in range(200)))
+    return "bus plan with a sign-off folder of another layout", \
+        ["make", "--no-print-directory", f"{folder}/feu_bus_plan.csv", f"VIEWS_DIR={folder}",
+         f"SIGNOFF_DIR={signoff}"], {}
+
+
+def prepare_signed_parasitics(folder, arguments):
+    return "bus plan with a sign-off folder that holds no parasitics", \
+        ["make", "--no-print-directory", f"{folder}/feu_bus_plan.csv", f"VIEWS_DIR={folder}",
+         f"SIGNOFF_DIR={folder}/signoff"], {}
 
 
 # Name, preparation and the lines that the check must print.
@@ -302,6 +365,15 @@ CASES = [
      [r"^unit_figures: FAIL 2 channels between facing columns found"]),
     ("views_pin_order", prepare_views,
      [r"^check_views: FAIL .*feu\.lef: south pins out of the planned order", r"^check_views: FAIL$"]),
+    ("views_budget", prepare_views_budget,
+     [r"^check_views: FAIL .*feu_func_ff\.sdc: 97 port delays off the specification's budgets", r"^check_views: FAIL$"]),
+    ("port_slack", prepare_port_slack,
+     [r"^port_slack: FAIL func_ss seg_\S+ setup .* 20\.0\d\d ps apart, over 0\.5 ps",
+      r"^port_slack: FAIL 1 differences"]),
+    ("signed_parasitics", prepare_signed_parasitics,
+     [r"^views: FAIL no signed-off parasitics .*signoff/parasitics/SS\.spef"]),
+    ("signed_layout", prepare_signed_layout,
+     [r"^views: FAIL \S+/final\.def is not the layout signed off in \S+/signoff$"]),
 ]
 
 
@@ -339,6 +411,7 @@ parser.add_argument("--netlist", required=True, help="routed netlist with scan")
 parser.add_argument("--order", required=True, help="chain order written by the layout")
 parser.add_argument("--rtl", nargs="+", required=True, help="RTL files of the design")
 parser.add_argument("--views", required=True, help="folder of the hand-off views")
+parser.add_argument("--layout", default="build/route", help="folder of the routed layout")
 parser.add_argument("--timeout", type=int, default=600, help="seconds for each case")
 parser.add_argument("--only", nargs="+", help="cases to run, all by default")
 arguments = parser.parse_args()
