@@ -90,3 +90,21 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,618 (placed cells, fill excluded)
      - r08_final_signoff.rst
+   * - r09 whole sign-off with the outline goals
+     - detailed route, GDS, whole sign-off
+     - +60.0
+     - 0
+     - +2.1 (FF)
+     - 26 tracks after global route, 22 after its repair
+     - 0
+     - 9,618 (placed cells, fill excluded)
+     - r09_outline_signoff.rst
+   * - r10 overflow, clock skew and hold margin
+     - detailed route, ECO, GDS, whole sign-off
+     - +63.2
+     - 0
+     - +12.8 (FF, shift)
+     - 0 after global route and its repair
+     - 0
+     - 9,757 (placed cells, fill excluded)
+     - r10_closure.rst
