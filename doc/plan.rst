@@ -640,28 +640,27 @@ records in ``runs/``.
 ~~~~~~~~~~~~~~~~~~
 
 The block's figures are listed below. The measured column comes from run
-r08: its sign-off report, the own checks on its layout, and the latency
-run of the testbench for the dense-level sweep. The rows marked r10 come
-from the unit figures of section 12.3, measured on the layout of r10.
-Logic power is the power of the standard cells at the workload's activity,
-with the SRAMs' 109 mW left out.
+r10: its sign-off report, the own checks on its layout (the unit figures
+of section 12.3 among them), and the latency run of the testbench for the
+dense-level sweep. Logic power is the power of the standard cells at the
+workload's activity, with the SRAMs' 109 mW left out.
 
 =====================================  ====================  ======================
 Figure                                 Planned               Measured
 =====================================  ====================  ======================
-Cells, total                           50,000                50,358, run r08
-Cells per unit                         Section 2.1           section 12.3, r10
+Cells, total                           50,000                50,358
+Cells per unit                         Section 2.1           section 12.3
 QUEUE_DEPTH                            4 to 12               7, run r05
 Flops and longest scan chain           13,074, 1,640         13,074, 1,635
-SLVT share of cells                    at most 28%           5.4%
-Standard-cell area (um2)               7,500                 7,679, 9,618 placed
+SLVT share of cells                    at most 28%           4.2%
+Standard-cell area (um2)               7,500                 7,679, 9,757 placed
 Utilization at the floorplan           52%                   52.25%
 Core outline (um)                      172 x 241             176.256 x 246.240
-Density of each bank channel           about 25%             32.7 to 41.0%, r10
-Hold buffers on SRAM inputs            under 7,300           415 of 4,596, r10
-Setup WNS and TNS, SS (ps)             0 or more             +60.0, 0
-Hold WNS, SS and FF (ps)               0 or more             +3.8, +2.1
-Clock insertion delay and skew (ps)    at most 300 and 40    272, 44.0 (open)
+Density of each bank channel           about 25%             32.7 to 41.0%
+Hold buffers on SRAM inputs            under 7,300           415 of 4,596
+Setup WNS and TNS, SS (ps)             0 or more             +63.2, 0
+Hold WNS, SS and FF (ps)               0 or more             +30.4, +14.9
+Clock insertion delay and skew (ps)    at most 300 and 40    275, 33.9
 Logic power, workload activity (mW)    40 to 70              27
 Static IR drop, VDD and VSS            at most 3%            2.08%
 updates_per_cycle                      3.0 or more           3.08
