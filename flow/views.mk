@@ -64,23 +64,28 @@ $(SIGNED_LAYOUT): FORCE
 
 # One timer session a mode and corner reads the project's constraints on the
 # routed netlist and signed-off parasitics, writes them again with the clock
-# insertion as numbers, and keeps each port's slack.
+# insertion as numbers, and keeps each port's slack. It runs in the timer
+# that the sign-off uses, and the stand-alone files are then timed in the
+# plain timer. Arguments: mode, corner, SDC, slack table, file to write (or
+# none), timer.
+HANDOFF_WRITER := $(OPENROAD) -no_init -no_splash -threads 1 -exit
+HANDOFF_READER := $(STA) -no_init -exit
 handoff_sta = env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(VIEWS_DIR)/feu.v \
               HANDOFF_SPEF=$(call signed_spef,$(2)) HANDOFF_SDC=$(3) HANDOFF_SLACK=$(4) HANDOFF_OUTPUT=$(5) \
-              $(STA) -no_init -exit scripts/handoff_sdc.tcl > $(4:.tsv=.log) 2>&1 \
+              $(6) scripts/handoff_sdc.tcl > $(4:.tsv=.log) 2>&1 \
               || { grep -h "^handoff_sdc: FAIL" $(4:.tsv=.log) || tail -20 $(4:.tsv=.log); exit 1; }
 
 define standalone_sdc
 $(VIEWS_DIR)/feu_$(1)_$(2).sdc: constraints/$(1).sdc $(VIEWS_DIR)/feu.v $(call signed_spef,$(2)) \
                                 $(SIGNED_LAYOUT) scripts/handoff_sdc.tcl
 	@mkdir -p $(SLACK_DIR)
-	$$(call handoff_sta,$(1),$(2),constraints/$(1).sdc,$(SLACK_DIR)/$(1)_$(2)_project.tsv,$$@)
+	$$(call handoff_sta,$(1),$(2),constraints/$(1).sdc,$(SLACK_DIR)/$(1)_$(2)_project.tsv,$$@,$(HANDOFF_WRITER))
 	grep -h "^handoff_sdc:" $(SLACK_DIR)/$(1)_$(2)_project.log
 
 $(SLACK_DIR)/$(1)_$(2)_project.tsv: $(VIEWS_DIR)/feu_$(1)_$(2).sdc ;
 
 $(SLACK_DIR)/$(1)_$(2)_standalone.tsv: $(VIEWS_DIR)/feu_$(1)_$(2).sdc
-	$$(call handoff_sta,$(1),$(2),$$<,$$@,)
+	$$(call handoff_sta,$(1),$(2),$$<,$$@,,$(HANDOFF_READER))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call standalone_sdc,$(mode),$(corner)))))
 

@@ -31,6 +31,18 @@ if {$slack_file eq ""} {
 # Corner
 # -----------------------------------------------------------------------------
 
+# A timer that keeps a layout database reads the LEF views first, as the
+# sign-off does, so that the helper knows the SRAMs as macros and leaves their
+# clock pins out of the mean arrival. Without them the mean moves and another
+# reference register is chosen, whose early and late arrival can differ by
+# several ps.
+if {[info commands read_lef] ne ""} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+}
+
 # One corner a session, because with several loaded the fast corner takes the
 # slow corner's clock latency. The SRAMs have one view for every corner.
 set upper [string toupper $corner]

@@ -177,14 +177,6 @@ with open(arguments.csv, "w", newline="") as handle:
     writer.writerow(headers)
     writer.writerows(rows)
 
-widths = [max(len(line[column]) for line in rows + [headers]) for column in range(len(headers))]
-rule = "  ".join("=" * width for width in widths)
-
-
-def line(values):
-    return "  ".join(value.ljust(width) for value, width in zip(values, widths)).rstrip()
-
-
 # Clock insertion as the header of each stand-alone file gives it.
 INSERTION = re.compile(r"^#\s+(\w+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\S+)$")
 insertion_rows = []
@@ -199,6 +191,17 @@ for path in arguments.sdc:
         source = f"{item.group(4)} to {item.group(5)}" if float(item.group(5)) else ""
         insertion_rows.append([match.group(1), match.group(2).upper(), item.group(1), item.group(2), item.group(3),
                                source, f"``{item.group(6).rsplit('/', 1)[0]}``"])
+
+# Interface names end in an underscore, which is markup in reStructuredText.
+for row in rows:
+    row[2] = ", ".join(f"``{part}``" for part in row[2].split(", "))
+widths = [max(len(line[column]) for line in rows + [headers]) for column in range(len(headers))]
+rule = "  ".join("=" * width for width in widths)
+
+
+def line(values):
+    return "  ".join(value.ljust(width) for value, width in zip(values, widths)).rstrip()
+
 
 with open(arguments.output, "w") as output:
     output.write(f".. Written by scripts/port_slack.py from {arguments.folder}, run {arguments.run}.\n\n")
