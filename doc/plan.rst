@@ -673,31 +673,13 @@ Sign-off verdict                       SIGNOFF PASS          SIGNOFF PASS
 12.2 Bus plan figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-The routed figures of each bus of section 6.4 are listed below, from the
-bus-plan check (``make check-bus-plan``) on the layout of run r08.
-Repeaters are the buffers and inverters that the layout added on the bus,
-and the return rows leave out the 93 repeaters of the shared OR tree.
-
-==========  ================  =================  ========================
-Bus         Station           Repeaters          Worst routed slack (ps)
-==========  ================  =================  ========================
-Bank 0      Channel A, row 1  21                 634.5
-Bank 1      Channel A, row 2  19                 633.5
-Bank 2      Channel A, row 3  84                 657.9
-Bank 3      Channel B, row 1  1                  659.2
-Bank 4      Channel B, row 2  48                 670.5
-Bank 5      Channel C, row 1  5                  673.8
-Bank 6      Channel C, row 2  3                  697.4
-Bank 7      Channel C, row 3  7                  761.7
-Return 0    Centre, after OR  3                  313.5
-Return 1    Centre, after OR  2                  340.0
-Return 2    Centre, after OR  3                  312.0
-Return 3    Centre, after OR  5                  281.0
-Return 4    Centre, after OR  0                  563.9
-Return 5    Centre, after OR  33                 484.9
-Return 6    Centre, after OR  11                 476.8
-Return 7    Centre, after OR  20                 384.5
-==========  ================  =================  ========================
+The routed figures of each bus of section 6.4 (stations, layers with the
+wire length on each, repeaters apart from hold buffers, and the worst
+slack on the signed-off parasitics at SS) are a hand-off view, written by
+``make views`` and given in the integration notes, section 7. On the layout
+of r10 every bus runs on M2 to M7, the bank buses carry at most one
+repeater each, and the worst routed slack is 633.8 ps on a bank bus and
+337.7 ps on a return bus.
 
 12.3 Unit figures
 ~~~~~~~~~~~~~~~~~
