@@ -50,3 +50,9 @@ builder prices clock wires by the layers they will be routed on.
 The limit stays at 30 ps and the flow is unchanged. The miss is listed
 as open in the README. Setup and hold at every corner pass in sign-off
 with this skew, so it costs no timing check.
+
+r10 read the routed arrivals of r09 by branch and found the cause given
+here wrong: on one branch the gated registers arrived only 2.6 ps after
+the free ones, and the spread lay between the branches below the root,
+with the branch over the bank rows 13 ps late after the SRAM taps loaded
+it. The fix and its figures are in ``r10_closure.rst``.
