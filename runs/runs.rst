@@ -108,3 +108,13 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,757 (placed cells, fill excluded)
      - r10_closure.rst
+
+   * - r11 release 1.0, commit 1349558
+     - clean-checkout rebuild, own checks, whole sign-off, views, --release
+     - +63.2
+     - 0
+     - +12.8 (FF, shift)
+     - 0 after global route and its repair
+     - 0
+     - 9,757 (placed cells, fill excluded)
+     - r11_release.rst

@@ -18,84 +18,111 @@ stand in columns at the north, the two segment buffers at the south west,
 and the bank buses run in the channels between the columns. The picture is
 made by `make doc-images`.
 
-## 1 Results
+## 1 Release
+
+Release 1.0 is commit 1349558. On clean checkouts of it, `make signoff`
+rebuilt every result from the committed files, ran every own check, the
+whole sign-off and the hand-off views, and passed every step, and `signoff
+run signoff/feu.toml --release` ended in `SIGNOFF PASS feu: 29 passed`
+with nothing open. `make ci` passed on a clean checkout with an empty
+HOME. The runs are recorded in `runs/r11_release.rst`, and the release
+notes are `doc/release_notes.rst`. The layout is that of run r10, which
+the release rebuilds byte for byte.
+
+## 2 Results
 
 The table below holds the specification's targets against the measured
-results. Figures marked r08 come from the whole sign-off run of commit
-45768a7 (record `runs/r08_final_signoff.rst`); r05 is the queue-depth sizing.
+results. Every figure comes from the release runs of commit 1349558 (r11),
+whose layout and figures equal those of r10.
 
-| Item | Target | Measured | Run |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | r08 |
-| Clock, func mode | 1.0 GHz (clk), 500 MHz (axi_clk) | setup +60.0 ps at SS, 0 failing endpoints | r08 |
-| Hold, func mode | 0 ps or more | +3.8 ps at SS, +2.1 ps at FF | r08 |
-| Scan shift mode | 100 MHz | setup +4.36 ns at SS, hold +2.5 ps at FF | r08 |
-| Cells | about 50,000 | 50,358 after synthesis, QUEUE_DEPTH 7 | r05, r08 |
-| SRAM macros | 18 | 18 (2 x 256x128, 16 x 256x64) | r08 |
-| Updates per cycle, workload | 3.0 or more | 3.08 | r08 |
-| Remote latency | 7 cycles or fewer | 4 cycles | r08 |
-| Sweep latency | 6 cycles or fewer | 4 cycles | r08 |
-| Dense-level sweep | about 2,060 cycles (plan) | 2,056 cycles | latency run, commit 8e91f55 |
-| Utilization | 52% at the floorplan | 52.25% at the floorplan, 54.9% routed | r08 |
-| Die | outline 1.4:1 from 52% | 180.792 x 250.560 um (45,299 um2) | r08 |
-| Static IR drop | 3% or less | 2.08% | r08 |
-| DRC and LVS | clean | 0 DRC violations, LVS pass | r08 |
-| Router violations | 0 | 0 | r08 |
-| SLVT share | 28% of cells or less | 5.4% | r08 |
-| Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | insertion 272 ps, skew 44.0 ps (open) | r08 |
-| Scan chains | 8, balanced | 8 of 1,634 to 1,635 flops, shift simulation passes | r08 |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | r08 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20 caught | r08 |
-| Power, workload activity | no bound | 136 mW (109 mW in the SRAMs) | r08 |
+| Item | Target | Measured |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed, also with `--release` |
+| Clock, func mode | 1.0 GHz (clk), 500 MHz (axi_clk) | setup +63.2 ps at SS, 0 failing endpoints |
+| Hold, func mode | 0 ps or more | +30.4 ps at SS, +14.9 ps at FF |
+| Scan shift mode | 100 MHz | setup +4.38 ns at SS, hold +12.8 ps at FF |
+| Cells | about 50,000 | 50,358 after synthesis (QUEUE_DEPTH 7), 61,343 placed |
+| SRAM macros | 18 | 18 (2 x 256x128, 16 x 256x64) |
+| Updates per cycle, workload | 3.0 or more | 3.08 |
+| Remote latency | 7 cycles or fewer | 4 cycles |
+| Sweep latency | 6 cycles or fewer | 4 cycles |
+| Die | frozen outline | 180.792 x 250.560 um (45,299 um2), goals met |
+| Utilization | 52% at the floorplan | 52.25% at the floorplan, 55.3% routed |
+| Static IR drop | 3% or less | 2.08% |
+| DRC and LVS | clean | 0 DRC violations, LVS pass |
+| Global-route overflow | none | 0 tracks after the first route and after its repair |
+| Router violations | 0 | 0 |
+| SLVT share | 28% of cells or less | 4.2% |
+| Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | insertion 275 ps, skew 33.9 and -35.1 ps |
+| Scan chains | 8, balanced | 8 of 1,634 to 1,635 flops, shift simulation passes |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 caught |
+| Power, workload activity | no bound | 136 mW (109 mW in the SRAMs) |
 
-## 2 Status
+The flow's figures against sign-off, the overflow and clock-skew work and
+the worst paths are in `runs/r10_closure.rst`. The cells and area of each
+unit, the bank-channel densities and the hold buffers by load are in the
+plan, section 12.3.
+
+## 3 Status
 
 Closed:
 
 - RTL of every unit at full size, testbench, reference model, constraints
-  for both modes, and the flow from synthesis to the GDS and the hand-off
-  views.
+  for both modes, the flow from synthesis to the GDS, and the hand-off
+  views with the integration notes.
 - Equivalence of the placed and routed netlists with the RTL.
-- Every sign-off check that r08 lists as passed (see `runs/excerpts/`).
-- The project's own checks (scan shift through all eight chains, reset
-  with no unknown control output, worst latencies, SLVT share, utilization,
-  bus plan, floorplan and views), each seen to fail on a bad input with
-  `make check-negative`.
+- Every sign-off check, in a whole run on a build from committed files.
+- The project's own checks: scan shift through all eight chains, reset
+  with no unknown control output, worst latencies and the decoder's stall
+  rule, SLVT share, clock insertion and skew, bus plan, floorplan, unit
+  figures and bank-channel density, global-route overflow, and the views
+  with the stand-alone constraints. Each is seen to fail on a bad input
+  with `make check-negative`.
 
 Open:
 
-- Clock skew of `clk` at SS is 44.0 ps between flops, over the plan's own
-  bound of 40 ps (clock report, `make check-clock-report`). Eight tree
-  settings were tried without meeting it (`runs/r07_clock_skew.rst`).
-  Setup and hold pass at every corner with this skew.
-- One mutant survives out of 30 drawn: `~group_valid` stuck at 0 in the
-  list decoder's advance term (`rtl/list_decoder.sv`). It only delays the
-  decoder while the vertex split is full, and the specification fixes no
-  cycle count there for a test to hold it to.
-- Hold slack is thin: +3.8 ps at SS and +2.1 ps at FF in func mode.
+- The bank queues' registers are placed in the bank channels rather than
+  at the centre, where the plan (section 6.2) and review finding R1 put
+  them: channels A, B and C stand at 32.7%, 39.6% and 41.0% density
+  against the plan's estimate of about 25%, and channel B holds 771
+  registers of the queues of banks 0 and 3, channel C 1,231 of banks 5
+  and 6. The flow sets no region for the queues. Timing, routing and the
+  bus plan pass with it, and the return registers of bank 3 sit in
+  channel A, which was not looked into.
+- The routed-design ECO repairs hold to 10 ps and adds 1,310 hold buffers,
+  4,596 in all (7.5% of the placed cells). A smaller margin was not
+  weighed against it.
+- The timing models cover func mode only, and shift mode is timed at the
+  top from the netlist, the SPEF and the shift constraints. OpenSTA passes
+  no clock edge through a clock gate whose test enable is held high, so
+  the stand-alone shift constraints leave 581 ports untimed there and
+  differ from sign-off by up to 4 ps at the outputs.
+- The decoder's stall rule (interface, section 3.5) is tested on the
+  remote path with lists of one remote ID, and the check asks for at least
+  nine records, not exactly nine.
 - The SRAMs have a typical Liberty view only, which sign-off derates by
   10%, so every SRAM timing and power figure is an estimate.
-- Not measured: cells per unit (synthesis is flat), the placement density
-  of each bank channel, and the hold buffers on the SRAM inputs alone (the
-  whole block has 2,882 hold buffers).
-- The hand-off timing models cover func mode only, and the hand-off SDC
-  files take the port budgets from the sign-off command's SDC helper.
+- The scan-enable nets are the slowest edges of the block (240 ps at SS
+  against 320 ps). One trial layout exceeded the limit there, and the ECO
+  now repairs slew with a 20% margin.
 
-## 3 RTL freeze
+## 4 RTL freeze
 
 The RTL is frozen at commit 115d122, with QUEUE_DEPTH 7. The outline is
 frozen with it: core 176.256 x 246.240 um, die 180.792 x 250.560 um
-(45,299 um2), from the 52% starting utilization. From here on, an RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit message.
+(45,299 um2), from the 52% starting utilization, and the limits hold it as
+goals. An RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
-## 4 Building and testing
+## 5 Building and testing
 
 The project needs the sign-off command `signoff`, the OpenROAD flow
-scripts' ASAP7 platform (`$FLOW_HOME/platforms/asap7`), OpenROAD and
-KLayout for pictures and the GDS merge, and Python 3 with pytest and
-docutils. Synthesis, place and route, simulation and equivalence run on
-the tools that `tools/README.rst` names, with their versions.
+scripts' ASAP7 platform (`$FLOW_HOME/platforms/asap7`), OpenROAD, OpenSTA
+and KLayout for pictures, timing of the hand-off views and the GDS merge,
+and Python 3 with pytest and docutils. Synthesis, place and route,
+simulation and equivalence run on the tools that `tools/README.rst` names,
+with their versions.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -109,17 +136,17 @@ and four-state checks. Other targets:
 
 | Target | Result |
 |---|---|
-| `make all` | Synthesis, layout to the GDS, hand-off views, both equivalence checks |
-| `make views` | LEF, Liberty (SS, TT, FF), netlist, SPEF, GDS and SDC in `build/views` |
+| `make all` | Synthesis, layout to the GDS, both equivalence checks |
 | `make checks` | The project's own checks on the latest layout |
+| `make signoff` | `make all`, every own check, the whole sign-off and the views, each run whatever failed before, with a summary; fails on any miss that `signoff/pending` does not list |
+| `make views` | LEF, Liberty (SS, TT, FF), netlist, SPEF, GDS, SDC of both modes with stand-alone constraints, pin map and bus plan in `build/views`, from a whole sign-off run of the same layout |
 | `make check-negative` | Each own check on a bad input, where it must fail |
-| `make signoff` | `signoff run signoff/feu.toml` on the built layout |
 | `make doc-images` | The pictures in `doc/images` |
 
 `build` should be a link to a folder outside the checkout. Only a
 `SIGNOFF PASS` from `signoff run` is signed off.
 
-## 5 Contents
+## 6 Contents
 
 | Folder | Content |
 |---|---|
@@ -129,8 +156,8 @@ and four-state checks. Other targets:
 | `tests/` | Test inputs with their generator, scan and reset benches |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | Layout scripts, settings and make includes |
-| `scripts/` | The project's own checks and report excerpts |
+| `scripts/` | The project's own checks, view generators and report excerpts |
 | `signoff/` | Sign-off configuration and locked limits |
 | `tools/` | Everything that names the implementation tools |
-| `doc/` | Specification, interface, integration notes, review table |
+| `doc/` | Specification, interface, integration notes, review table, release notes |
 | `runs/` | Run table, run records and report excerpts |
