@@ -97,3 +97,145 @@ C6   medium    After one unit's core reset its counters      CLEAR zeroes the co
 
 Architecture changes made after this review go through the same review,
 and their findings are added to this table.
+
+-------------------------------
+Release 1.1: STATUS.SWEEP_EMPTY
+-------------------------------
+
+Release 1.1 adds STATUS.SWEEP_EMPTY as a functional ECO on the routed
+database of release 1.0. The change was reviewed in the same way, by working
+cycle-level cases through the RTL patch, the interface specification and
+the ECO plan (Raasay-FEU Release 1.1: SWEEP_EMPTY ECO), and by a truth-table
+check of the plan's gate equations against the patched RTL. Edges are core
+edges unless a bus edge is named.
+
+Findings E1 to E4 are faults, and rows E5 to E12 record the cases that were
+worked and found correct. They are listed below in the format of the table
+above.
+
+===  ========  ============================================  ============================================  ==================================
+ID   Severity  Failing case                                  Fix or reason for none                        Covered by
+===  ========  ============================================  ============================================  ==================================
+E1   medium    The ECO plan stitches each new flop after     Each new flop goes into a different chain of  to be added: the floorplan check's
+               its nearest scan flop. The chains of r10      1,634 flops, after the nearest flop of that   chain part (chains balanced) run
+               hold 1,634 flops, and 1,635 in chains 3 and   chain, so that four chains hold 1,634 flops   on the ECO database, and the scan
+               7. The sequencer's state_q and clear_pass_q   and four hold 1,635.                          shift check on the ECO netlist
+               are in chain 3, and the flops nearest the                                                   with the rewritten order file
+               centre of the registers that the new gates
+               join (x 20, y 84 um) are in chain 2. Both
+               new flops in chain 2 or 3 give chains of
+               1,634 to 1,636 or 1,637 flops, and only two
+               different chains of 1,634 keep the balance
+               of one flop that the floorplan check holds.
+E2   low       The status_bit row of the ECO plan, section   The row takes NOT sweep_empty QN through an   sign-off equiv check (next state
+               2.2, takes sweep_empty itself, while the new  inverter, as the empty_next row does. The     of s_axi_rdata[5] against the
+               flop has only QN. Wired from QN as the other  netlist patch script already has the          resynthesized RTL)
+               rows are, bit 5 reads 1 after reset (STATUS   inverter.
+               0x0000_0021) and is inverted after every
+               pass. A truth table of the read-data term
+               gives 4 of 32 cases wrong.
+E3   high      eco/ holds patches of the RTL and of the      A testbench patch in eco/ takes bit 5 of the  to be added: commands run (sweep
+               model only, so the bench of release 1.1 is    expected STATUS from the reference model and  with records, empty sweep,
+               the copy of release 1.0. Its expected STATUS  adds the cases listed under covered by.       SOURCE_COUNT 0, CLEAR, rejected
+               has bit 5 at 0 in every compare, so it flags                                                command, CONTROL write at the pass
+               a correct bit 5 after an empty sweep or                                                     end and one cycle after), latency
+               never reads one. None of the SWEEP_EMPTY                                                    run (the read that first shows
+               cases that the change requires is run.                                                      BUSY low, with FRONTIER_COUNT),
+                                                                                                           resets run (each reset alone in
+                                                                                                           mid-sweep, and an access in the
+                                                                                                           first cycle after each reset ends)
+E4   medium    The frozen check compares the clock tree      The [frozen] table gets an except list with   sign-off frozen check of the ECO
+               with its sinks. The two new flops add two     the two new clock pins, named as the check    configuration
+               sinks to a leaf net of clk, but the [frozen]  prints them, and its reason.
+               table of the ECO's sign-off configuration
+               keeps clock_tree with no exception, so the
+               check fails on them. The ECO plan, section
+               4, states the exception that is missing.
+E5   none      Last record of a sweep taken at core edge T.  None needed. A record and a pass end never    to be added: latency run, read
+               frontier_sent is high in the cycle after T,   meet in one cycle, because the credit count   that first shows BUSY low (E3)
+               so FRONTIER_COUNT, the credit and             would exceed nine (assertions credit_range
+               record_seen_q change at T + 1, the credits    and record_after_pass_end).
+               are all back and the state and SWEEP_EMPTY
+               change together at E = T + 2. A read whose
+               address is taken at bus edge A sees the
+               values after A - 1, so it shows BUSY high
+               with the old bit for A up to E and BUSY low
+               with the new bit and the final
+               FRONTIER_COUNT from E + 1. A read can show
+               neither mixed pair.
+E6   none      Core reset alone in mid-sweep, rst_n sampled  None needed.                                  to be added: resets run (E3)
+               low at core edge R. Both new flops and the
+               state reset at R + 1. A read taken at the
+               bus edge that samples the reset returns the
+               values before it (BUSY 1, bit 5 0). The pin
+               register holds 1 from edge P, the core reset
+               is released from P + 2, the readies rise at
+               the first bus edge after that, and the first
+               STATUS read returns 0x0000_0001, as the
+               interface, section 8.2, states.
+E7   none      Bus reset alone in mid-sweep. The core keeps  None needed.                                  to be added: resets run (E3)
+               running, the pass ends during the bus reset
+               and sets bit 5 at its end. Neither new flop
+               nor any gate term before the read-data
+               register sees the bus reset, so the first
+               STATUS read after the release returns BUSY
+               low with that pass's bit, as section 8.3
+               states.
+E8   none      CONTROL write whose second half is taken at   None needed. The outcome matches the          to be added: commands run, CONTROL
+               bus edge A, so the write strobe is high in    interface, section 10, where BUSY is judged   write at the pass end and one
+               the core cycle that ends at A + 1. With the   in the core cycle of the strobe.              cycle after (E3)
+               pass ending at E = A the command is taken at
+               A + 1 and clears bit 5 before any bus read
+               can return it. With E = A + 1 or later the
+               command is rejected, COMMAND_ERROR is set
+               and bit 5 takes the pass result at E. A
+               write with both bits is rejected in every
+               case and keeps the bit. write_seen_q stops a
+               second strobe in a bus cycle of three core
+               cycles.
+E9   none      Gate rows of the ECO plan, section 2.2, with  None needed.                                  sign-off equiv check of the ECO
+               every register taken from QN, against the                                                   netlist
+               patched RTL over every value of state, next
+               state, core reset, both command bits, pass
+               end terms, clear pass, record_sent and both
+               new registers (8,192 cases), and the read-
+               data term over bus reset, arvalid, arready,
+               address class, old value and bit 5 (384
+               cases). No mismatch, apart from E2. A
+               command is taken exactly when the state is
+               IDLE and its next state is not, because
+               cmd_clear and cmd_sweep need BUSY low and
+               the next-state net is IDLE in reset, which
+               keep also covers. Reset wins over a taken
+               command and over record_sent. The read-data
+               term holds its value and its reset through
+               the old D net and adds bit 5 only with
+               ar_take and the bus reset released.
+E10  none      Every sweep read holds an output credit       None needed.                                  to be added: commands run,
+               until record_sent or record_dropped, and a                                                  SOURCE_COUNT 0 (E3)
+               pass ends only with all nine credits back,
+               so no record of a pass is counted after its
+               end or before the next command. SWEEP_EMPTY
+               is 1 exactly when FRONTIER_COUNT did not
+               change over the pass. With SOURCE_COUNT 0
+               every result is zero and dropped, so the bit
+               is set.
+E11  none      Unknowns after reset. With the core reset     None needed.                                  unknowns-after-reset check and
+               held, the NOR3 of the reset registers' QN is                                                scan shift check on the ECO
+               0 once the pin register holds 0, so keep and                                                netlist
+               both D inputs are 0 whatever the other
+               inputs hold, and both new flops are known at
+               the second core edge of the reset. The
+               SDFHx1 QN inverts D and SI alike, so the
+               chain that takes each flop changes its
+               parity, which the scan shift check traces
+               from the netlist. The equivalence check
+               holds scan_en at 0, where SI is not used.
+E12  none      Setup margin of the taps. The next-state      None shown. The ECO's sign-off must show the  sign-off slack check of the ECO
+               nets of state_q carry 0.20 ns of setup slack  slack at state_q and at the new flops.        configuration at SS
+               at SS in the sign-off of r10, and the new
+               flops' inputs add four gate levels behind
+               them. The extra pin loads on those nets slow
+               state_q's own path, whose cells are held
+               from repair.
+===  ========  ============================================  ============================================  ==================================

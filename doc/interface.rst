@@ -28,6 +28,11 @@ the top of the ID space. A local vertex has the index ``i = id[10:0]`` and
 lives in bank ``i[2:0]`` at word ``i[10:3]``, so consecutive IDs fall in
 different banks.
 
+This document describes release 1.1 of the block. Release 1.1 adds one
+read-only status bit, STATUS.SWEEP_EMPTY, and changes no port and no other
+register. Each statement about that bit is marked as new in release 1.1.
+In release 1.0 the bit is not implemented and reads as 0.
+
 -------
 2 Ports
 -------
@@ -278,7 +283,7 @@ and are reset by the core reset.
 Offset   Name             Access  Reset        Content
 =======  ===============  ======  ===========  ===========================================================
 0x000    CONTROL          W       0x0000_0000  Commands (section 4.2), reads as 0
-0x004    STATUS           R, W1C  0x0000_0001  State and sticky errors (section 4.2)
+0x004    STATUS           R, W1C  0x0000_0001  State, sticky errors and sweep result (section 4.2)
 0x008    RANGE_BASE       RW      0x0000_0000  Bits 31:11 stored, bits 10:0 read as 0
 0x00C    LEVEL            RW      0x0000_0000  Level carried by the frontier records
 0x010    SOURCE_COUNT     RW      0x0000_0040  Bits 6:0, number of active sources
@@ -294,26 +299,46 @@ the low SOURCE_COUNT bits of the mask. UPDATE_COUNT counts one per
 read-modify-write, so updates merged in a queue count once. The counters
 are 32 bits wide and wrap. The CLEAR pass zeroes them (section 5.4).
 
+The map and the reset values are the same in releases 1.0 and 1.1. STATUS
+bit 5, new in release 1.1, resets to 0.
+
 4.2 CONTROL and STATUS
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The fields of CONTROL and STATUS are given below.
 
-=========  ===  ================  ======  ============================================================
-Register   Bit  Field             Access  Meaning
-=========  ===  ================  ======  ============================================================
-CONTROL    0    CLEAR             W       Write 1 to start a clear pass
-CONTROL    1    SWEEP             W       Write 1 to start a level sweep
-STATUS     0    IDLE              R       Expansion path empty and no command pending or running
-STATUS     1    BUSY              R       A command pending or running
-STATUS     2    DECODE_ERROR      W1C     A malformed list or segment was seen
-STATUS     3    REMOTE_ERROR      W1C     A remote record with a non-local ID was dropped
-STATUS     4    COMMAND_ERROR     W1C     A command was ignored
-=========  ===  ================  ======  ============================================================
+=========  ===  ================  ======  =======  ============================================================
+Register   Bit  Field             Access  Release  Meaning
+=========  ===  ================  ======  =======  ============================================================
+CONTROL    0    CLEAR             W       1.0      Write 1 to start a clear pass
+CONTROL    1    SWEEP             W       1.0      Write 1 to start a level sweep
+STATUS     0    IDLE              R       1.0      Expansion path empty and no command pending or running
+STATUS     1    BUSY              R       1.0      A command pending or running
+STATUS     2    DECODE_ERROR      W1C     1.0      A malformed list or segment was seen
+STATUS     3    REMOTE_ERROR      W1C     1.0      A remote record with a non-local ID was dropped
+STATUS     4    COMMAND_ERROR     W1C     1.0      A command was ignored
+STATUS     5    SWEEP_EMPTY       R       1.1      The last sweep pass made no frontier record
+=========  ===  ================  ======  =======  ============================================================
+
+The Release column gives the first release that has the field. The other
+bits of both registers read as 0, and in release 1.0 this includes STATUS
+bit 5.
 
 A CONTROL write with both bits set, or any command while BUSY is high, is
 ignored and sets COMMAND_ERROR. A CONTROL write with neither bit set does
 nothing.
+
+SWEEP_EMPTY is new in release 1.1. It gives the result of the last sweep
+pass and lets software end a search without reading FRONTIER_COUNT around
+each sweep. At the end of a sweep pass it is set to 1 if the pass made no
+frontier record and to 0 if it made at least one. A pass makes no frontier
+record when no vertex of the slice has a non-zero new-frontier mask
+``next & ~seen & active`` over the active sources (section 5.3). A sweep
+with SOURCE_COUNT = 0 has no active source and therefore sets the bit.
+Because a pass makes at most 2,048 records, SWEEP_EMPTY is 1 exactly when
+FRONTIER_COUNT after the pass equals its value when the command was taken.
+The bit is cleared when a CLEAR or SWEEP command is taken, and it reads 0
+while BUSY is high. The edges at which it changes are given in section 4.4.
 
 4.3 Access rules
 ~~~~~~~~~~~~~~~~
@@ -372,6 +397,28 @@ A read whose AR is taken at bus edge A thus includes the next writes
 captured up to core edge A - 1 and the transfers and errors up to core
 edge A - 2.
 
+STATUS.SWEEP_EMPTY, new in release 1.1, changes at the core edges below.
+C is the edge at which a command is taken, and E is the edge at which BUSY
+falls at the end of its pass.
+
+============================================  ==================  =================================
+Event                                         SWEEP_EMPTY         Edge
+============================================  ==================  =================================
+CLEAR or SWEEP command taken                  0                   C
+End of a sweep pass with no frontier record   1                   E
+End of a sweep pass with a frontier record    0                   E
+End of a clear pass                           Kept, so 0          E
+Command ignored (section 4.2)                 Kept                None
+Write to STATUS                               Kept                None
+Bus reset alone                               Kept                None
+Core reset                                    0                   First edge in reset (section 8.2)
+============================================  ==================  =================================
+
+SWEEP_EMPTY and BUSY change at the same edge E, so the first STATUS read
+that shows BUSY low after a sweep also shows that pass's SWEEP_EMPTY. The
+last frontier record of the pass is counted in FRONTIER_COUNT before E, so
+the same read also returns the final FRONTIER_COUNT.
+
 ---------------------------
 5 Commands, sweep and clear
 ---------------------------
@@ -406,7 +453,8 @@ In DRAIN up to two windows of a new segment may be taken into the
 segment port's two-entry skid buffer, after which ``seg_ready`` falls. No window of
 a new segment is decoded before the pass ends. At the end of RUN both
 inputs reopen and BUSY falls. The edge at which this happens is not fixed,
-and software polls STATUS for it.
+and software polls STATUS for it. In release 1.1 the read that shows BUSY
+low after a sweep also gives its result in SWEEP_EMPTY (section 4.4).
 
 5.3 Sweep
 ~~~~~~~~~
@@ -430,12 +478,20 @@ is issued only when an output credit is free, and there are at least
 seven, so no record is dropped and a low ``fr_ready`` only slows the
 sweep.
 
+The pass ends once its last record has left on ``fr_``. In release 1.1
+STATUS.SWEEP_EMPTY then gives whether any index gave a non-zero r
+(section 4.2).
+
 5.4 Clear
 ~~~~~~~~~
 
 A clear pass writes 0 to word w of all 16 bitmaps, for w from 0 to 255.
 At its first edge it also zeroes the counters and the sticky error bits
 of STATUS. RANGE_BASE, LEVEL and SOURCE_COUNT keep their values.
+
+In release 1.1 STATUS.SWEEP_EMPTY is cleared already at the edge at which
+the CLEAR command is taken. The end of the clear pass does not change it,
+so it reads 0 until a later sweep pass ends.
 
 5.5 Pass timing
 ~~~~~~~~~~~~~~~
@@ -508,10 +564,15 @@ of the specification, since the hardware alone cannot keep them.
    update that reached a unit before its sweep would be reported one level
    early.
 
-6. A neighbour list longer than a segment allows is split into several
+6. The search ends after a level whose sweeps made no frontier record in
+   any unit. In release 1.1 this is seen as SWEEP_EMPTY set in every unit
+   once all units show BUSY low. In release 1.0 software compares each
+   unit's FRONTIER_COUNT before and after its sweep.
+
+7. A neighbour list longer than a segment allows is split into several
    lists that repeat its mask.
 
-7. RANGE_BASE, LEVEL and SOURCE_COUNT are written only while the unit is
+8. RANGE_BASE, LEVEL and SOURCE_COUNT are written only while the unit is
    idle (section 10).
 
 -------------------
@@ -564,7 +625,14 @@ with OKAY (read data may be 0). An access offered in the first bus cycle
 after the release waits for the readies and then completes normally.
 
 The contents of the bitmaps are not reset, so software clears them
-(section 7). STATUS leaves reset with IDLE set.
+(section 7). STATUS leaves reset with IDLE set and all other bits 0
+(0x0000_0001).
+
+A core reset during a pass ends the pass without a result. In release 1.1
+SWEEP_EMPTY takes its reset value of 0 with the other core registers, at
+the first core edge after the core reset is asserted. It stays 0 until a
+sweep pass ends after the release, so a STATUS read in the first bus cycle
+after the release shows SWEEP_EMPTY = 0.
 
 8.3 Bus reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -575,6 +643,11 @@ core keeps running (streams, passes and counters continue), the AXI port
 accepts nothing, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. A
 response owed when the bus reset is asserted is dropped. The registers keep
 their values.
+
+In release 1.1 this includes STATUS.SWEEP_EMPTY. A sweep pass that ends
+while only the bus reset is asserted sets SWEEP_EMPTY at its end as in
+section 4.4, and the first STATUS read after the release returns that
+value with BUSY low.
 
 8.4 Both resets
 ~~~~~~~~~~~~~~~
@@ -668,7 +741,9 @@ Decoded and remote updates to one bank      At most two are queued per bank per 
                                             queued later, not dropped. Their order is free.
 Sweep or clear command during traffic       DRAIN, CLOSE and RUN as in section 5.2
 Remote record in the cycle a pass starts    Not taken, because ``ri_ready`` is 0 from CLOSE. It is taken after the pass.
-CLEAR or SWEEP while BUSY                   Ignored, COMMAND_ERROR set
+CLEAR or SWEEP while BUSY                   Ignored, COMMAND_ERROR set, SWEEP_EMPTY kept
+STATUS read at the edge a pass ends         BUSY and SWEEP_EMPTY change at one edge, so the read returns both old
+                                            values or both new values (new in release 1.1)
 AXI access during either reset              As in sections 8.2 to 8.4
 Read and write of one register together     The read returns the old value (section 4.4)
 W1C of a sticky bit as its error recurs     The order is free, and the bit may end set or clear. A decode or remote
