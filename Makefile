@@ -111,7 +111,7 @@ depths: $(foreach depth,$(DEPTHS),$(SYN_DIR)/depth-$(depth)/feu.v)
 # from these. They may set EQUIV_NETLIST to the last netlist that CI builds,
 # FINAL_NETLIST to the routed one, EARLY_INPUT to the placed DEF, FLOW_RESULTS
 # to the final results and CLEAN_DIRS to their folders.
-include flow/flow.mk flow/route.mk flow/checks.mk flow/views.mk
+include flow/flow.mk flow/route.mk flow/checks.mk flow/views.mk flow/eco.mk
 
 # -----------------------------------------------------------------------------
 # Equivalence
