@@ -62,7 +62,8 @@
       "+test=commands +seed=8",
       "+test=resets +seed=9",
       "+test=registers +seed=10",
-      "+test=encodings +seed=11"
+      "+test=encodings +seed=11",
+      "+test=sweep_empty +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
