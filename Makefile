@@ -172,7 +172,7 @@ include flow/signoff.mk
 # -----------------------------------------------------------------------------
 
 .PHONY: all clean
-all: synth $(FLOW_RESULTS) equiv equiv-final
+all: synth $(FLOW_RESULTS) equiv equiv-final eco
 
 clean:
 	rm -rf $(SYN_DIR) $(EQUIV_DIR) $(FINAL_EQUIV_DIR) $(CLEAN_DIRS)
@@ -186,7 +186,7 @@ clean:
 # and the own checks that need no clock tree.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-docs ci-function
+.PHONY: ci ci-model ci-docs ci-function ci-eco
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
@@ -196,4 +196,10 @@ ci-docs:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 6
 
-ci: ci-model ci-docs ci-function place check-floorplan equiv early check-slvt check-scan-shift check-xprop
+# Release 1.1: the patches must apply, and the patched model, bench,
+# coverage and mutants pass as release 1.0's do.
+ci-eco: eco-source check-eco-mutants
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco -j 6
+
+ci: ci-model ci-docs ci-function ci-eco place check-floorplan equiv early check-slvt check-scan-shift check-xprop

@@ -116,44 +116,43 @@ above.
 ===  ========  ============================================  ============================================  ==================================
 ID   Severity  Failing case                                  Fix or reason for none                        Covered by
 ===  ========  ============================================  ============================================  ==================================
-E1   medium    The ECO plan stitches each new flop after     Each new flop goes into a different chain of  to be added: the floorplan check's
-               its nearest scan flop. The chains of r10      1,634 flops, after the nearest flop of that   chain part (chains balanced) run
-               hold 1,634 flops, and 1,635 in chains 3 and   chain, so that four chains hold 1,634 flops   on the ECO database, and the scan
-               7. The sequencer's state_q and clear_pass_q   and four hold 1,635.                          shift check on the ECO netlist
-               are in chain 3, and the flops nearest the                                                   with the rewritten order file
-               centre of the registers that the new gates
+E1   medium    The ECO plan stitches each new flop after     Each new flop goes into a different chain of  flow/eco_change.tcl takes the
+               its nearest scan flop. The chains of r10      1,634 flops, after the nearest flop of that   nearest flop of a shortest chain
+               hold 1,634 flops, and 1,635 in chains 3 and   chain, so that four chains hold 1,634 flops   for each new flop. Covered by the
+               7. The sequencer's state_q and clear_pass_q   and four hold 1,635.                          floorplan check's chain balance
+               are in chain 3, and the flops nearest the                                                   and the scan shift check on the
+               centre of the registers that the new gates                                                  ECO layout
                join (x 20, y 84 um) are in chain 2. Both
                new flops in chain 2 or 3 give chains of
                1,634 to 1,636 or 1,637 flops, and only two
                different chains of 1,634 keep the balance
                of one flop that the floorplan check holds.
-E2   low       The status_bit row of the ECO plan, section   The row takes NOT sweep_empty QN through an   sign-off equiv check (next state
-               2.2, takes sweep_empty itself, while the new  inverter, as the empty_next row does. The     of s_axi_rdata[5] against the
-               flop has only QN. Wired from QN as the other  netlist patch script already has the          resynthesized RTL)
-               rows are, bit 5 reads 1 after reset (STATUS   inverter.
+E2   low       The status_bit row of the ECO plan, section   The row takes NOT sweep_empty QN through an   sign-off equiv check of the ECO:
+               2.2, takes sweep_empty itself, while the new  inverter, as the empty_next row does, and     13,076 registers' next states
+               flop has only QN. Wired from QN as the other  the plan says so. The netlist patch script    proved against the resynthesized
+               rows are, bit 5 reads 1 after reset (STATUS   already had the inverter.                     RTL
                0x0000_0021) and is inverted after every
                pass. A truth table of the read-data term
                gives 4 of 32 cases wrong.
-E3   high      eco/ holds patches of the RTL and of the      A testbench patch in eco/ takes bit 5 of the  to be added: commands run (sweep
-               model only, so the bench of release 1.1 is    expected STATUS from the reference model and  with records, empty sweep,
-               the copy of release 1.0. Its expected STATUS  adds the cases listed under covered by.       SOURCE_COUNT 0, CLEAR, rejected
-               has bit 5 at 0 in every compare, so it flags                                                command, CONTROL write at the pass
-               a correct bit 5 after an empty sweep or                                                     end and one cycle after), latency
-               never reads one. None of the SWEEP_EMPTY                                                    run (the read that first shows
-               cases that the change requires is run.                                                      BUSY low, with FRONTIER_COUNT),
-                                                                                                           resets run (each reset alone in
-                                                                                                           mid-sweep, and an access in the
-                                                                                                           first cycle after each reset ends)
-E4   medium    The frozen check compares the clock tree      The [frozen] table gets an except list with   sign-off frozen check of the ECO
-               with its sinks. The two new flops add two     the two new clock pins, named as the check    configuration
-               sinks to a leaf net of clk, but the [frozen]  prints them, and its reason.
+E3   high      eco/ holds patches of the RTL and of the      eco/tb.patch makes bit 5 part of the bench's  sweep_empty run (sweeps with and
+               model only, so the bench of release 1.1 is    expected STATUS and adds the run              without records, SOURCE_COUNT 0,
+               the copy of release 1.0. Its expected STATUS  +test=sweep_empty with the cases listed       CLEAR, rejected commands, a
+               has bit 5 at 0 in every compare, so it flags  under covered by.                             command at the pass end and one
+               a correct bit 5 after an empty sweep or                                                     cycle after, the read that first
+               never reads one. None of the SWEEP_EMPTY                                                    shows BUSY low, each reset alone,
+               cases that the change requires is run.                                                      the first access after each
+                                                                                                           reset), registers run, and the
+                                                                                                           mutants in eco/mutants
+E4   medium    The frozen check compares the clock tree      The [frozen] table excepts the two new        sign-off frozen check of the ECO
+               with its sinks. The two new flops add two     registers, named as the check prints them,    configuration
+               sinks to a leaf net of clk, but the [frozen]  with its reason.
                table of the ECO's sign-off configuration
                keeps clock_tree with no exception, so the
                check fails on them. The ECO plan, section
                4, states the exception that is missing.
-E5   none      Last record of a sweep taken at core edge T.  None needed. A record and a pass end never    to be added: latency run, read
-               frontier_sent is high in the cycle after T,   meet in one cycle, because the credit count   that first shows BUSY low (E3)
-               so FRONTIER_COUNT, the credit and             would exceed nine (assertions credit_range
+E5   none      Last record of a sweep taken at core edge T.  None needed. A record and a pass end never    sweep_empty run, the read that
+               frontier_sent is high in the cycle after T,   meet in one cycle, because the credit count   first shows BUSY low, found at the
+               so FRONTIER_COUNT, the credit and             would exceed nine (assertions credit_range    exact edge
                record_seen_q change at T + 1, the credits    and record_after_pass_end).
                are all back and the state and SWEEP_EMPTY
                change together at E = T + 2. A read whose
@@ -163,8 +162,8 @@ E5   none      Last record of a sweep taken at core edge T.  None needed. A reco
                with the new bit and the final
                FRONTIER_COUNT from E + 1. A read can show
                neither mixed pair.
-E6   none      Core reset alone in mid-sweep, rst_n sampled  None needed.                                  to be added: resets run (E3)
-               low at core edge R. Both new flops and the
+E6   none      Core reset alone in mid-sweep, rst_n sampled  None needed.                                  sweep_empty run, core reset alone
+               low at core edge R. Both new flops and the                                                  in mid-sweep and with the bit set
                state reset at R + 1. A read taken at the
                bus edge that samples the reset returns the
                values before it (BUSY 1, bit 5 0). The pin
@@ -173,17 +172,17 @@ E6   none      Core reset alone in mid-sweep, rst_n sampled  None needed.       
                the first bus edge after that, and the first
                STATUS read returns 0x0000_0001, as the
                interface, section 8.2, states.
-E7   none      Bus reset alone in mid-sweep. The core keeps  None needed.                                  to be added: resets run (E3)
-               running, the pass ends during the bus reset
-               and sets bit 5 at its end. Neither new flop
+E7   none      Bus reset alone in mid-sweep. The core keeps  None needed.                                  sweep_empty run, bus reset alone
+               running, the pass ends during the bus reset                                                 in mid-sweep of an empty pass and
+               and sets bit 5 at its end. Neither new flop                                                 of a pass with records
                nor any gate term before the read-data
                register sees the bus reset, so the first
                STATUS read after the release returns BUSY
                low with that pass's bit, as section 8.3
                states.
-E8   none      CONTROL write whose second half is taken at   None needed. The outcome matches the          to be added: commands run, CONTROL
-               bus edge A, so the write strobe is high in    interface, section 10, where BUSY is judged   write at the pass end and one
-               the core cycle that ends at A + 1. With the   in the core cycle of the strobe.              cycle after (E3)
+E8   none      CONTROL write whose second half is taken at   None needed. The outcome matches the          sweep_empty run, a SWEEP written
+               bus edge A, so the write strobe is high in    interface, section 10, where BUSY is judged   for the pass-end edge (rejected)
+               the core cycle that ends at A + 1. With the   in the core cycle of the strobe.              and a CLEAR one edge later (taken)
                pass ending at E = A the command is taken at
                A + 1 and clears bit 5 before any bus read
                can return it. With E = A + 1 or later the
@@ -193,10 +192,10 @@ E8   none      CONTROL write whose second half is taken at   None needed. The ou
                case and keeps the bit. write_seen_q stops a
                second strobe in a bus cycle of three core
                cycles.
-E9   none      Gate rows of the ECO plan, section 2.2, with  None needed.                                  sign-off equiv check of the ECO
-               every register taken from QN, against the                                                   netlist
-               patched RTL over every value of state, next
-               state, core reset, both command bits, pass
+E9   none      Gate rows of the ECO plan, section 2.2, with  None needed. The gates were later rebuilt     sign-off equiv check of the ECO
+               every register taken from QN, against the     for setup (section 2.2 as it stands), and     netlist, with the rebuilt gates
+               patched RTL over every value of state, next   that netlist was not put through this truth
+               state, core reset, both command bits, pass    table.
                end terms, clear pass, record_sent and both
                new registers (8,192 cases), and the read-
                data term over bus reset, arvalid, arready,
@@ -211,10 +210,10 @@ E9   none      Gate rows of the ECO plan, section 2.2, with  None needed.       
                term holds its value and its reset through
                the old D net and adds bit 5 only with
                ar_take and the bus reset released.
-E10  none      Every sweep read holds an output credit       None needed.                                  to be added: commands run,
-               until record_sent or record_dropped, and a                                                  SOURCE_COUNT 0 (E3)
-               pass ends only with all nine credits back,
-               so no record of a pass is counted after its
+E10  none      Every sweep read holds an output credit       None needed.                                  sweep_empty run (empty sweeps,
+               until record_sent or record_dropped, and a                                                  SOURCE_COUNT 0, updates of seen or
+               pass ends only with all nine credits back,                                                  inactive bits only) and the
+               so no record of a pass is counted after its                                                 registers run's empty sweeps
                end or before the next command. SWEEP_EMPTY
                is 1 exactly when FRONTIER_COUNT did not
                change over the pass. With SOURCE_COUNT 0

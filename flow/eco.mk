@@ -11,6 +11,7 @@ ECO_DIR      := $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN   := eco/design.json
+ECO_SIGNOFF_CONFIG := signoff/feu_eco.toml
 ECO_COPIED   := rtl tb model tests
 
 $(eval $(call content_stamp,$(ECO_DIR)/src.sha,$(ECO_PATCHES) $(ECO_DESIGN) \
@@ -94,3 +95,15 @@ $(ECO_ROUTE_DIR)/feu.gds: $(ECO_ROUTE_DIR)/final.def $(ROUTE_DIR)/gds.sha
 .PHONY: eco eco-change
 eco-change: $(ECO_ROUTE_DIR)/eco_change.odb
 eco: $(ECO_SYN_DIR)/feu.v $(ECO_ROUTE_DIR)/feu.gds $(ECO_ROUTE_DIR)/final.v
+
+CLEAN_DIRS += $(ECO_DIR)
+
+# -----------------------------------------------------------------------------
+# Mutants of the change
+# -----------------------------------------------------------------------------
+
+# Each patch in eco/mutants breaks the new logic one way, and the patched
+# testbench must catch every one.
+.PHONY: check-eco-mutants
+check-eco-mutants: eco-source
+	python3 scripts/eco_mutants.py

@@ -63,7 +63,36 @@ reason = "registers are 32 bits wide and the low two address bits are ignored"
 # Frozen layout
 # -----------------------------------------------------------------------------
 
+# The two registers of the change are the only new sinks of the clock tree.
 [frozen]
 start  = "build/route/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the routed database of release 1.0"
+except = ["u_level_sweep.record_seen_q", "u_level_sweep.sweep_empty"]
+reason = "release 1.1 adds STATUS.SWEEP_EMPTY by a functional ECO on release 1.0's routed database; its two new registers join a leaf of the core clock tree"
+
+# -----------------------------------------------------------------------------
+# ECO goals
+# -----------------------------------------------------------------------------
+
+# Bounds derived in runs/r12_eco.rst section 3: the 20 cells of the netlist
+# patch and five repair buffers; the 50 nets that the patch joins or makes,
+# five for repair buffers and five for neighbours that the router moves.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 25
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 60
