@@ -3,30 +3,45 @@
 # Project checks beside sign-off
 # -----------------------------------------------------------------------------
 
-CHECK_DIR      ?= build/checks
-PNR_DIR        ?= build/pnr
-ROUTE_DIR      ?= build/route
-PNR_NETLIST    ?= build/syn/feu.v
-PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
-CHECK_TIMEOUT  ?= 900
+CHECK_DIR       ?= build/checks
+PNR_DIR         ?= build/pnr
+ROUTE_DIR       ?= build/route
+CHECK_ROUTE_DIR ?= $(ROUTE_DIR)
+PNR_NETLIST     ?= build/syn/feu.v
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+CHECK_TIMEOUT   ?= 900
 
 # The checks read the latest layout: the finished one once it exists, the
 # placed one before. The clock report needs a tree, so it starts at CTS.
-ifneq ($(wildcard $(ROUTE_DIR)/final.odb),)
-CHECK_LAYOUT   ?= $(ROUTE_DIR)/final
-CLOCK_DB       ?= $(ROUTE_DIR)/final.odb
+ifneq ($(wildcard $(CHECK_ROUTE_DIR)/final.odb),)
+CHECK_LAYOUT    ?= $(CHECK_ROUTE_DIR)/final
+CLOCK_DB        ?= $(CHECK_ROUTE_DIR)/final.odb
 else
-CHECK_LAYOUT   ?= $(PNR_DIR)/place
-CLOCK_DB       ?= $(ROUTE_DIR)/cts.odb
+CHECK_LAYOUT    ?= $(PNR_DIR)/place
+CLOCK_DB        ?= $(CHECK_ROUTE_DIR)/cts.odb
 endif
-SCAN_ORDER     ?= $(PNR_DIR)/scan_chains.txt
+SCAN_ORDER      ?= $(PNR_DIR)/scan_chains.txt
 
 # -----------------------------------------------------------------------------
 # Models and views
 # -----------------------------------------------------------------------------
 
-CHECK_RTL      := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
+CHECK_DESIGN   ?= design.json
 MACRO_MODELS   := tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv
+
+# Files of the design's RTL or bench list. Argument: rtl or bench.
+design_files    = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+                      print(*(design["bench"] if sys.argv[2] == "bench" else design)["files"])' \
+                      $(CHECK_DESIGN) $(1) 2>/dev/null)
+
+# The testbench is the bench list without the macro models, which every
+# simulation adds itself.
+ifndef CHECK_RTL
+CHECK_RTL      := $(call design_files,rtl)
+endif
+ifndef CHECK_BENCH
+CHECK_BENCH    := $(filter-out $(MACRO_MODELS),$(call design_files,bench))
+endif
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS    := $(foreach group,INVBUF SIMPLE AO OA,$(CELL_MODEL_DIR)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
                   $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -61,6 +76,7 @@ define run_check
 endef
 
 require_variable = $(if $($(1)),,$(error $(1) is not set; tools/tools.mk should define it))
+require_files    = $(if $($(1)),,$(error $(1) is empty: $(CHECK_DESIGN) is missing or lists no files))
 
 # -----------------------------------------------------------------------------
 # Scan shift
@@ -89,7 +105,7 @@ XPROP_DIR := $(CHECK_DIR)/xprop
 .PHONY: check-xprop
 check-xprop:
 	$(call require_variable,SIM_FOUR_STATE)
-	$(call require_variable,CHECK_RTL)
+	$(call require_files,CHECK_RTL)
 	@mkdir -p $(XPROP_DIR)
 	printf '%s\n' $(CHECK_RTL) $(MACRO_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    tests/xprop_tb.sv > $(XPROP_DIR)/files.f
@@ -107,10 +123,11 @@ LATENCY_ARGS ?= +remote_latency_max=7 +sweep_latency_max=6
 .PHONY: check-latency
 check-latency:
 	$(call require_variable,SIM_FOUR_STATE)
-	$(call require_variable,CHECK_RTL)
+	$(call require_files,CHECK_RTL)
+	$(call require_files,CHECK_BENCH)
 	@mkdir -p $(LATENCY_DIR)
 	printf '%s\n' $(CHECK_RTL) $(MACRO_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	    tb/feu_tb.sv > $(LATENCY_DIR)/files.f
+	    $(CHECK_BENCH) > $(LATENCY_DIR)/files.f
 	$(call run_check,latency,$(LATENCY_DIR)/simulation.log,\
 	    $(call SIM_FOUR_STATE,$(LATENCY_DIR)/files.f,feu_tb) +test=latency $(LATENCY_ARGS),^BENCH PASS,^FIGURE\|^BENCH PASS\|exceeds)
 
@@ -143,6 +160,7 @@ check-clock-report:
 # Repeaters are told from synthesized cells by name, so the bus plan needs the
 # netlist that the layout started from.
 BUS_PLAN_NETLIST ?= $(PNR_NETLIST)
+BUS_PLAN_ADDED   ?=
 
 .PHONY: check-bus-plan
 check-bus-plan:
@@ -153,7 +171,8 @@ check-bus-plan:
 	    $(PNR) -no_init -exit scripts/bus_plan.tcl,^bus_plan: read,^bus_plan: read)
 	python3 scripts/bus_plan.py --buses $(CHECK_DIR)/bus_plan.tsv \
 	    --instances $(CHECK_DIR)/bus_plan_instances.txt --def $(CHECK_LAYOUT).def \
-	    --netlist $(BUS_PLAN_NETLIST) --database $(CHECK_LAYOUT).odb --output $(CHECK_DIR)/bus_plan.rst
+	    --netlist $(BUS_PLAN_NETLIST) $(if $(BUS_PLAN_ADDED),--added-netlist $(BUS_PLAN_ADDED)) \
+	    --database $(CHECK_LAYOUT).odb --output $(CHECK_DIR)/bus_plan.rst
 
 # -----------------------------------------------------------------------------
 # Floorplan of the latest layout
@@ -194,14 +213,17 @@ check-unit-figures:
 # Detailed routing starts from the global routes repaired last, which must
 # leave no gcell over capacity.
 GROUTE_OVERFLOW_TRACKS ?= 0
+GROUTE_LOG             ?= $(CHECK_ROUTE_DIR)/route.log
+GROUTE_REPORT          ?= $(CHECK_ROUTE_DIR)/congestion.rpt
 
 .PHONY: check-groute-overflow
 check-groute-overflow:
 	$(call require_variable,ROUTE_OVERFLOW)
 	@mkdir -p $(CHECK_DIR)
-	$(call ROUTE_OVERFLOW,$(ROUTE_DIR)/route.log) > $(CHECK_DIR)/groute_overflow.txt
+	@$(call ROUTE_OVERFLOW,$(GROUTE_LOG)) > $(CHECK_DIR)/groute_overflow.txt \
+	    || { cat $(CHECK_DIR)/groute_overflow.txt; echo "groute_overflow: FAIL overflow not read from $(GROUTE_LOG)"; exit 1; }
 	$(call run_check,groute_overflow,$(CHECK_DIR)/groute_overflow.log,\
-	    python3 scripts/groute_overflow.py $(CHECK_DIR)/groute_overflow.txt --report $(ROUTE_DIR)/congestion.rpt \
+	    python3 scripts/groute_overflow.py $(CHECK_DIR)/groute_overflow.txt --report $(GROUTE_REPORT) \
 	    --limit $(GROUTE_OVERFLOW_TRACKS),^groute_overflow: PASS,^groute_overflow: PASS\|^Horizontal\|^Vertical)
 
 # -----------------------------------------------------------------------------
@@ -218,11 +240,47 @@ checks: $(OWN_CHECKS)
 # Checks on bad inputs
 # -----------------------------------------------------------------------------
 
-NEGATIVE_DIR ?= build/negative
+NEGATIVE_DIR      ?= build/negative
+NEGATIVE_PLACED   ?= $(PNR_DIR)/place
+NEGATIVE_VIEWS    ?= $(RELEASE_VIEWS_DIR)
+NEGATIVE_SETTINGS ?=
+NEGATIVE_ONLY     ?=
 
 # Each own check is run on a broken copy of its input, or against a lowered
-# limit, and must fail there with its own line.
+# limit, and must fail there with its own line. The inner runs of make get
+# the settings of this layout on their command line.
 .PHONY: check-negative
 check-negative:
-	python3 scripts/negative_checks.py --output $(NEGATIVE_DIR) --placed $(PNR_DIR)/place \
-	    --netlist $(CHECK_LAYOUT).v --order $(SCAN_ORDER) --views $(or $(VIEWS_DIR),build/views) --rtl $(CHECK_RTL)
+	python3 scripts/negative_checks.py --output $(NEGATIVE_DIR) --placed $(NEGATIVE_PLACED) \
+	    --netlist $(CHECK_LAYOUT).v --order $(SCAN_ORDER) --views $(NEGATIVE_VIEWS) --layout $(CHECK_ROUTE_DIR) \
+	    --rtl $(CHECK_RTL) --settings $(NEGATIVE_SETTINGS) VIEW_ROUTE_DIR=$(CHECK_ROUTE_DIR) \
+	    $(if $(NEGATIVE_ONLY),--only $(NEGATIVE_ONLY))
+
+# -----------------------------------------------------------------------------
+# Checks of release 1.1
+# -----------------------------------------------------------------------------
+
+# The ECO's layout, order and patched sources are named in full, so that a
+# check with a missing file fails and never falls back to release 1.0's.
+ECO_ROUTE_DIR      ?= build/eco/route
+ECO_CHECK_DIR      ?= build/eco/checks
+ECO_MEASURE_DIR    ?= build/eco/measure
+ECO_CHECK_DESIGN   ?= eco/design.json
+ECO_CHECK_SETTINGS  = CHECK_DIR=$(ECO_CHECK_DIR) CHECK_ROUTE_DIR=$(ECO_ROUTE_DIR) \
+                      CHECK_LAYOUT=$(ECO_ROUTE_DIR)/final CLOCK_DB=$(ECO_ROUTE_DIR)/final.odb \
+                      SCAN_ORDER=$(ECO_ROUTE_DIR)/scan_chains.txt CHECK_DESIGN=$(ECO_CHECK_DESIGN) \
+                      UNIT_FIGURES_DIR=$(ECO_MEASURE_DIR) GROUTE_LOG=$(ECO_ROUTE_DIR)/eco_change.log \
+                      BUS_PLAN_ADDED=build/eco/syn/feu.v
+
+.PHONY: eco-checks eco-check-negative
+eco-checks:
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS)
+
+eco-check-%:
+	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_SETTINGS)
+
+# The bad inputs start from the routed DEF here, since release 1.1 has no
+# placed layout of its own.
+eco-check-negative:
+	$(MAKE) --no-print-directory check-negative $(ECO_CHECK_SETTINGS) NEGATIVE_DIR=build/eco/negative \
+	    NEGATIVE_PLACED=$(ECO_ROUTE_DIR)/final NEGATIVE_VIEWS=$(VIEWS_DIR) NEGATIVE_SETTINGS='$(ECO_CHECK_SETTINGS)'

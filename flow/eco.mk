@@ -71,10 +71,11 @@ eco_stage = env ROUTE_DIR=$(ECO_ROUTE_DIR) ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(
 
 $(eval $(call content_stamp,$(ECO_ROUTE_DIR)/change.sha,$(PNR_SDC) flow/eco_change.tcl $(ROUTE_INPUTS)))
 $(ECO_ROUTE_DIR)/eco_change.odb: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.def $(PNR_DIR)/scan_chains.txt \
-                                 $(ECO_ROUTE_DIR)/change.sha
+                                 $(ECO_SYN_DIR)/feu.v $(ECO_ROUTE_DIR)/change.sha
 	@mkdir -p $(@D)
 	sha256sum $(ROUTE_DIR)/final.def | sed 's/^/start DEF: /' > $(ECO_ROUTE_DIR)/eco_change.log
-	$(call eco_stage,flow/eco_change.tcl,ECO_START=$(ROUTE_DIR)/final.odb ECO_SCAN_ORDER=$(PNR_DIR)/scan_chains.txt,eco_change)
+	$(call eco_stage,flow/eco_change.tcl,ECO_START=$(ROUTE_DIR)/final.odb ECO_SCAN_ORDER=$(PNR_DIR)/scan_chains.txt \
+	    ECO_REFERENCE=$(ECO_SYN_DIR)/feu.v,eco_change)
 	grep -h "^eco change.*: setup SS\|^eco change route:\|^eco change: [0-9]* \(s\|nets\)" $(ECO_ROUTE_DIR)/eco_change.log
 
 $(eval $(call content_stamp,$(ECO_ROUTE_DIR)/finish.sha,$(PNR_SDC) flow/finish.tcl $(ROUTE_INPUTS)))

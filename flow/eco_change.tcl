@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] route_settings.tcl]
 
 set start_db       [setting_from_env ECO_START      build/route/final.odb]
 set scan_order_in  [setting_from_env ECO_SCAN_ORDER build/pnr/scan_chains.txt]
+set reference      [setting_from_env ECO_REFERENCE  build/eco/syn/feu.v]
 open_stage $start_db
 
 set start_time [clock seconds]
@@ -119,30 +120,46 @@ dict for {name net} $signals {
 # New cells
 # -----------------------------------------------------------------------------
 
-# Each row: instance, master, then pin and signal pairs. The two registers
-# take the names of the RTL's; the gates follow doc/eco.rst section 2.2.
-set cells {
-    u_level_sweep.record_seen_q  SDFHx1_ASAP7_75t_R    {D seen_next  QN seen_n}
-    u_level_sweep.sweep_empty    SDFHx1_ASAP7_75t_R    {D empty_next QN empty_n}
-    eco_core_reset               NOR3xp33_ASAP7_75t_R  {A core_pin_n B core_stage0_n C core_stage1_n Y core_reset}
-    eco_idle                     AND2x2_ASAP7_75t_R    {A state0_n B state1_n Y idle}
-    eco_not_taken                OAI21xp5_ASAP7_75t_R  {A1 next0 A2 next1 B idle Y not_taken}
-    eco_clear_pass               INVx1_ASAP7_75t_R     {A clear_pass_n Y clear_pass}
-    eco_pass_end                 NOR5xp2_ASAP7_75t_R   {A state0_n B state1_n C clear_pass D next0 E next1 Y pass_end}
-    eco_pass_end_n               OR5x1_ASAP7_75t_R     {A state0_n B state1_n C clear_pass D next0 E next1 Y pass_end_n}
-    eco_seen_or_sent             NAND2xp5_ASAP7_75t_R  {A seen_n B sent_n Y seen_or_sent}
-    eco_seen_next                AND3x1_ASAP7_75t_R    {A not_taken B core_reset C seen_or_sent Y seen_next}
-    eco_empty                    INVx1_ASAP7_75t_R     {A empty_n Y empty}
-    eco_unseen_kept              AND2x2_ASAP7_75t_R    {A seen_n B core_reset Y unseen_kept}
-    eco_empty_kept               AND2x2_ASAP7_75t_R    {A empty B core_reset Y empty_kept}
-    eco_empty_next               AO33x2_ASAP7_75t_R    {A1 pass_end A2 unseen_kept A3 not_taken B1 pass_end_n B2 empty_kept B3 not_taken Y empty_next}
-    eco_address_high             NOR5xp2_ASAP7_75t_R   {A araddr11 B araddr10 C araddr9 D araddr8 E araddr7 Y address_high}
-    eco_address_low              NOR4xp25_ASAP7_75t_R  {A araddr6 B araddr5 C araddr4 D araddr3 Y address_low}
-    eco_bus_ready                NOR3xp33_ASAP7_75t_R  {A bus_pin_n B bus_stage_n C arready_n Y bus_ready}
-    eco_status_read              AND5x1_ASAP7_75t_R    {A address_high B address_low C araddr2 D arvalid E empty Y status_read}
-    eco_status_bit               AND2x2_ASAP7_75t_R    {A status_read B bus_ready Y status_bit}
-    eco_read5                    OR2x2_ASAP7_75t_R     {A read5_old B status_bit Y read5_new}
+# The new registers take their names from the patched synthesis, as every
+# register of the layout does.
+set file [open $reference]
+set reference_text [read $file]
+close $file
+proc reference_register {name} {
+    global reference reference_text
+    if {![regexp "\\\\([string map {. \\. [ \\[ ] \\]} $name]\\\$\\S*)" $reference_text -> found]} {
+        error "eco: register $name not found in $reference"
+    }
+    return $found
 }
+set seen_name  [reference_register u_level_sweep.record_seen_q]
+set empty_name [reference_register u_level_sweep.sweep_empty]
+unset reference_text
+
+# Each row: instance, master, then pin and signal pairs. The gates follow
+# doc/eco.rst section 2.2.
+set cells [list \
+    $seen_name                   SDFHx1_ASAP7_75t_R    {D seen_next  QN seen_n} \
+    $empty_name                  SDFHx1_ASAP7_75t_R    {D empty_next QN empty_n} \
+    eco_core_reset               NOR3xp33_ASAP7_75t_R  {A core_pin_n B core_stage0_n C core_stage1_n Y core_reset} \
+    eco_idle                     AND2x2_ASAP7_75t_R    {A state0_n B state1_n Y idle} \
+    eco_not_taken                OAI21xp5_ASAP7_75t_R  {A1 next0 A2 next1 B idle Y not_taken} \
+    eco_clear_pass               INVx1_ASAP7_75t_R     {A clear_pass_n Y clear_pass} \
+    eco_pass_end                 NOR5xp2_ASAP7_75t_R   {A state0_n B state1_n C clear_pass D next0 E next1 Y pass_end} \
+    eco_pass_end_n               OR5x1_ASAP7_75t_R     {A state0_n B state1_n C clear_pass D next0 E next1 Y pass_end_n} \
+    eco_seen_or_sent             NAND2xp5_ASAP7_75t_R  {A seen_n B sent_n Y seen_or_sent} \
+    eco_seen_next                AND3x1_ASAP7_75t_R    {A not_taken B core_reset C seen_or_sent Y seen_next} \
+    eco_empty                    INVx1_ASAP7_75t_R     {A empty_n Y empty} \
+    eco_unseen_kept              AND2x2_ASAP7_75t_R    {A seen_n B core_reset Y unseen_kept} \
+    eco_empty_kept               AND2x2_ASAP7_75t_R    {A empty B core_reset Y empty_kept} \
+    eco_empty_next               AO33x2_ASAP7_75t_R    {A1 pass_end A2 unseen_kept A3 not_taken B1 pass_end_n B2 empty_kept B3 not_taken Y empty_next} \
+    eco_address_high             NOR5xp2_ASAP7_75t_R   {A araddr11 B araddr10 C araddr9 D araddr8 E araddr7 Y address_high} \
+    eco_address_low              NOR4xp25_ASAP7_75t_R  {A araddr6 B araddr5 C araddr4 D araddr3 Y address_low} \
+    eco_bus_ready                NOR3xp33_ASAP7_75t_R  {A bus_pin_n B bus_stage_n C arready_n Y bus_ready} \
+    eco_status_read              AND5x1_ASAP7_75t_R    {A address_high B address_low C araddr2 D arvalid E empty Y status_read} \
+    eco_status_bit               AND2x2_ASAP7_75t_R    {A status_read B bus_ready Y status_bit} \
+    eco_read5                    OR2x2_ASAP7_75t_R     {A read5_old B status_bit Y read5_new} \
+]
 
 # New signals are the outputs of new cells, on nets named after the signal
 # (eco_net_ and the name), apart from the cells' names.
@@ -169,8 +186,8 @@ foreach {name master_name pins} $cells {
 [$read_register findITerm D] disconnect
 [$read_register findITerm D] connect [dict get $signals read5_new]
 
-set seen_register  [$block findInst u_level_sweep.record_seen_q]
-set empty_register [$block findInst u_level_sweep.sweep_empty]
+set seen_register  [$block findInst $seen_name]
+set empty_register [$block findInst $empty_name]
 
 # -----------------------------------------------------------------------------
 # Placement

@@ -3,17 +3,22 @@
 # Rebuild, own checks, sign-off and views in one run
 # -----------------------------------------------------------------------------
 
-SIGNOFF_OUT     ?= build/signoff/feu
-SIGNOFF_JOBS    ?= 4
-SIGNOFF_ARGS    ?=
-SIGNOFF_ONLY    ?=
-SIGNOFF_PENDING ?= signoff/pending
-SIGNOFF_STEPS   ?= build/make-signoff
+SIGNOFF_OUT        ?= build/signoff/feu
+ECO_SIGNOFF_CONFIG ?= signoff/feu_eco.toml
+ECO_SIGNOFF_OUT    ?= build/signoff/feu_eco
+SIGNOFF_JOBS       ?= 4
+SIGNOFF_ARGS       ?=
+SIGNOFF_ONLY       ?=
+SIGNOFF_PENDING    ?= signoff/pending
+SIGNOFF_STEPS      ?= build/make-signoff
 
 # Each own check stands in signoff/pending under its target's name without
-# check- and with underscores (check-clock-report as clock_report).
+# check- and with underscores (check-clock-report as clock_report), and with
+# eco_ in front for release 1.1 (eco_clock_report).
 check_key    = $(subst -,_,$(patsubst check-%,%,$(1)))
-SIGNOFF_KEYS = all $(foreach check,$(OWN_CHECKS),$(call check_key,$(check))) signoff views
+RELEASE_KEYS = all $(foreach check,$(OWN_CHECKS),$(call check_key,$(check))) signoff
+ECO_KEYS     = eco $(foreach check,$(OWN_CHECKS),eco_$(call check_key,$(check))) eco_mutants eco_signoff eco_views
+SIGNOFF_KEYS = $(RELEASE_KEYS) $(ECO_KEYS)
 
 # Runs one step into its log and keeps its exit status beside it, so that
 # every step runs whatever failed before. Arguments: key, command.
@@ -22,23 +27,72 @@ signoff_step = rm -f $(SIGNOFF_STEPS)/$(1).log $(SIGNOFF_STEPS)/$(1).status; \
                $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; \
                echo $$? > $(SIGNOFF_STEPS)/$(1).status
 
-SIGNOFF_COMMAND = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+# Records a step that was not run as failed. Arguments: key, reason.
+signoff_skip = echo "make signoff: $(1) not run, $(2)"; \
+               echo "$(1): FAIL not run, $(2)" > $(SIGNOFF_STEPS)/$(1).log; \
+               echo 1 > $(SIGNOFF_STEPS)/$(1).status
+
+step_passed  = [ "$$(cat $(SIGNOFF_STEPS)/$(1).status 2>/dev/null)" = 0 ]
+
+# Arguments: configuration, folder of the run.
+signoff_command = signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) \
                   $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS)
+
+# -----------------------------------------------------------------------------
+# Release 1.0
+# -----------------------------------------------------------------------------
 
 # The sign-off of a layout that failed to rebuild would judge the last one,
 # so it is not run then, and its step fails.
+.PHONY: signoff-release
+signoff-release:
+	@mkdir -p $(SIGNOFF_STEPS)
+	@$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(call check_key,$(check)),$(MAKE) --no-print-directory $(check));)
+	@if $(call step_passed,all); then \
+	    $(call signoff_step,signoff,$(call signoff_command,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT))); \
+	else \
+	    $(call signoff_skip,signoff,the rebuild failed); \
+	fi
+
+# -----------------------------------------------------------------------------
+# Release 1.1
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff-eco
+signoff-eco:
+	@mkdir -p $(SIGNOFF_STEPS)
+	@$(call signoff_step,eco,$(MAKE) --no-print-directory eco)
+	@$(foreach check,$(OWN_CHECKS),$(call signoff_step,eco_$(call check_key,$(check)),$(MAKE) --no-print-directory eco-$(check));)
+	@$(call signoff_step,eco_mutants,$(MAKE) --no-print-directory check-eco-mutants)
+	@if $(call step_passed,eco); then \
+	    $(call signoff_step,eco_signoff,$(call signoff_command,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT))); \
+	else \
+	    $(call signoff_skip,eco_signoff,the ECO failed to build); \
+	fi
+	@$(call signoff_step,eco_views,$(MAKE) --no-print-directory views SIGNOFF_DIR=$(ECO_SIGNOFF_OUT))
+
+# -----------------------------------------------------------------------------
+# Both releases
+# -----------------------------------------------------------------------------
+
+# The ECO starts from the rebuilt layout of release 1.0, and the two groups
+# then run side by side, each sign-off in its own folder. Where the rebuild
+# failed, the ECO would rebuild that layout again under the checks of release
+# 1.0, so the groups run one after the other.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS)
 	@rm -f $(SIGNOFF_STEPS)/*.log $(SIGNOFF_STEPS)/*.status
 	@$(call signoff_step,all,$(MAKE) --no-print-directory all)
-	@$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(call check_key,$(check)),$(MAKE) --no-print-directory $(check));)
-	@if [ "$$(cat $(SIGNOFF_STEPS)/all.status)" = 0 ]; then \
-	    $(call signoff_step,signoff,$(SIGNOFF_COMMAND)); \
+	@if $(call step_passed,all); then \
+	    $(MAKE) --no-print-directory signoff-release & \
+	    $(MAKE) --no-print-directory signoff-eco & \
+	    wait; \
 	else \
-	    echo "make signoff: signoff not run, the rebuild failed"; \
+	    $(MAKE) --no-print-directory signoff-release; \
+	    $(MAKE) --no-print-directory signoff-eco; \
 	fi
-	@$(call signoff_step,views,$(MAKE) --no-print-directory views)
 	@python3 scripts/signoff_summary.py --steps $(SIGNOFF_STEPS) --pending $(SIGNOFF_PENDING) \
-	    --keys $(SIGNOFF_KEYS) $(if $(SIGNOFF_ONLY),--partial) > $(SIGNOFF_STEPS)/summary.txt; \
+	    --keys $(SIGNOFF_KEYS) --signoff-keys signoff eco_signoff $(if $(SIGNOFF_ONLY),--partial) \
+	    > $(SIGNOFF_STEPS)/summary.txt; \
 	    status=$$?; cat $(SIGNOFF_STEPS)/summary.txt; exit $$status

@@ -3,18 +3,23 @@
 # Hand-off views of feu for chip integration
 # -----------------------------------------------------------------------------
 
-ROUTE_DIR       ?= build/route
-VIEWS_DIR       ?= build/views
-VIEW_CORNERS    := ss tt ff
-VIEW_MODES      := func shift
-STA             ?= sta
+# The views are those of release 1.1, the ECO's layout. Release 1.0 keeps
+# its own under views-1.0.
+ROUTE_DIR           ?= build/route
+VIEW_ROUTE_DIR      ?= build/eco/route
+VIEWS_DIR           ?= build/views
+RELEASE_VIEWS_DIR   ?= build/views-1.0
+VIEW_CORNERS        := ss tt ff
+VIEW_MODES          := func shift
+STA                 ?= sta
 export VIEWS_DIR
 
 # The views take the parasitics, and the bus plan its slack, from a whole
 # sign-off run of the same layout, by default the one that make signoff
 # writes. The run's name goes into the captions of the generated tables.
-SIGNOFF_DIR     ?= $(or $(SIGNOFF_OUT),build/signoff/feu)
-HANDOFF_RUN     ?= $(SIGNOFF_DIR)
+SIGNOFF_DIR         ?= build/signoff/feu_eco
+RELEASE_SIGNOFF_DIR ?= build/signoff/feu
+HANDOFF_RUN         ?= $(SIGNOFF_DIR)
 signed_spef      = $(SIGNOFF_DIR)/parasitics/$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))).spef
 
 # The stand-alone constraints are timed against the project's at the corners
@@ -31,10 +36,10 @@ VIEW_FILES      := $(VIEWS_DIR)/feu.lef \
 
 # The views read the layout that the sign-off judged and never rebuild it, so
 # its files are named by absolute path, which no layout rule matches.
-VIEW_LAYOUT     := $(abspath $(ROUTE_DIR))
+VIEW_LAYOUT     := $(abspath $(VIEW_ROUTE_DIR))
 
 # Runs the view script for one view and shows the end of its log when it fails.
-view_run = VIEW=$(1) $(PNR) -no_init -exit flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
+view_run = VIEW=$(1) ROUTE_DIR=$(VIEW_ROUTE_DIR) $(PNR) -no_init -exit flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
            || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -46,16 +51,16 @@ $(SIGNOFF_DIR)/parasitics/%.spef:
 	@exit 1
 
 # The sign-off copies the routed DEF into its folder. The views are made only
-# when that copy is the layout in ROUTE_DIR, because a rebuilt layout with an
-# older run's parasitics would give views of neither. The stamp changes with
-# the layout and the run, and every view is made again then.
+# when that copy is the layout in VIEW_ROUTE_DIR, because a rebuilt layout
+# with an older run's parasitics would give views of neither. The stamp
+# changes with the layout and the run, and every view is made again then.
 SIGNED_LAYOUT := $(VIEWS_DIR)/signed_layout.sha
 
 $(SIGNED_LAYOUT): FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(VIEW_LAYOUT)/final.def $(SIGNOFF_DIR)/layout/final.def \
-	    || { echo "views: FAIL $(ROUTE_DIR)/final.def is not the layout signed off in $(SIGNOFF_DIR)"; exit 1; }
-	@{ sha256sum $(ROUTE_DIR)/final.def; echo $(SIGNOFF_DIR); } > $@.new
+	    || { echo "views: FAIL $(VIEW_ROUTE_DIR)/final.def is not the layout signed off in $(SIGNOFF_DIR)"; exit 1; }
+	@{ sha256sum $(VIEW_ROUTE_DIR)/final.def; echo $(SIGNOFF_DIR); } > $@.new
 	@$(keep_if_changed)
 
 # -----------------------------------------------------------------------------
@@ -152,20 +157,23 @@ $(VIEWS_DIR)/feu_pins.csv: $(VIEWS_DIR)/feu.lef flow/settings.tcl scripts/pin_ma
 	    --csv $@ --output $(VIEWS_DIR)/feu_pins.rst
 
 # Repeaters are told from synthesized cells by name, so the bus plan needs the
-# netlist that the layout started from.
+# netlist that the layout started from. The ECO's layout started from that of
+# release 1.0, so both releases take this one.
 VIEW_SYNTH_NETLIST := $(abspath $(SYN_DIR)/feu.v)
+VIEW_ADDED_NETLIST ?= $(abspath build/eco/syn/feu.v)
 
 $(VIEWS_DIR)/feu_bus_plan.csv: $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.def $(VIEW_SYNTH_NETLIST) \
                                $(call signed_spef,ss) $(SIGNED_LAYOUT) scripts/bus_plan.tcl scripts/bus_plan.py
 	@mkdir -p $(VIEWS_DIR)/bus_plan
-	env CHECK_DB=$(ROUTE_DIR)/final.odb CHECK_CORNERS=ss CHECK_TABLE=$(VIEWS_DIR)/bus_plan/buses.tsv \
+	env CHECK_DB=$(VIEW_ROUTE_DIR)/final.odb CHECK_CORNERS=ss CHECK_TABLE=$(VIEWS_DIR)/bus_plan/buses.tsv \
 	    CHECK_INSTANCES=$(VIEWS_DIR)/bus_plan/instances.txt CHECK_SPEF=$(VIEWS_DIR)/bus_plan/extracted.spef \
 	    BUS_PLAN_SPEF=$(call signed_spef,ss) $(PNR) -no_init -exit scripts/bus_plan.tcl \
 	    > $(VIEWS_DIR)/bus_plan/bus_plan.log 2>&1 \
 	    || { grep -h "^bus_plan: FAIL" $(VIEWS_DIR)/bus_plan/bus_plan.log || tail -20 $(VIEWS_DIR)/bus_plan/bus_plan.log; exit 1; }
 	python3 scripts/bus_plan.py --buses $(VIEWS_DIR)/bus_plan/buses.tsv \
-	    --instances $(VIEWS_DIR)/bus_plan/instances.txt --def $(ROUTE_DIR)/final.def \
-	    --netlist $(VIEW_SYNTH_NETLIST) --database $(ROUTE_DIR)/final.odb --routed \
+	    --instances $(VIEWS_DIR)/bus_plan/instances.txt --def $(VIEW_ROUTE_DIR)/final.def \
+	    --netlist $(VIEW_SYNTH_NETLIST) $(if $(VIEW_ADDED_NETLIST),--added-netlist $(VIEW_ADDED_NETLIST)) \
+	    --database $(VIEW_ROUTE_DIR)/final.odb --routed \
 	    --parasitics $(call signed_spef,ss) --run $(HANDOFF_RUN) \
 	    --csv $@ --output $(VIEWS_DIR)/feu_bus_plan.rst > $(VIEWS_DIR)/bus_plan/table.log \
 	    || { cat $(VIEWS_DIR)/bus_plan/table.log; exit 1; }
@@ -175,10 +183,14 @@ $(VIEWS_DIR)/feu_bus_plan.csv: $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.def
 # Check
 # -----------------------------------------------------------------------------
 
-.PHONY: views doc-views
+.PHONY: views views-1.0 doc-views
 views: $(VIEW_FILES) scripts/check_views.py
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --settings flow/settings.tcl \
 	    --limits signoff/feu.limits.toml --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+
+views-1.0:
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(RELEASE_VIEWS_DIR) VIEW_ROUTE_DIR=$(ROUTE_DIR) \
+	    SIGNOFF_DIR=$(RELEASE_SIGNOFF_DIR) VIEW_ADDED_NETLIST=
 
 # The integration notes include generated tables, which are copied from the
 # views of a signed-off layout and committed.
@@ -187,4 +199,4 @@ doc-views: views
 	cp $(VIEWS_DIR)/feu_pins.rst doc/pin_map.rst
 	cp $(VIEWS_DIR)/port_slack.rst doc/port_slack.rst
 
-CLEAN_DIRS   += $(VIEWS_DIR)
+CLEAN_DIRS   += $(VIEWS_DIR) $(RELEASE_VIEWS_DIR)

@@ -148,6 +148,7 @@ parser.add_argument("--buses", required=True, help="bus table from bus_plan.tcl"
 parser.add_argument("--def", dest="def_file", required=True, help="DEF of the same layout")
 parser.add_argument("--instances", required=True, help="instances and masters of the database")
 parser.add_argument("--netlist", required=True, help="netlist that the layout started from")
+parser.add_argument("--added-netlist", help="netlist of a functional ECO, whose new registers the layout may hold")
 parser.add_argument("--database", required=True, help="database named in the caption")
 parser.add_argument("--output", required=True, help="reStructuredText table")
 parser.add_argument("--csv", help="the same figures as comma-separated values")
@@ -180,6 +181,12 @@ try:
 except (OSError, ValueError) as error:
     fail(f"{arguments.instances}: {error}")
 netlist_registers = {name for name, master in synthesized.items() if REGISTER.match(master)}
+if arguments.added_netlist:
+    try:
+        added = {name for name, master in instance_masters(arguments.added_netlist).items() if REGISTER.match(master)}
+    except (OSError, KeyError, ValueError) as error:
+        fail(str(error))
+    netlist_registers |= added - netlist_registers
 if database_registers != netlist_registers:
     extra = sorted(database_registers - netlist_registers)
     lost = sorted(netlist_registers - database_registers)

@@ -13,7 +13,7 @@ COMMENT = re.compile(r"^\s+comment: capacity:(\d+) usage:(\d+) congestion:(\d+)$
 BOX = re.compile(r"^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$")
 SOURCES = re.compile(r"^\s+srcs:")
 
-FIGURE = re.compile(r"^(first_route_tracks|repaired_tracks) (\d+)$")
+FIGURE = re.compile(r"^(first_route_tracks|repaired_tracks|incremental_route_tracks) (\d+)$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("figures", help="overflow after the first and the repaired global route")
@@ -36,7 +36,12 @@ try:
             figures[match[1]] = int(match[2])
 except OSError as error:
     fail(f"cannot read {arguments.figures}: {error}")
-if set(figures) != {"first_route_tracks", "repaired_tracks"}:
+# An ECO's incremental route has one figure, and stands for the repaired one.
+incremental = set(figures) == {"incremental_route_tracks"}
+if incremental:
+    figures = {"first_route_tracks": figures["incremental_route_tracks"],
+               "repaired_tracks": figures["incremental_route_tracks"]}
+elif set(figures) != {"first_route_tracks", "repaired_tracks"}:
     fail(f"{arguments.figures} lacks a figure")
 
 # The router writes its report only where overflow is left.
@@ -77,6 +82,8 @@ for edge in sorted(edges, key=lambda edge: -edge["overflow"]):
           f"capacity {edge['capacity']}  usage {edge['usage']}")
 summary = (f"{tracks} tracks over capacity after repair, {figures['first_route_tracks']} "
            f"after the first route, limit {arguments.limit}")
+if incremental:
+    summary = f"{tracks} tracks over capacity after the incremental route, limit {arguments.limit}"
 if tracks > arguments.limit:
     fail(summary)
 print(f"groute_overflow: PASS {summary}")

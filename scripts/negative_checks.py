@@ -143,8 +143,9 @@ def swap_pin_shapes(text, first, second):
 # Cases
 # -----------------------------------------------------------------------------
 
+# The layout's own settings come first, so that a case's variables win.
 def make_command(target, folder, **variables):
-    command = ["make", "--no-print-directory", target, f"CHECK_DIR={folder}"]
+    command = ["make", "--no-print-directory", target, *arguments.settings, f"CHECK_DIR={folder}"]
     return command + [f"{name}={value}" for name, value in variables.items()]
 
 
@@ -324,13 +325,13 @@ def prepare_signed_layout(folder, arguments):
     with open(os.path.join(arguments.layout, "final.def")) as source:
         write(os.path.join(signoff, "layout", "final.def"), "".join(next(source) for _ in range(200)))
     return "bus plan with a sign-off folder of another layout", \
-        ["make", "--no-print-directory", f"{folder}/feu_bus_plan.csv", f"VIEWS_DIR={folder}",
+        ["make", "--no-print-directory", f"{folder}/feu_bus_plan.csv", *arguments.settings, f"VIEWS_DIR={folder}",
          f"SIGNOFF_DIR={signoff}"], {}
 
 
 def prepare_signed_parasitics(folder, arguments):
     return "bus plan with a sign-off folder that holds no parasitics", \
-        ["make", "--no-print-directory", f"{folder}/feu_bus_plan.csv", f"VIEWS_DIR={folder}",
+        ["make", "--no-print-directory", f"{folder}/feu_bus_plan.csv", *arguments.settings, f"VIEWS_DIR={folder}",
          f"SIGNOFF_DIR={folder}/signoff"], {}
 
 
@@ -414,6 +415,7 @@ parser.add_argument("--views", required=True, help="folder of the hand-off views
 parser.add_argument("--layout", default="build/route", help="folder of the routed layout")
 parser.add_argument("--timeout", type=int, default=600, help="seconds for each case")
 parser.add_argument("--only", nargs="+", help="cases to run, all by default")
+parser.add_argument("--settings", nargs="*", default=[], help="NAME=VALUE settings of the layout for make")
 arguments = parser.parse_args()
 
 # The inner make runs get their settings on the command line only, so

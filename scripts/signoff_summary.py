@@ -63,8 +63,9 @@ def result_line(text, code):
 parser = argparse.ArgumentParser()
 parser.add_argument("--steps", required=True, help="folder of the step logs")
 parser.add_argument("--pending", required=True, help="open items of the project")
-parser.add_argument("--keys", nargs="+", required=True, help="steps in order; 'signoff' is the sign-off")
-parser.add_argument("--partial", action="store_true", help="the sign-off ran with --only")
+parser.add_argument("--keys", nargs="+", required=True, help="steps in order")
+parser.add_argument("--signoff-keys", nargs="+", default=["signoff"], help="steps that run the sign-off command")
+parser.add_argument("--partial", action="store_true", help="the sign-offs ran with --only")
 arguments = parser.parse_args()
 
 pending, pending_error = read_pending(arguments.pending)
@@ -78,7 +79,7 @@ for key in arguments.keys:
         continue
 
     # Sign-off: the verdict line and the exit status must agree
-    if key == "signoff":
+    if key in arguments.signoff_keys:
         verdicts = VERDICT.findall(text)
         verdict = verdicts[-1] if verdicts else None
         shown = next((line for line in reversed(text.splitlines()) if line.startswith("SIGNOFF ")),
@@ -116,7 +117,7 @@ if pending_error:
 
 print(f"make signoff summary ({arguments.steps})")
 for key, result, text in lines:
-    print(f"  {key:18} {result:8} {text[:160]}")
+    print(f"  {key:22} {result:8} {text[:160]}")
 if misses:
     print(f"make signoff: FAIL {' '.join(misses)}, which {arguments.pending} does not list")
     sys.exit(1)

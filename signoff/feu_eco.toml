@@ -67,7 +67,7 @@ reason = "registers are 32 bits wide and the low two address bits are ignored"
 [frozen]
 start  = "build/route/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_level_sweep.record_seen_q", "u_level_sweep.sweep_empty"]
+except = ["u_level_sweep.record_seen_q*", "u_level_sweep.sweep_empty*"]
 reason = "release 1.1 adds STATUS.SWEEP_EMPTY by a functional ECO on release 1.0's routed database; its two new registers join a leaf of the core clock tree"
 
 # -----------------------------------------------------------------------------
