@@ -10,6 +10,19 @@
 # there to count it as zero.
 log=$1
 [ -r "$log" ] || { echo "route log $log not found"; exit 1; }
+
+# A functional ECO routes only its own nets, incrementally, and closes that
+# route with its own line. Only GRT-9010 lines after its net count show
+# overflow there.
+if grep -q '^eco change global route:' "$log"; then
+    tracks=$(awk '/^eco change: [0-9]+ nets to route again/ {after = 1}
+                  after && /GRT-9010\]/ {tracks = $0; sub(/.* by /, "", tracks); sub(/ tracks.*/, "", tracks)}
+                  /^eco change global route:/ {print (after ? (tracks == "" ? 0 : tracks) : "none"); exit}' "$log")
+    [[ "$tracks" =~ ^[0-9]+$ ]] || { echo "incremental overflow not read from $log"; exit 1; }
+    echo "incremental_route_tracks $tracks"
+    exit 0
+fi
+
 grep -q '^global route repaired:' "$log" || { echo "no repaired global route in $log"; exit 1; }
 
 first=$(awk '/GRT-0096\] Final congestion report/ {table = 1}
