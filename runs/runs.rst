@@ -118,3 +118,12 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,757 (placed cells, fill excluded)
      - r11_release.rst
+   * - r12 SWEEP_EMPTY ECO on the routed database of r10 (release 1.1)
+     - functional ECO, incremental route, GDS, whole sign-off with --record
+     - +47.7
+     - 0
+     - +13.3 (FF, shift)
+     - 0 after the incremental global route
+     - 0
+     - 9,759 (20 cells added)
+     - r12_eco.rst

@@ -14,3 +14,18 @@ feu,setup_slack_ns,0.063229
 feu,synth_cells,50358
 feu,timed_endpoints,57594
 feu,wire_length_um,533777
+feu_eco,bench_remote_latency_cycles,4
+feu_eco,bench_sweep_latency_cycles,4
+feu_eco,bench_updates_per_cycle,3.08
+feu_eco,cell_area_um2,9759.41
+feu_eco,core_area_um2,43401.3
+feu_eco,die_area_um2,45299.2
+feu_eco,excepted_endpoints,0
+feu_eco,exceptions,2
+feu_eco,hold_slack_ns,0.013252
+feu_eco,period_ns,1
+feu_eco,power_mw,135.976
+feu_eco,setup_slack_ns,0.047715
+feu_eco,synth_cells,48657
+feu_eco,timed_endpoints,57602
+feu_eco,wire_length_um,534058
