@@ -1,5 +1,5 @@
-.. Written by scripts/bus_plan.py from build/route/final.odb (routed, run r10),
-   parasitics read from build/so-r10/parasitics/SS.spef.
+.. Written by scripts/bus_plan.py from build/eco/route/final.odb (routed, run r12),
+   parasitics read from build/so-r12/parasitics/SS.spef.
 
 Each bus is listed below with its planned station, the mean place of its station
 and launch registers, and the mean distance between the two registers of a bit.
@@ -13,7 +13,7 @@ Bus       Bits  Station               Station (um)  Launch (um)  Apart (um)  Rep
 ========  ====  ====================  ============  ===========  ==========  =========  ============  =========  ==========
 Bank 0    72    Channel A, row 1      39, 211       42, 193      27.8        1          10            9.0        633.8
 Bank 1    72    Channel A, row 2      36, 176       36, 166      12.4        0          67            7.9        700.5
-Bank 2    72    Channel A, row 3      39, 129       41, 119      15.3        0          31            5.8        686.2
+Bank 2    72    Channel A, row 3      39, 129       41, 119      15.3        0          31            5.9        686.2
 Bank 3    72    Channel B, row 1      96, 209       93, 190      22.0        0          57            3.8        644.6
 Bank 4    72    Channel B, row 2      102, 154      102, 140     15.7        0          68            3.8        662.9
 Bank 5    72    Channel C, row 1      153, 204      148, 192     18.7        0          78            8.7        645.0

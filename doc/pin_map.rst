@@ -1,4 +1,4 @@
-.. Written by scripts/pin_map.py from build/views/feu.lef, run r10.
+.. Written by scripts/pin_map.py from build/views/feu.lef, run r12.
 
 The pins are listed below in order along each edge, 475 on the south edge
 from west to east and 126 on the west edge from north to south.
