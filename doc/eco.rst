@@ -108,14 +108,15 @@ the hand-written gates.
 
 Each new cell is placed at the centre of the pins that it joins and then
 legalized with every start cell locked, so that only new and resized cells
-move. Filler cells under the new cells are removed and the gaps are filled
-again.
+move. The filler cells are taken out before legalization and placed again
+by the finish stage, and the frozen check does not count them.
 
-The new registers are scan flops (SDFHx1). Their clock pins join the
-nearest leaf net of the ungated core clock tree. Each is stitched into the
-chain of its nearest scan flop, after that flop, and takes the scan enable
-net of that flop. The chain order file is written again for the scan shift
-check.
+The new registers are scan flops (SDFHx1) and take the names that the
+patched synthesis gives them. Their clock pins join the nearest leaf net of
+the ungated core clock tree. Each is stitched in after the nearest scan flop
+of one of the shortest chains, so that the eight chains stay within one flop
+of each other, and takes the scan enable net of that flop. The chain order
+file is written again for the scan shift check.
 
 3.2 Repair and routing
 ~~~~~~~~~~~~~~~~~~~~~~
