@@ -3,7 +3,41 @@ Raasay-FEU Frontier Expansion Unit: Release Notes
 ==================================================
 
 ---------------
-1 Release 1.0
+1 Release 1.1
+---------------
+
+Release 1.1 of ``feu`` is commit cc89a7d. It adds STATUS bit 5,
+SWEEP_EMPTY, which is set at the end of a sweep pass that produced no
+frontier record, so that firmware can end a search without reading
+FRONTIER_COUNT before and after every sweep (interface, sections 4.2 and
+4.4). The change was made as a functional ECO on the routed database of
+release 1.0 (Raasay-FEU Release 1.1: SWEEP_EMPTY ECO). The RTL, testbench
+and reference model of release 1.0 are kept as they are, and eco/ holds the
+change as patches, so that ``make`` still rebuilds release 1.0 byte for
+byte and then the ECO on it.
+
+The release was built and judged on clean checkouts of that commit, as
+below. The first ``make signoff`` lost the ECO's sign-off to the machine's
+memory, and its second run in the same checkout passed every step. The
+runs are recorded as r13 in ``runs/r13_release.rst``, and the ECO itself in
+``runs/r12_eco.rst``.
+
+=====================================================  ======================================
+Step                                                   Result
+=====================================================  ======================================
+``make signoff`` (both releases)                       every step passed, both SIGNOFF PASS
+``signoff run signoff/feu_eco.toml --release``         SIGNOFF PASS, 30 passed
+``make ci`` with an empty HOME                         passed in 12 minutes
+=====================================================  ======================================
+
+Pins, pin order, outline and the place of every cell of release 1.0 are
+unchanged, as the sign-off's frozen check shows. The ECO added 20 cells
+and routed 51 nets again. Setup at SS fell from +63.2 to +47.7 ps, because
+the new registers sit behind the sequencer's next-state logic. The other
+figures are those of release 1.0 within a few ps (section 4).
+
+---------------
+2 Release 1.0
 ---------------
 
 Release 1.0 of ``feu`` is commit 1349558. It holds the RTL frozen at
@@ -25,17 +59,20 @@ Step                                          Result
 ============================================  ======================================
 
 ------------
-2 Contents
+3 Contents
 ------------
 
-The deliverables are listed below. The views are written by ``make views``
-into ``build/views`` and are not kept in the repository. The integration
-notes, section 9, give what each view covers and leaves out.
+The deliverables are listed below. The views of release 1.1 are written
+by ``make views`` into ``build/views``, and those of release 1.0 by
+``make views-1.0`` into ``build/views-1.0``. They are not kept in the
+repository. The integration notes, section 9, give what each view covers
+and leaves out, and section 11 what changed in release 1.1.
 
 =============================  ===============================================
 Deliverable                    Where
 =============================  ===============================================
 RTL and parameters             ``rtl/``, ``design.json``
+Release 1.1 change             ``eco/`` (patches, design file, mutants), ``doc/eco.rst``
 Specification and interface    ``doc/interface.rst``, ``doc/plan.rst``
 Testbench and models           ``tb/``, ``model/``, ``tests/``
 Constraints                    ``constraints/func.sdc``, ``constraints/shift.sdc``
@@ -48,31 +85,36 @@ Integration notes              ``doc/integration.rst``
 =============================  ===============================================
 
 -----------
-3 Figures
+4 Figures
 -----------
 
-The main figures of the release run are listed below against the
-specification's targets.
+The main figures of the release runs are listed below against the
+specification's targets, those of release 1.1 from runs r12 and r13.
 
-=======================================  ========================  ==========================
-Figure                                   Target                    Release 1.0
-=======================================  ========================  ==========================
-Clock, func mode                         1.0 GHz, 500 MHz bus      setup +63.2 ps at SS
-Hold, func mode, SS and FF               0 ps or more              +30.4 ps, +14.9 ps
-Scan shift, setup SS and hold FF         100 MHz                   +4.38 ns, +12.8 ps
-Cells after synthesis, placed            about 50,000              50,358, 61,343
-Die                                      frozen outline            180.792 x 250.560 um
-Static IR drop                           3% or less                2.08%
-Power at the workload's activity         no bound                  136 mW, 109 mW in SRAMs
-clk insertion and skew at SS             300 ps, 40 ps             275 ps, 33.9 ps
-Global-route overflow                    none                      0 tracks
-DRC, LVS, router violations              clean                     0, pass, 0
-Updates per cycle, latencies             3.0, 7 and 6 cycles       3.08, 4 and 4 cycles
-Coverage, mutants                        90%, 26 of 30             100% and 99.8%, 30 of 30
-=======================================  ========================  ==========================
+=======================================  ========================  ==========================  ==========================
+Figure                                   Target                    Release 1.0                 Release 1.1
+=======================================  ========================  ==========================  ==========================
+Clock, func mode                         1.0 GHz, 500 MHz bus      setup +63.2 ps at SS        setup +47.7 ps at SS
+Hold, func mode, SS and FF               0 ps or more              +30.4 ps, +14.9 ps          +35.3 ps, +13.4 ps
+Scan shift, setup SS and hold FF         100 MHz                   +4.38 ns, +12.8 ps          +4.38 ns, +13.3 ps
+Cells after synthesis, placed            about 50,000              50,358, 61,343              48,657, 61,363
+Die                                      frozen outline            180.792 x 250.560 um        unchanged
+Static IR drop                           3% or less                2.08%                       2.08%
+Power at the workload's activity         no bound                  136 mW, 109 mW in SRAMs     136 mW, 109 mW in SRAMs
+clk insertion and skew at SS             300 ps, 40 ps             275 ps, 33.9 ps             275 ps, 33.9 ps
+Global-route overflow                    none                      0 tracks                    0 tracks (incremental)
+DRC, LVS, router violations              clean                     0, pass, 0                  0, pass, 0
+Updates per cycle, latencies             3.0, 7 and 6 cycles       3.08, 4 and 4 cycles        3.08, 4 and 4 cycles
+Coverage, mutants                        90%, 26 of 30             100% and 99.8%, 30 of 30    100% and 99.8%, 30 of 30
+ECO against release 1.0                  bounds of feu_eco.toml    n/a                         20 cells, 51 nets
+=======================================  ========================  ==========================  ==========================
+
+Release 1.1's synthesis count is that of the patched RTL, which the
+release takes only as its equivalence reference, since the layout keeps
+release 1.0's cells.
 
 ---------------
-4 Estimates
+5 Estimates
 ---------------
 
 The figures rest on the estimates below.
@@ -92,10 +134,11 @@ The figures rest on the estimates below.
   12.3).
 
 ------------
-5 Open items
+6 Open items
 ------------
 
-The items below are open in release 1.0, each with its figure and reason.
+The items below are open in release 1.0 and stay open in release 1.1,
+each with its figure and reason. Those of release 1.1 come last.
 
 - The bank queues' registers are placed in the bank channels rather than
   at the centre, where the plan (section 6.2) and review finding R1 put
@@ -121,3 +164,16 @@ The items below are open in release 1.0, each with its figure and reason.
 - The scan-enable nets are the slowest edges of the block (240 ps at SS
   against 320 ps). One trial layout exceeded the limit there, and the ECO
   now repairs slew with a 20% margin.
+- Release 1.1: the block's worst setup path now ends at the new registers
+  (+47.7 ps at SS against +63.2 ps before). Their clock leaf is 44 ps
+  earlier than the bank register that starts the path, and the nearest
+  leaf was taken without weighing its arrival.
+- Release 1.1: sign-off drew none of its 50 mutants in the changed lines.
+  The eleven own mutants of eco/mutants stand for them. The review's
+  truth-table check of the ECO's gates was made on their first structure,
+  and the gates as built rest on the sign-off's equivalence check.
+- Release 1.1: the frozen check counts 51 rerouted nets where the ECO
+  destroyed the wires of 50, and the extra net was not identified.
+- Release 1.1: the hold arcs of ``s_axi_araddr[11:2]`` rose by up to
+  83 ps at SS, and their hold slack at FF against the port budgets fell to
+  46 ps at worst (integration notes, section 11).

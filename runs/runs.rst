@@ -127,3 +127,12 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,759 (20 cells added)
      - r12_eco.rst
+   * - r13 release 1.1, commit cc89a7d
+     - clean-checkout rebuild of both releases, own checks, both whole sign-offs, views, --release
+     - +47.7
+     - 0
+     - +13.3 (FF, shift)
+     - 0 after the incremental global route
+     - 0
+     - 9,759 (placed cells, fill excluded)
+     - r13_release.rst
