@@ -66,7 +66,8 @@ endef
 # Synthesis
 # -----------------------------------------------------------------------------
 
-SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+SYNTH_SDC    := constraints/func.sdc
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 
 # Synthesis reads a copy of the RTL, which the equivalence check reads too, so
 # both see the same text.
@@ -76,7 +77,7 @@ define synthesize
 	mkdir -p $(@D)/source
 	cp --parents $(RTL_FILES) $(@D)/source
 	printf '$(@D)/source/%s\n' $(RTL_FILES) > $(@D)/rtl.f
-	$(SYNTH) $(@D) $(@D)/rtl.f constraints/func.sdc $(SYNTH_THREADS) $(1) > $(@D)/synth.log 2>&1
+	$(SYNTH) $(@D) $(@D)/rtl.f $(SYNTH_SDC) $(SYNTH_THREADS) $(1) > $(@D)/synth.log 2>&1
 	$(call SYNTH_LOG_LINE,$(@D)/synth.log)
 	cat $(@D)/summary.txt
 endef
@@ -111,7 +112,7 @@ depths: $(foreach depth,$(DEPTHS),$(SYN_DIR)/depth-$(depth)/feu.v)
 # from these. They may set EQUIV_NETLIST to the last netlist that CI builds,
 # FINAL_NETLIST to the routed one, EARLY_INPUT to the placed DEF, FLOW_RESULTS
 # to the final results and CLEAN_DIRS to their folders.
-include flow/flow.mk flow/route.mk flow/checks.mk flow/views.mk flow/eco.mk
+include flow/flow.mk flow/route.mk flow/checks.mk flow/views.mk flow/eco.mk flow/feu_1100.mk
 
 # -----------------------------------------------------------------------------
 # Equivalence
@@ -172,7 +173,7 @@ include flow/signoff.mk
 # -----------------------------------------------------------------------------
 
 .PHONY: all clean
-all: synth $(FLOW_RESULTS) equiv equiv-final eco
+all: synth $(FLOW_RESULTS) equiv equiv-final eco grade
 
 clean:
 	rm -rf $(SYN_DIR) $(EQUIV_DIR) $(FINAL_EQUIV_DIR) $(CLEAN_DIRS)
@@ -186,7 +187,7 @@ clean:
 # and the own checks that need no clock tree.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-docs ci-function ci-eco
+.PHONY: ci ci-model ci-docs ci-function ci-eco ci-grade
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
@@ -202,4 +203,9 @@ ci-eco: eco-source check-eco-mutants
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco -j 6
 
-ci: ci-model ci-docs ci-function ci-eco place check-floorplan equiv early check-slvt check-scan-shift check-xprop
+# Release 1.2: the grade's bench runs, and its flow through placement with
+# the early sign-off of the placed design.
+ci-grade: grade-early
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/grade -j 6
+
+ci: ci-model ci-docs ci-function ci-eco ci-grade place check-floorplan equiv early check-slvt check-scan-shift check-xprop

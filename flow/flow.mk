@@ -34,10 +34,11 @@ $(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb $(PNR_DIR)/pdn.sha
 # Placement
 # -----------------------------------------------------------------------------
 
-# The DEF and netlist are written by the same run, so that every stage behind
-# them sees them change.
+# The DEF, netlist and scan order are written by the same run, so that every
+# stage behind them sees them change.
 $(eval $(call content_stamp,$(PNR_DIR)/place.sha,$(PNR_SDC) flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl))
-$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v &: $(PNR_DIR)/pdn.odb $(PNR_DIR)/place.sha
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v \
+$(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/pdn.odb $(PNR_DIR)/place.sha
 	$(call run_stage,flow/place.tcl,place)
 	grep -h "^worst slack\|^tns\|^place:" $(PNR_DIR)/place.log
 

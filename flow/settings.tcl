@@ -219,3 +219,14 @@ set gate_clock_pin     GCLK
 # three placement draws.
 set place_density      0.55
 set port_buffer        BUFx2_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# A speed grade keeps its own settings in the folder that FLOW_GRADE names,
+# read after these so that they override them.
+set grade_dir [setting_from_env FLOW_GRADE ""]
+if {$grade_dir ne ""} {
+    source $grade_dir/settings.tcl
+}

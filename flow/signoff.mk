@@ -6,6 +6,7 @@
 SIGNOFF_OUT        ?= build/signoff/feu
 ECO_SIGNOFF_CONFIG ?= signoff/feu_eco.toml
 ECO_SIGNOFF_OUT    ?= build/signoff/feu_eco
+GRADE_SIGNOFF_OUT  ?= $(GRADE_SIGNOFF_DIR)
 SIGNOFF_JOBS       ?= 4
 SIGNOFF_ARGS       ?=
 SIGNOFF_ONLY       ?=
@@ -13,12 +14,23 @@ SIGNOFF_PENDING    ?= signoff/pending
 SIGNOFF_STEPS      ?= build/make-signoff
 
 # Each own check stands in signoff/pending under its target's name without
-# check- and with underscores (check-clock-report as clock_report), and with
-# eco_ in front for release 1.1 (eco_clock_report).
+# check- and with underscores (check-clock-report as clock_report), with eco_
+# in front for release 1.1 (eco_clock_report) and grade_ for the 1.1 GHz
+# grade (grade_clock_report).
 check_key    = $(subst -,_,$(patsubst check-%,%,$(1)))
 RELEASE_KEYS = all $(foreach check,$(OWN_CHECKS),$(call check_key,$(check))) signoff
 ECO_KEYS     = eco $(foreach check,$(OWN_CHECKS),eco_$(call check_key,$(check))) eco_mutants eco_signoff eco_views
-SIGNOFF_KEYS = $(RELEASE_KEYS) $(ECO_KEYS)
+GRADE_KEYS   = $(foreach check,$(OWN_CHECKS),grade_$(call check_key,$(check))) grade_signoff grade_views
+SIGNOFF_KEYS = $(RELEASE_KEYS) $(ECO_KEYS) $(GRADE_KEYS)
+
+# A whole sign-off of this block peaks near SIGNOFF_PEAK_GB of memory (runs/
+# r15_release.rst), and r13 lost one to the kernel with three and a views run
+# on 47 GB. Sign-offs and views runs therefore take one of SIGNOFF_AT_ONCE
+# slots, by default as many as the memory holds with 8 GB to spare.
+SIGNOFF_PEAK_GB  ?= 20
+SIGNOFF_AT_ONCE  ?= $(shell awk '/^MemTotal/ { slots = int(($$2 / 1048576 - 8) / $(SIGNOFF_PEAK_GB)); \
+                        print (slots < 1 ? 1 : slots) }' /proc/meminfo)
+in_slot      = python3 scripts/run_slot.py --slots $(SIGNOFF_AT_ONCE) --folder $(SIGNOFF_STEPS)/slots --name $(1) --
 
 # Runs one step into its log and keeps its exit status beside it, so that
 # every step runs whatever failed before. Arguments: key, command.
@@ -35,7 +47,7 @@ signoff_skip = echo "make signoff: $(1) not run, $(2)"; \
 step_passed  = [ "$$(cat $(SIGNOFF_STEPS)/$(1).status 2>/dev/null)" = 0 ]
 
 # Arguments: configuration, folder of the run.
-signoff_command = signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) \
+signoff_command = $(call in_slot,$(notdir $(2))) signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) \
                   $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS)
 
 # -----------------------------------------------------------------------------
@@ -69,16 +81,31 @@ signoff-eco:
 	else \
 	    $(call signoff_skip,eco_signoff,the ECO failed to build); \
 	fi
-	@$(call signoff_step,eco_views,$(MAKE) --no-print-directory views SIGNOFF_DIR=$(ECO_SIGNOFF_OUT))
+	@$(call signoff_step,eco_views,$(call in_slot,views) $(MAKE) --no-print-directory views SIGNOFF_DIR=$(ECO_SIGNOFF_OUT))
 
 # -----------------------------------------------------------------------------
-# Both releases
+# Release 1.2, the 1.1 GHz grade
 # -----------------------------------------------------------------------------
 
-# The ECO starts from the rebuilt layout of release 1.0, and the two groups
-# then run side by side, each sign-off in its own folder. Where the rebuild
-# failed, the ECO would rebuild that layout again under the checks of release
-# 1.0, so the groups run one after the other.
+.PHONY: signoff-grade
+signoff-grade:
+	@mkdir -p $(SIGNOFF_STEPS)
+	@$(foreach check,$(OWN_CHECKS),$(call signoff_step,grade_$(call check_key,$(check)),$(MAKE) --no-print-directory grade-$(check));)
+	@if $(call step_passed,all); then \
+	    $(call signoff_step,grade_signoff,$(call signoff_command,$(GRADE_SIGNOFF_CONFIG),$(GRADE_SIGNOFF_OUT))); \
+	else \
+	    $(call signoff_skip,grade_signoff,the rebuild failed); \
+	fi
+	@$(call signoff_step,grade_views,$(call in_slot,views-1.2) $(MAKE) --no-print-directory views-1.2 GRADE_SIGNOFF_DIR=$(GRADE_SIGNOFF_OUT))
+
+# -----------------------------------------------------------------------------
+# All three configurations
+# -----------------------------------------------------------------------------
+
+# The ECO starts from the rebuilt layout of release 1.0, and the three groups
+# then run side by side, each sign-off in its own folder and slot. Where the
+# rebuild failed, a group would rebuild a layout again under another group's
+# checks, so the groups run one after the other.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS)
@@ -87,12 +114,14 @@ signoff:
 	@if $(call step_passed,all); then \
 	    $(MAKE) --no-print-directory signoff-release & \
 	    $(MAKE) --no-print-directory signoff-eco & \
+	    $(MAKE) --no-print-directory signoff-grade & \
 	    wait; \
 	else \
 	    $(MAKE) --no-print-directory signoff-release; \
 	    $(MAKE) --no-print-directory signoff-eco; \
+	    $(MAKE) --no-print-directory signoff-grade; \
 	fi
 	@python3 scripts/signoff_summary.py --steps $(SIGNOFF_STEPS) --pending $(SIGNOFF_PENDING) \
-	    --keys $(SIGNOFF_KEYS) --signoff-keys signoff eco_signoff $(if $(SIGNOFF_ONLY),--partial) \
+	    --keys $(SIGNOFF_KEYS) --signoff-keys signoff eco_signoff grade_signoff $(if $(SIGNOFF_ONLY),--partial) \
 	    > $(SIGNOFF_STEPS)/summary.txt; \
 	    status=$$?; cat $(SIGNOFF_STEPS)/summary.txt; exit $$status

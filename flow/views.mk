@@ -11,6 +11,8 @@ VIEWS_DIR           ?= build/views
 RELEASE_VIEWS_DIR   ?= build/views-1.0
 VIEW_CORNERS        := ss tt ff
 VIEW_MODES          := func shift
+VIEW_SDC_DIR        ?= constraints
+VIEW_LIMITS         ?= signoff/feu.limits.toml
 STA                 ?= sta
 export VIEWS_DIR
 
@@ -81,10 +83,10 @@ handoff_sta = env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(VIEWS_
               || { grep -h "^handoff_sdc: FAIL" $(4:.tsv=.log) || tail -20 $(4:.tsv=.log); exit 1; }
 
 define standalone_sdc
-$(VIEWS_DIR)/feu_$(1)_$(2).sdc: constraints/$(1).sdc $(VIEWS_DIR)/feu.v $(call signed_spef,$(2)) \
+$(VIEWS_DIR)/feu_$(1)_$(2).sdc: $(VIEW_SDC_DIR)/$(1).sdc $(VIEWS_DIR)/feu.v $(call signed_spef,$(2)) \
                                 $(SIGNED_LAYOUT) scripts/handoff_sdc.tcl
 	@mkdir -p $(SLACK_DIR)
-	$$(call handoff_sta,$(1),$(2),constraints/$(1).sdc,$(SLACK_DIR)/$(1)_$(2)_project.tsv,$$@,$(HANDOFF_WRITER))
+	$$(call handoff_sta,$(1),$(2),$(VIEW_SDC_DIR)/$(1).sdc,$(SLACK_DIR)/$(1)_$(2)_project.tsv,$$@,$(HANDOFF_WRITER))
 	grep -h "^handoff_sdc:" $(SLACK_DIR)/$(1)_$(2)_project.log
 
 $(SLACK_DIR)/$(1)_$(2)_project.tsv: $(VIEWS_DIR)/feu_$(1)_$(2).sdc ;
@@ -159,7 +161,7 @@ $(VIEWS_DIR)/feu_pins.csv: $(VIEWS_DIR)/feu.lef flow/settings.tcl scripts/pin_ma
 # Repeaters are told from synthesized cells by name, so the bus plan needs the
 # netlist that the layout started from. The ECO's layout started from that of
 # release 1.0, so both releases take this one.
-VIEW_SYNTH_NETLIST := $(abspath $(SYN_DIR)/feu.v)
+VIEW_SYNTH_NETLIST ?= $(abspath $(SYN_DIR)/feu.v)
 VIEW_ADDED_NETLIST ?= $(abspath build/eco/syn/feu.v)
 
 $(VIEWS_DIR)/feu_bus_plan.csv: $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.def $(VIEW_SYNTH_NETLIST) \
@@ -186,7 +188,7 @@ $(VIEWS_DIR)/feu_bus_plan.csv: $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.def
 .PHONY: views views-1.0 doc-views
 views: $(VIEW_FILES) scripts/check_views.py
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --settings flow/settings.tcl \
-	    --limits signoff/feu.limits.toml --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+	    --limits $(VIEW_LIMITS) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 
 views-1.0:
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(RELEASE_VIEWS_DIR) VIEW_ROUTE_DIR=$(ROUTE_DIR) \
