@@ -238,3 +238,153 @@ E12  none      Setup margin of the taps. The next-state      None shown. The ECO
                state_q's own path, whose cells are held
                from repair.
 ===  ========  ============================================  ============================================  ==================================
+
+-----------------------------------
+Release 1.2: speed grade of 1.1 GHz
+-----------------------------------
+
+Release 1.2 lays out release 1.1's function again for a core clock of
+909 ps (plan, section 13). The plan's budgets were recomputed against the
+specification's limits for the grade, and the timing of the 1.0 GHz layouts
+was carried to the new period. The sign-off parasitics of r12 were timed
+once more at SS with the grade's functional constraints, and the other
+figures come from the sign-off reports of r10 and r12 and from the grade's
+first synthesis. Slacks are at SS unless FF is named.
+
+Findings G1 to G9 are faults, and rows G10 to G14 record the cases that
+were worked and found correct. They are listed below in the format of the
+tables above.
+
+===  ========  ============================================  ============================================  ==================================
+ID   Severity  Failing case                                  Fix or reason for none                        Covered by
+===  ========  ============================================  ============================================  ==================================
+G1   high      Timed at 909 ps, the routed layout of r12     Section 13.3 corrected to a shortfall of 19   first placement at 909 ps (run
+               fails on 65 endpoints, with a WNS of -43.3    to 28 ps on r10's paths, and it now adds      r14), whole sign-off of feu_1100
+               ps and a TNS of -530 ps. The two worst paths  the pass-end AND of the eight banks'          at SS
+               are release 1.1's pass end, from bank 6's     station_valid_q to the paths that the grade
+               station_valid_q in channel C through 14       closes. It crosses the macro field from
+               cells (851 ps of data, capture clock 43.9 ps  channel C to the centre, so the sequencer's
+               early) to the sequencer's record_seen_q       pass-end logic is placed beside the return
+               (-43.3 ps) and sweep_empty (-40.6 ps).        station and synthesis at 909 ps builds the
+               Section 13.3 names only r10's decoder paths,  AND as a balanced tree. The decoder's
+               which fail by 18.8 to 27.8 ps, and gave       clock-gate enables go with the decoder
+               their shortfall as about 90 ps, which is the  paths.
+               change of period. Three decoder clock-gate
+               enables (-17.6 ps) and bank 4's queue count
+               (-0.7 ps) also fail.
+G2   medium    Section 4 charges every port path at the      The port estimates of section 13.4 now        whole sign-off of feu_1100 at SS
+               tile with 10% of the insertion delay for the  carry 10% of the insertion delay. The         (port budgets), with the grade's
+               early and late derates, and books it in the   grade's repair targets are then at least 30   port slack table held to 30 ps
+               50 ps OCV term of section 7.1, a term that    ps of block slack on every port, which the
+               only the register budget has. Section 13.4's  insertion bound of 300 ps implies. The basis
+               Left and estimate columns leave it out. At    of the insertion bound in section 13.7 is
+               r12's late insertion of 274.7 ps it costs     corrected in the same way, since the
+               27.5 ps, which takes fr_ready from -8.0 to    register term does not cover port paths.
+               -35.5 ps, ro_ready from +13.7 to -13.8 ps
+               and the ``ri_`` inputs from +30.4 to +2.9
+               ps.
+G3   medium    Timed at 909 ps, fr_ready fails at the        The plan names three ports for repair:        first placement at 909 ps (run
+               frontier merge's fifo_count_q[3] (-8.0 ps),   fr_ready, ro_ready and the ``ri_`` inputs.    r14), whole sign-off of feu_1100
+               a register of the output FIFO at the centre,  The fr_ready net is split at the pin so that  at SS (port budgets)
+               about 110 um from the pins, and not one of    the long branch to the output FIFO's count
+               the 129 load enables of the ``fr_``           is driven first, and the count logic is
+               register. The plan's repair (a buffer tree    placed at the south end of the merge.
+               and first registers near the pins) does not
+               reach it. ro_ready, at +13.7 ps, is the
+               second closest port, ahead of the ``ri_``
+               inputs (+30.4 ps), and the plan does not
+               name it for repair.
+G4   medium    The write column of section 13.5 takes 50 ps  Section 13.5 corrected to 80 ps of flop       check-clock-report of the grade
+               of flop clock-to-output, below the 67 ps      clock-to-output, leaving 659 ps on the write  (SRAM clock lead per macro), whole
+               minimum of section 4. The worst write path    column. The clock lead is bounded per macro   sign-off of feu_1100 at SS
+               of r12 (the sequencer's pass_source_count[3]  in the clock tree (50 ps, at most 70 ps),
+               to bank 5's seen wd_in[24]) has 121.7 ps of   and the write paths from the sequencer at
+               clock-to-output from a loaded SDFHx1 QN. Its  the centre to the channel C banks are placed
+               macro clock arrives 100.3 ps ahead of the     and buffered as bus paths.
+               launch flop's clock after the shared-path
+               credit (launch 276.7 ps, capture 161.7 ps,
+               credit 14.8 ps), twice the lead of section
+               6.5. Over the 18 macros the lead on the
+               address register ranges from 24 to 80 ps
+               before derates. The path has +148.9 ps at
+               1.0 GHz and +57.9 ps at 909 ps.
+G5   low       Section 13.5 applies the read column (flop    Section 13.5 corrected to 589 ps for the      whole sign-off of feu_1100 at SS
+               setup, +50 ps of lead, 40 ps of OCV, 629 ps   read-modify-write. It fits with margin:
+               left) to the read, OR and write-back of       timed at 909 ps, the worst such path of r12
+               next, but that path leaves and enters the     (bank 3's next rd_out[11] to wd_in[11],
+               same macro clock pin. The lead and the OCV    through four hold buffers) has +396.5 ps.
+               cancel, and the capture is the macro's 50 ps
+               setup, which leaves 909 - 30 - 240 - 50 =
+               589 ps, not over 600 ps.
+G6   low       The rows of the power table in section 13.8   A row for the macros' Liberty power at the    whole sign-off of feu_1100 (power
+               add to 94 to 104 mW, not about 150 mW.        workload's activity, 51.1 mW scaled to 56     and static IR drop)
+               Sign-off adds the specification's figure to   mW, is added. With 63.8 mW from the
+               each macro's own Liberty power at the         specification and 29 mW of logic (26.5 mW
+               workload's activity. In r12 a bitmap macro    scaled) the block comes to about 150 mW, so
+               drew 2.86 + 3.0 = 5.86 mW, and the 18 macros  the estimate and the IR figure (2.08% x 150
+               51.1 + 58.0 = 109 mW. The table leaves out    / 136 = 2.3%) stand.
+               the Liberty part.
+G7   low       Section 13.4 omits ri_ready (+210.6 ps at     The table and the title rule of section 13    document check, whole sign-off of
+               1.0 GHz, +119.6 ps at 909 ps), seg_ready      were corrected so that the document check     feu_1100 at SS (port budgets)
+               (+355.3, +264.3 ps) and the scan pins in      passes, and the four rows were added to the   
+               func mode (scan_in +238.4, +147.4 ps,         table.
+               scan_out +172.7, +81.7 ps). None fails. The
+               table was also malformed and the section's
+               title rule was too short, so the document
+               check failed.
+G8   low       The interface document (section 8.1) gives    The interface document states the bus clock   registers and resets runs of the
+               the bus clock as 2.0 ns, high for 0.5 ns,     as two core cycles, high for half a core      grade at 909 ps (axi_phase
+               and aligns axi_phase with the tile's 500 MHz  cycle, with both grades' figures, and         misaligned after reset)
+               bus clock. The grade runs 1,818 ps, high for  section 13.1 says so.
+               454.5 ps, at 550 MHz. Section 13.1 lists
+               what stays unchanged but not the interface
+               document, which then holds for one grade
+               only.
+G9   low       The hold basis of the skew bound, kept for    Section 13.7 states that back-to-back flops   hold repair at FF, whole sign-off
+               the grade in section 13.7, does not close:    at the full hold skew are met by the hold     of feu_1100 at FF in both modes
+               67 ps of RVT clock-to-output less 20 ps of    repair at FF, which the grade keeps, and not
+               hold and 8 ps of uncertainty leaves 39 ps     by the bound alone.
+               against the 40 ps bound. The grade's
+               synthesis also maps 464 of its 13,076 flops
+               (3.5%) to LVT and SLVT, which are faster
+               than the RVT flops that the basis assumes.
+G10  none      Bus clock on edges {1 2 5} of a 909 ps clk:   None needed.                                  whole sign-off of feu_1100 at SS
+               rises at 0, falls at 454.5 ps and rises
+               again at 1,818 ps, as section 13.2 states.
+               Paths between clk and axi_clk get one core
+               cycle in both directions. r12's worst paths
+               were clk to axi_clk +250.8 ps (+159.8 ps
+               timed at 909 ps), axi_clk to clk +298.7 ps
+               (+207.7 ps), and rst_n to the AXI readies
+               +188.6 ps (+97.6 ps timed). Only the
+               ``s_axi_`` ports lose 182 ps. No register or
+               macro takes a falling edge, so there is no
+               half-cycle path.
+G11  none      Hold at FF and in shift. Every hold check is  None needed.                                  whole sign-off of feu_1100 at FF
+               taken at one edge, between clk and axi_clk                                                  in both modes
+               as well, so none moves with the period and
+               shift keeps its 10 ns clock. r12's worst
+               hold was +13.4 ps (seg_data[114] to the skid
+               register), +27.2 ps on a macro input and
+               +13.3 ps in shift. The grade's own tree and
+               hold repair set its figures.
+G12  none      Budget arithmetic against the grade's         None needed.                                  lock check of feu_1100
+               limits: 759 ps for logic, the Left column of
+               section 13.4, the clocks (909, 1,818 and
+               10,000 ps with 30 and 8 ps of uncertainty),
+               the absolute port budgets, 16 x 3.3 and 2 x
+               5.5 mW, and the outline (the limits' die
+               goals are 180.79 to 180.80 um by 250.55 to
+               250.57 um).
+G13  none      Vt plan. The grade's synthesis gave 50,384    None needed.                                  check-slvt, first placement at 909
+               cells with 7.9% SLVT and 9.6% LVT (1.0 GHz:                                                 ps (run r14)
+               4.9% and 5.4%), as section 13.6 states, and
+               an ideal-clock WNS of -109.4 ps (1.0 GHz:
+               -96.6 ps), which its layout estimate meets
+               with 1 ps.
+G14  none      Clock-tree bounds. r12's late insertion was   None needed (G2 and G9 correct the bases).    check-clock-report of the grade
+               274.7 ps at SS, under 300 ps. The setup skew
+               allowance of 40 ps is 5.3% of the 759 ps
+               logic share, against 4.7% of 850 ps at 1.0
+               GHz.
+===  ========  ============================================  ============================================  ==================================

@@ -584,12 +584,14 @@ of the specification, since the hardware alone cannot keep them.
 
 The bus clock ``axi_clk`` is made inside the block from ``clk`` by the
 clock gate ``clock_gate`` (a wrapper of the integrated clock-gate cell),
-enabled by the core register ``axi_enable``. It has a period of 2.0 ns and
-is high for 0.5 ns. ``axi_enable`` is 1 in the core cycles whose ending
-edge is a rising edge of the bus clock.
+enabled by the core register ``axi_enable``. Its period is two core cycles
+and it is high for one core phase: 2.0 ns and 0.5 ns in the 1.0 GHz grade,
+1,818 ps and 454.5 ps in the 1.1 GHz grade (release 1.2). ``axi_enable`` is
+1 in the core cycles whose ending edge is a rising edge of the bus clock.
 
 The input ``axi_phase`` is high in the core cycles whose ending edge is
-also a rising edge of the tile's 500 MHz bus clock. It must alternate in
+also a rising edge of the tile's bus clock (500 MHz, or 550 MHz in the
+1.1 GHz grade). It must alternate in
 each core cycle while ``clk`` runs, resets included. It is registered
 each cycle as ``phase_q``, and ``axi_enable`` follows the rules below.
 

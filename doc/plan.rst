@@ -791,3 +791,225 @@ section 6.5 reckons for hold met with buffers alone. The early SRAM clocks
 of section 6.5 thus leave hold buffers on about a fifth of the inputs. More
 than half of the hold buffers serve the scan chains, where a flop's output
 drives the next flop's ``SI`` with little wire between them.
+
+---------------------------------------
+13 Speed grade of 1.1 GHz (release 1.2)
+---------------------------------------
+
+13.1 What the grade is
+~~~~~~~~~~~~~~~~~~~~~~
+
+The accelerator's faster bin runs its tiles at 1.1 GHz. The grade is a
+second layout of release 1.1's function (``rtl/`` with the change of
+release 1.1 applied) for a core clock of 909 ps, and it drops into the same
+tile as the 1.0 GHz grade. It is synthesized, placed and routed afresh; no
+RTL changes. Its limits are the specification's for the grade
+(``signoff/feu_1100.limits.toml``), and its sign-off configuration is
+``signoff/feu_1100.toml``.
+
+The following stay as in release 1.0 and 1.1, and the grade's frozen check
+holds the first four of them against release 1.0's routed layout:
+
+* the outline (die 180.792 x 250.560 um, core 176.256 x 246.240 um);
+* the ports, their pins (layer, shape and place) and the pin order;
+* the macros, their placement and orientation (the same floorplan script and
+  settings place them);
+* the routing layers (signals on M2 to M7, supply straps on M5, M8 and M9)
+  and the power grid;
+* eight scan chains through ``scan_in[7:0]`` and ``scan_out[7:0]``, stitched
+  by location on the grade's own placement, so the order of the flops in
+  each chain is the grade's own;
+* the port budgets, which are absolute: the stream engine's and the router's
+  delays do not scale with the grade;
+* the fixed cycle latencies (remote update 4 cycles, sweep 4 cycles, nine
+  output credits), since the RTL is the same;
+* the interface, whose bus clock is two core cycles long and high for half
+  a core cycle: 2.0 ns at 500 MHz in the 1.0 GHz grade and 1,818 ps at
+  550 MHz in this one (interface specification, section 8.1).
+
+The placement, the clock tree and the routing are the grade's own, and so
+are its settings and constraints (``constraints/feu_1100/``,
+``flow/feu_1100/``).
+
+13.2 Clocks
+~~~~~~~~~~~
+
+===========  ==============================  ==========  ==========  ======
+Clock        Source                          Period      High        Mode
+===========  ==============================  ==========  ==========  ======
+clk          Port ``clk``                    909 ps      454.5 ps    func
+axi_clk      ``clock_gate`` output on clk    1,818 ps    454.5 ps    func
+scan_clk     Port ``clk``                    10.0 ns     5.0 ns      shift
+===========  ==============================  ==========  ==========  ======
+
+The bus clock is still the core clock gated on every other cycle, so it runs
+at 550 MHz and stays synchronous to clk, with no crossing. Uncertainty (30 ps
+setup, 8 ps hold) and the 5% OCV derates are those of section 4.
+
+13.3 Register-to-register budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================================  ===========
+Item                                             ps
+===============================================  ===========
+Clock period                                     909
+Setup uncertainty                                -30
+Flop clock-to-output and setup (est.)            -70
+5% OCV on the uncommon clock paths (est.)        -50
+Left for logic and wire                          759
+===============================================  ===========
+
+At 1.0 GHz the three worst paths of r10 (the decoder's ``head_stops`` and
+``head_counts`` to ``remain``, and ``ring`` to ``fill``) carried 816 to
+852 ps of data through 22 to 25 cells, with their capture clock 37 to 52 ps
+ahead of the launch clock. At 909 ps the same paths fail by 19 to 28 ps.
+The grade takes that from four places, each at its cause: synthesis at the
+grade's clock (it maps the decoder's cones for 909 ps from the start), the
+Vt plan of section 13.6, a clock tree that does not capture early on these
+paths, and placement of the decoder compact beside its byte ring.
+
+Release 1.1's pass-end logic is the other class. Timed at 909 ps, r12's
+worst paths run from bank 6's ``station_valid_q`` in channel C across the
+macro field to the sequencer's ``record_seen_q`` and ``sweep_empty``
+(-43.3 and -40.6 ps), through the AND of the eight banks' station valids.
+The grade synthesizes that AND at 909 ps and places the sequencer's
+pass-end logic where the eight banks' paths meet. r12 timed at 909 ps
+failed on 65 endpoints in all, with a TNS of -530 ps.
+
+13.4 Ports
+~~~~~~~~~~
+
+The time left inside the block is the period less the external budget and
+the setup uncertainty, as in section 7.2. At the tile, the early and late
+derates on the clock paths to the block and its neighbours cost every port
+path 10% of the insertion delay (section 4), which the register budget's OCV
+term does not cover. The table gives the worst port slack at SS of release
+1.1 (r12), that slack less the 91 ps (182 ps on the bus clock) that the
+shorter period takes, and the same less 10% of r12's insertion of 274.7 ps,
+as a first estimate for the grade before any repair.
+
+==================  ======  ======  ======  ==========  ===============  ==============
+Interface           Period  Budget  Left    r12 (SS)    Less the period  Less the tile
+==================  ======  ======  ======  ==========  ===============  ==============
+``seg_`` inputs     909     400     479     +170.9      +79.9            +52.4
+``seg_ready``       909     400     479     +355.3      +264.3           +236.8
+``fr_`` outputs     909     400     479     +231.6      +140.6           +113.1
+``fr_ready``        909     400     479     +83.0       -8.0             -35.5
+``ro_`` outputs     909     500     379     +186.2      +95.2            +67.7
+``ro_ready``        909     500     379     +104.7      +13.7            -13.8
+``ri_`` inputs      909     550     329     +121.4      +30.4            +2.9
+``ri_ready``        909     550     329     +210.6      +119.6           +92.1
+Control             909     500     379     +188.6      +97.6            +70.1
+``scan_`` (func)    909     500     379     +172.7      +81.7            +54.2
+``s_axi_`` inputs   1,818   900     888     +496.6      +314.6           +287.1
+``s_axi_`` outputs  1,818   900     888     +800.7      +618.7           +591.2
+``scan_`` (shift)   10,000  5,000   4,970   unchanged   unchanged        unchanged
+==================  ======  ======  ======  ==========  ===============  ==============
+
+Three ports fall short: ``fr_ready``, ``ro_ready`` and the ``ri_`` inputs.
+At 1.0 GHz the trees of ``fr_ready`` and ``ro_ready`` were built for a slack
+that they had to spare. ``fr_ready`` fails first at the output FIFO's count
+in the frontier merge at the centre, about 110 um from the pins, and not at
+the 129 load enables of the ``fr_`` register. The grade therefore repairs
+every port path to at least 30 ps of block slack at SS, 10% of the
+insertion bound, by the buffer trees of these inputs and the placement of
+the logic that they reach. The budgets are the specification's and are not
+moved.
+
+13.5 SRAM paths
+~~~~~~~~~~~~~~~
+
+The macros' Liberty is a typical view, derated by 10% as in section 3. A
+read gives data 218 ps after the clock, 240 ps derated. The SRAM clock pins
+lead the registers that drive them by about 50 ps (section 6.5).
+
+============================================  ===========  ===========
+Item (ps)                                     Read path    Write path
+============================================  ===========  ===========
+Clock period                                  909          909
+Setup uncertainty                             -30          -30
+Launch: SRAM clock-to-data, derated           -240         n/a
+Launch: flop clock-to-output (est.)           n/a          -80
+SRAM clock lead                               +50          -50
+Capture: flop setup (est.) or SRAM setup      -20          -50
+5% OCV on the uncommon clock paths (est.)     -40          -40
+Left for logic and wire                       629          659
+============================================  ===========  ===========
+
+The read path (read data, OR with the mask and the write-back in one cycle,
+section 7.1) leaves and enters the same macro clock pin, so it has no lead
+or OCV term and ends at the SRAM's 50 ps setup. It keeps 589 ps for its
+logic at 909 ps. The hold of the macro inputs (50 ps) is met by the clock
+lead as at 1.0 GHz, since hold does not depend on the period.
+
+13.6 Vt plan
+~~~~~~~~~~~~
+
+Synthesis maps to RVT, LVT and SLVT cells at the grade's clock, and the
+layout's repair may use all three. The SLVT share stays at most 28% of the
+cells, the specification's bound, which ``check-slvt`` holds. Synthesis at
+909 ps gave 7.9% SLVT and 9.6% LVT (at 1.0 GHz: 4.9% and 5.4%), and the
+layout is expected to stay under 15% SLVT. SLVT leaks about ten times more
+than RVT, so power is read at the workload's activity (section 13.8) with
+the share that the layout ends at.
+
+13.7 Clock tree and hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bounds of section 4 hold for the grade: insertion at most 300 ps and
+setup and hold skew between flops at most 40 ps at SS. The insertion bound
+keeps the tile's derate cost on the port paths to 30 ps, 10% of a 300 ps
+tree at either clock, and that cost is carried in the port repair target of
+section 13.4 and not in the register budget. The setup skew bound keeps the
+setup uncertainty's 30 ps and 10 ps more, 5.3% of the 759 ps logic share
+against 4.7% of 850 ps at 1.0 GHz.
+
+The hold basis of the skew bound does not close by itself: 67 ps of RVT
+clock-to-output less 20 ps of hold and 8 ps of uncertainty leaves 39 ps,
+and the grade's synthesis maps 464 of its 13,076 flops (3.5%) to LVT and
+SLVT, which are faster. Back-to-back flops at the full skew are therefore
+met by the hold repair at FF, and not by the bound alone. Hold is repaired
+at FF to 10 ps in the routed design, as at 1.0 GHz, because the margin
+covers the gap between the flow's timing and sign-off's and flat timing at
+the top, and neither depends on the period.
+
+The SRAM clock pins lead the registers that drive them by 50 ps, set per
+macro by the tree stage. In r12 the lead on the address registers ranged
+from 24 to 80 ps before derates, and the worst write path (the sequencer to
+bank 5's seen macro) saw 100 ps. The grade reports each macro's lead in its
+clock stage and keeps the write paths from the centre to channel C within
+the 659 ps of section 13.5.
+
+13.8 Power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts each macro at its own Liberty power at the workload's
+activity plus the specification's figure, which is scaled with the clock.
+The estimate is listed below.
+
+=============================  =====  ==========  ==============
+Consumer                       Count  Each (mW)   Total (mW)
+=============================  =====  ==========  ==============
+fakeram_256x64                 16     3.3         52.8
+fakeram_256x128                2      5.5         11.0
+Macros' Liberty power (est.)   18                 about 56
+Logic and clock tree (est.)                       30 to 40
+Block (est.)                                      about 150 to 160
+=============================  =====  ==========  ==============
+
+Release 1.1 read 136 mW at the workload's activity, 109 mW of it in the
+SRAMs (51.1 mW of Liberty power and 58 mW of the specification's figures).
+At 1.1 GHz the switching power rises with the clock and the leakage with the
+LVT and SLVT share. Static IR drop was 2.08% at 1.0 GHz, and with the same
+grid and about 10% more current it is expected near 2.3%, against the limit
+of 3%.
+
+13.9 What the grade measures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is held to the same own checks as release 1.0 on its own layout
+(scan shift through every chain, the four-state check after reset, the
+latency run, SLVT share, clock report against section 13.7, bus plan,
+floorplan, unit figures and channel densities, global-route overflow) and
+to the whole sign-off of ``signoff/feu_1100.toml``. Its figures are given in
+the run records and the release notes against release 1.1's.
