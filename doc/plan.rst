@@ -332,6 +332,10 @@ of about 200 um2 fills a quarter of it. Channel B has no third-row macros.
 The crossbar, the eight queues, the sweep sequencer and the frontier merge
 sit in that free slot and just south of it, at the centre of the block.
 
+The layouts place the queues beside their banks in the channels instead,
+since the centre cannot hold their registers with the wiring that they
+bring (section 13.9).
+
 6.3 South part
 ~~~~~~~~~~~~~~
 
@@ -1004,8 +1008,39 @@ LVT and SLVT share. Static IR drop was 2.08% at 1.0 GHz, and with the same
 grid and about 10% more current it is expected near 2.3%, against the limit
 of 3%.
 
-13.9 What the grade measures
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+13.9 Bank queues, density and hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade was decided on the trials of run r15, whose figures are listed
+below against the first layout (r14).
+
+=================================  ======================  ======================================
+Decision                           r14                     Trial and outcome
+=================================  ======================  ======================================
+Bank queues beside their banks     Channels at 37.9% to    Queue registers held to the centre:
+in the channels                    43.3%                   channels at 24.9% at most, but
+                                                           16,380 tracks of overflow, +5.2 ps
+                                                           and 94 ps of skew
+Placement density 50% (55% at      2 tracks of overflow    No overflow in eleven builds at 50%,
+1.0 GHz)                           at 55%                  1 to 4 tracks in every build at 55%
+Hold margins of release 1.0        4,897 hold buffers      10 ps in place of 15 ps at the tree
+(15 ps, 10 ps at FF routed)                                and global route: 5,030 against 4,866.
+                                                           4,493 in the chosen layout
+Gates ICGx3 where their            Hold skew -47.3 ps      -40.4 ps at 50%, the best of the
+registers arrive 8 ps late                                 trials that left no overflow
+=================================  ======================  ======================================
+
+Section 6.2 is corrected accordingly for both grades: the queues stand
+beside their banks, and the channel-density check holds each channel to
+the placement density. The hold buffers do not depend on the period, and
+more than half of them serve the scan chains, as at 1.0 GHz (section
+12.3). The hold skew of the grade misses the bound of section 13.7 by
+0.4 ps between the remote ingress and the banks' bus registers, which are
+some 150 um apart and joined by the direct remote path. Hold is repaired
+on those paths, and the miss is listed as an open item.
+
+13.10 What the grade measures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade is held to the same own checks as release 1.0 on its own layout
 (scan shift through every chain, the four-state check after reset, the

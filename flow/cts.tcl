@@ -249,6 +249,62 @@ for {set round 0} {$round < $branch_rounds} {incr round} {
     estimate_parasitics -placement
 }
 
+# -----------------------------------------------------------------------------
+# Late gated groups
+# -----------------------------------------------------------------------------
+
+# The buffer that the builder puts behind a gate leaves small gated groups up
+# to 23 ps after the mean register (r14). A gate whose registers arrive later
+# than the mean by more than the limit gets a stronger cell, once, in rounds.
+proc registers_below {net} {
+    global clock_buffers clock_root_buffer branch_buffers eco_branch_buffers
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in [concat $clock_buffers $clock_root_buffer $branch_buffers $eco_branch_buffers]} {
+            set below [[$inst findITerm Y] getNet]
+            if {$below ne "NULL"} {
+                lappend pins {*}[registers_below $below]
+            }
+            continue
+        }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin] && ![[$inst getMaster] isBlock] && [get_property $pin is_register_clock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+if {$gate_late_ps > 0} {
+    set all_registers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock]} {
+            lappend all_registers $pin
+        }
+    }
+    for {set round 0} {$round < $gate_rounds} {incr round} {
+        set mean [mean_arrival $all_registers]
+        set stronger 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp $clock_gate_pattern $master -> vt] || [string match ${gate_strong_cell}_* $master]} continue
+            set gated [[$inst findITerm $gate_clock_pin] getNet]
+            if {$gated eq "NULL"} continue
+            set pins [registers_below $gated]
+            if {[llength $pins] && [mean_arrival $pins] - $mean > $gate_late_ps} {
+                replace_cell [$inst getName] ${gate_strong_cell}_ASAP7_75t_$vt
+                incr stronger
+            }
+        }
+        puts [format "gates round %d: mean register %.1f ps, %d gates stronger" $round $mean $stronger]
+        if {!$stronger} break
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
 set report [open $route_dir/sram_clock.rpt w]
 puts $report [format "%-44s %10s %10s %8s" SRAM registers clock lead]
 dict for {name pins} $register_pins {
@@ -259,6 +315,11 @@ dict for {name pins} $register_pins {
 close $report
 puts [exec cat $route_dir/sram_clock.rpt]
 report_corners "tree built"
+
+# Paths that the tree breaks, ahead of their repair
+report_unit_slack $route_dir/tree_slack.rpt -corner ss
+report_checks -corner ss -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $route_dir/tree_timing.rpt
 
 # -----------------------------------------------------------------------------
 # Timing repair

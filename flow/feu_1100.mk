@@ -135,18 +135,20 @@ CLEAN_DIRS += $(GRADE_DIR)
 # -----------------------------------------------------------------------------
 
 # The clock bounds are those of the plan for the grade, which keeps release
-# 1.0's. The inner runs of make get the grade's files by name, so that a
-# missing one fails and never falls back to release 1.0's.
+# 1.0's, and the channels are held to the grade's placement density. The
+# inner runs of make get the grade's files by name, so that a missing one
+# fails and never falls back to release 1.0's.
 GRADE_CHECK_DIR      := $(GRADE_DIR)/checks
 GRADE_MEASURE_DIR    := $(GRADE_DIR)/measure
 GRADE_CLOCK_INSERTION_PS := 300
 GRADE_CLOCK_SKEW_PS      := 40
+GRADE_CHANNEL_PCT        := 50
 GRADE_CHECK_SETTINGS  = CHECK_DIR=$(GRADE_CHECK_DIR) PNR_DIR=$(GRADE_PNR_DIR) CHECK_ROUTE_DIR=$(GRADE_ROUTE_DIR) \
                         CHECK_LAYOUT=$(GRADE_ROUTE_DIR)/final CLOCK_DB=$(GRADE_ROUTE_DIR)/final.odb \
                         SCAN_ORDER=$(GRADE_PNR_DIR)/scan_chains.txt CHECK_DESIGN=$(GRADE_DESIGN) \
                         UNIT_FIGURES_DIR=$(GRADE_MEASURE_DIR) PNR_NETLIST=$(GRADE_SYN_DIR)/feu.v \
                         PNR_SDC=$(GRADE_SDC) CLOCK_INSERTION_PS=$(GRADE_CLOCK_INSERTION_PS) \
-                        CLOCK_SKEW_PS=$(GRADE_CLOCK_SKEW_PS)
+                        CLOCK_SKEW_PS=$(GRADE_CLOCK_SKEW_PS) CHANNEL_DENSITY_PCT=$(GRADE_CHANNEL_PCT)
 
 .PHONY: grade-checks grade-check-negative
 grade-checks:

@@ -112,44 +112,7 @@ report_checks -path_delay max -from [all_inputs -no_clocks] -digits 1 >> $report
 report_checks -path_delay max -to [all_outputs] -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_design_area >> $report_file
-# Worst setup slack of each unit, banks taken together
-with_output_to_variable endpoints {
-    report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end
-}
-array set unit_worst   {}
-array set unit_count   {}
-array set unit_failing {}
-foreach line [split $endpoints "\n"] {
-    if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} continue
-    set slash [string last / $pin]
-    if {$slash < 0} {
-        set unit ports
-    } else {
-        set path [split [string range $pin 0 [expr {$slash - 1}]] .]
-        set unit [join [lrange $path 0 end-1] .]
-        regsub -all {\[[0-9]+\]} $unit {[*]} unit
-        if {$unit eq ""} {
-            set unit top
-        }
-    }
-    if {![info exists unit_worst($unit)] || $slack < $unit_worst($unit)} {
-        set unit_worst($unit) $slack
-    }
-    incr unit_count($unit)
-    if {![info exists unit_failing($unit)]} {
-        set unit_failing($unit) 0
-    }
-    if {$slack < 0} {
-        incr unit_failing($unit)
-    }
-}
-set slack_report [open $build_dir/place_slack.rpt w]
-puts $slack_report [format "%-32s %9s %9s %10s" unit endpoints failing "worst (ps)"]
-foreach unit [lsort [array names unit_worst]] {
-    puts $slack_report [format "%-32s %9d %9d %10.1f" $unit $unit_count($unit) $unit_failing($unit) $unit_worst($unit)]
-}
-close $slack_report
-puts [exec cat $build_dir/place_slack.rpt]
+report_unit_slack $build_dir/place_slack.rpt
 
 # Worst slack of the port paths
 set input_path  [lindex [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -sort_by_slack] 0]

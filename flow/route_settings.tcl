@@ -53,6 +53,12 @@ set sram_tap_reach     90.0
 set sram_tap_delay     15
 set sram_wire_delay    0.6
 
+# After the taps, a gate whose registers arrive later than the mean register
+# by more than gate_late_ps (ps) gets gate_strong_cell. 0 leaves the gates.
+set gate_late_ps       0
+set gate_strong_cell   ICGx3
+set gate_rounds        3
+
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------

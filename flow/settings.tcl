@@ -221,6 +221,52 @@ set place_density      0.55
 set port_buffer        BUFx2_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+# Worst setup slack of each unit, banks taken together, with the endpoints
+# that fail
+proc report_unit_slack {report_file args} {
+    with_output_to_variable endpoints {
+        report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end {*}$args
+    }
+    array set unit_worst   {}
+    array set unit_count   {}
+    array set unit_failing {}
+    foreach line [split $endpoints "\n"] {
+        if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} continue
+        set slash [string last / $pin]
+        if {$slash < 0} {
+            set unit ports
+        } else {
+            set path [split [string range $pin 0 [expr {$slash - 1}]] .]
+            set unit [join [lrange $path 0 end-1] .]
+            regsub -all {\[[0-9]+\]} $unit {[*]} unit
+            if {$unit eq ""} {
+                set unit top
+            }
+        }
+        if {![info exists unit_worst($unit)] || $slack < $unit_worst($unit)} {
+            set unit_worst($unit) $slack
+        }
+        incr unit_count($unit)
+        if {![info exists unit_failing($unit)]} {
+            set unit_failing($unit) 0
+        }
+        if {$slack < 0} {
+            incr unit_failing($unit)
+        }
+    }
+    set slack_report [open $report_file w]
+    puts $slack_report [format "%-32s %9s %9s %10s" unit endpoints failing "worst (ps)"]
+    foreach unit [lsort [array names unit_worst]] {
+        puts $slack_report [format "%-32s %9d %9d %10.1f" $unit $unit_count($unit) $unit_failing($unit) $unit_worst($unit)]
+    }
+    close $slack_report
+    puts [exec cat $report_file]
+}
+
+# -----------------------------------------------------------------------------
 # Speed grade
 # -----------------------------------------------------------------------------
 

@@ -23,12 +23,13 @@ ECO_KEYS     = eco $(foreach check,$(OWN_CHECKS),eco_$(call check_key,$(check)))
 GRADE_KEYS   = $(foreach check,$(OWN_CHECKS),grade_$(call check_key,$(check))) grade_signoff grade_views
 SIGNOFF_KEYS = $(RELEASE_KEYS) $(ECO_KEYS) $(GRADE_KEYS)
 
-# A whole sign-off of this block peaks near SIGNOFF_PEAK_GB of memory (runs/
-# r15_release.rst), and r13 lost one to the kernel with three and a views run
-# on 47 GB. Sign-offs and views runs therefore take one of SIGNOFF_AT_ONCE
-# slots, by default as many as the memory holds with 8 GB to spare.
-SIGNOFF_PEAK_GB  ?= 20
-SIGNOFF_AT_ONCE  ?= $(shell awk '/^MemTotal/ { slots = int(($$2 / 1048576 - 8) / $(SIGNOFF_PEAK_GB)); \
+# A whole sign-off of this block with 4 jobs peaked at 20.7 GB, summed over
+# its processes (r14), and r13 lost one to the kernel with three and a views
+# run on 47 GB. Sign-offs and views runs therefore each take one of
+# SIGNOFF_AT_ONCE slots, by default as many as the memory holds with 4 GB to
+# spare.
+SIGNOFF_PEAK_GB  ?= 21
+SIGNOFF_AT_ONCE  ?= $(shell awk '/^MemTotal/ { slots = int(($$2 / 1048576 - 4) / $(SIGNOFF_PEAK_GB)); \
                         print (slots < 1 ? 1 : slots) }' /proc/meminfo)
 in_slot      = python3 scripts/run_slot.py --slots $(SIGNOFF_AT_ONCE) --folder $(SIGNOFF_STEPS)/slots --name $(1) --
 
@@ -88,14 +89,16 @@ signoff-eco:
 # -----------------------------------------------------------------------------
 
 .PHONY: signoff-grade
+# The grade's sign-off asks for its slot first, ahead of its own checks, so
+# that the longest group starts early.
 signoff-grade:
 	@mkdir -p $(SIGNOFF_STEPS)
-	@$(foreach check,$(OWN_CHECKS),$(call signoff_step,grade_$(call check_key,$(check)),$(MAKE) --no-print-directory grade-$(check));)
 	@if $(call step_passed,all); then \
 	    $(call signoff_step,grade_signoff,$(call signoff_command,$(GRADE_SIGNOFF_CONFIG),$(GRADE_SIGNOFF_OUT))); \
 	else \
 	    $(call signoff_skip,grade_signoff,the rebuild failed); \
 	fi
+	@$(foreach check,$(OWN_CHECKS),$(call signoff_step,grade_$(call check_key,$(check)),$(MAKE) --no-print-directory grade-$(check));)
 	@$(call signoff_step,grade_views,$(call in_slot,views-1.2) $(MAKE) --no-print-directory views-1.2 GRADE_SIGNOFF_DIR=$(GRADE_SIGNOFF_OUT))
 
 # -----------------------------------------------------------------------------

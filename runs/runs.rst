@@ -136,3 +136,21 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,759 (placed cells, fill excluded)
      - r13_release.rst
+   * - r14 first layout of the 1.1 GHz grade at 909 ps, release 1.0's settings
+     - whole flow, own checks, whole sign-off without --record
+     - +57.6
+     - 0
+     - +15.2 (FF)
+     - 2 tracks after the repair of the global route
+     - 0
+     - 9,798 (placed cells, fill excluded)
+     - r14_grade_first_layout.rst
+   * - r15 clock skew, overflow and placement trials of the grade
+     - trial builds to GDS with the clock and overflow checks
+     - +40.9 (flow, chosen build)
+     - 0
+     - +14.0 (FF, flow, chosen build)
+     - 0 after global route and its repair (chosen build)
+     - 0
+     - 9,854 (chosen build)
+     - r15_grade_closure.rst
