@@ -175,3 +175,10 @@ views-1.2:
 	python3 scripts/compare_pins.py --lef $(GRADE_VIEWS_DIR)/feu.lef --reference $(ROUTE_DIR)/final.def
 
 CLEAN_DIRS += $(GRADE_VIEWS_DIR)
+
+# The grade's section of the integration notes includes these tables, which
+# are copied from the views of its signed-off layout and committed.
+.PHONY: doc-views-1.2
+doc-views-1.2: views-1.2
+	cp $(GRADE_VIEWS_DIR)/feu_bus_plan.rst doc/bus_plan_1100.rst
+	cp $(GRADE_VIEWS_DIR)/port_slack.rst doc/port_slack_1100.rst
