@@ -150,7 +150,7 @@ GRADE_CHECK_SETTINGS  = CHECK_DIR=$(GRADE_CHECK_DIR) PNR_DIR=$(GRADE_PNR_DIR) CH
                         PNR_SDC=$(GRADE_SDC) CLOCK_INSERTION_PS=$(GRADE_CLOCK_INSERTION_PS) \
                         CLOCK_SKEW_PS=$(GRADE_CLOCK_SKEW_PS) CHANNEL_DENSITY_PCT=$(GRADE_CHANNEL_PCT)
 
-.PHONY: grade-checks grade-check-negative
+.PHONY: grade-checks
 grade-checks:
 	FLOW_GRADE=$(GRADE_FLOW) $(MAKE) --no-print-directory checks $(GRADE_CHECK_SETTINGS)
 

@@ -336,6 +336,16 @@ def prepare_signed_parasitics(folder, arguments):
 
 
 # Name, preparation and the lines that the check must print.
+# The abstract of the 1.1 GHz grade must keep release 1.0's pins, which the
+# routed DEF of the layout that the case names holds.
+def prepare_abstract_pins(folder, arguments):
+    text = swap_pin_shapes(read(os.path.join(arguments.views, "feu.lef")), "ro_data[0]", "ro_data[1]")
+    write(os.path.join(folder, "feu.lef"), text)
+    command = ["python3", "scripts/compare_pins.py", "--lef", os.path.join(folder, "feu.lef"),
+               "--reference", os.path.join(arguments.layout, "final.def")]
+    return "ro_data[0] and ro_data[1] swapped in the LEF abstract, against the layout's pins", command, {}
+
+
 CASES = [
     ("pin_order", prepare_pin_order,
      [r"^FAIL  south pins in order", r"^check_floorplan: FAIL"]),
@@ -371,6 +381,8 @@ CASES = [
     ("port_slack", prepare_port_slack,
      [r"^port_slack: FAIL func_ss seg_\S+ setup .* 20\.0\d\d ps apart, over 0\.5 ps",
       r"^port_slack: FAIL 1 differences"]),
+    ("abstract_pins", prepare_abstract_pins,
+     [r"^compare_pins: FAIL 2 of [0-9]+ pins differ from "]),
     ("signed_parasitics", prepare_signed_parasitics,
      [r"^views: FAIL no signed-off parasitics .*signoff/parasitics/SS\.spef"]),
     ("signed_layout", prepare_signed_layout,
