@@ -14,6 +14,21 @@ feu,setup_slack_ns,0.063229
 feu,synth_cells,50358
 feu,timed_endpoints,57594
 feu,wire_length_um,533777
+feu_1100,bench_remote_latency_cycles,4
+feu_1100,bench_sweep_latency_cycles,4
+feu_1100,bench_updates_per_cycle,3.08
+feu_1100,cell_area_um2,9854.08
+feu_1100,core_area_um2,43401.3
+feu_1100,die_area_um2,45299.2
+feu_1100,excepted_endpoints,0
+feu_1100,exceptions,2
+feu_1100,hold_slack_ns,0.008706
+feu_1100,period_ns,0.909
+feu_1100,power_mw,149.486
+feu_1100,setup_slack_ns,0.043742
+feu_1100,synth_cells,50366
+feu_1100,timed_endpoints,57602
+feu_1100,wire_length_um,540181
 feu_eco,bench_remote_latency_cycles,4
 feu_eco,bench_sweep_latency_cycles,4
 feu_eco,bench_updates_per_cycle,3.08
