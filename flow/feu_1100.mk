@@ -182,3 +182,9 @@ CLEAN_DIRS += $(GRADE_VIEWS_DIR)
 doc-views-1.2: views-1.2
 	cp $(GRADE_VIEWS_DIR)/feu_bus_plan.rst doc/bus_plan_1100.rst
 	cp $(GRADE_VIEWS_DIR)/port_slack.rst doc/port_slack_1100.rst
+
+# The grade's picture in doc/images, made as make doc-images makes release
+# 1.0's.
+.PHONY: doc-images-1.2
+doc-images-1.2: $(GRADE_ROUTE_DIR)/route.png
+	convert $(GRADE_ROUTE_DIR)/route.png -resize 450x -strip doc/images/routed_1100.png
