@@ -154,3 +154,12 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,854 (chosen build)
      - r15_grade_closure.rst
+   * - r16 release 1.2, commit e360c29
+     - clean-checkout rebuild of the three configurations under -j3, own checks, three whole sign-offs with --record, views, --release
+     - +43.7
+     - 0
+     - +8.7 (FF, shift)
+     - 0 after global route and its repair
+     - 0
+     - 9,854 (placed cells, fill excluded)
+     - r16_release.rst
