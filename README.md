@@ -11,16 +11,39 @@ bitmaps and emits one frontier record for each newly reached vertex. A
 layout at 1.0 GHz with about 50,000 cells, 18 SRAM macros and eight scan
 chains. Release 1.1 adds STATUS.SWEEP_EMPTY, which tells firmware that a
 sweep found no new vertex, as a functional ECO on the routed layout of
-release 1.0.
+release 1.0. Release 1.2 is a speed grade of 1.1 GHz of release 1.1, laid
+out afresh on the same outline and pins, so that a tile can take either
+grade.
 
 <img src="doc/images/routed.png" alt="Routed layout of feu" width="300">
 
 The routed layout (180.792 x 250.560 um) is shown above. The bitmap SRAMs
 stand in columns at the north, the two segment buffers at the south west,
 and the bank buses run in the channels between the columns. The picture is
-made by `make doc-images`.
+made by `make doc-images`. The grade of release 1.2 is in
+`doc/images/routed_1100.png`, made by `make doc-images-1.2`: the same
+macros and pins, with its logic spread further into the south-east.
 
 ## 1 Release
+
+Release 1.2 is commit e360c29. It is release 1.1's function, synthesized
+and laid out afresh for a 909 ps core clock and a 1,818 ps bus clock, with
+the outline, pins, pin order, macros, layers and port budgets of release
+1.0 (plan, section 13). Its constraints, settings and sign-off
+configuration are its own (`constraints/feu_1100`, `flow/feu_1100`,
+`signoff/feu_1100.toml`), and it builds in `build/feu_1100`. On a clean
+checkout of it with an empty build folder, `make -j3 signoff
+SIGNOFF_ARGS=--record` passed every step of the three configurations in 3
+hours, with the grade's clock report listed in `signoff/pending`, and
+rebuilt the layouts of releases 1.0 and 1.1 byte for byte (final DEFs
+4d245547 and 322b8e0e). On a clean checkout of commit 6e6a03b, which adds
+the grade's record, `signoff run signoff/feu_1100.toml --release` ended in
+`SIGNOFF PASS feu_1100: 30 passed`. The runs are recorded in
+`runs/r16_release.rst`, the first layout of the grade in
+`runs/r14_grade_first_layout.rst` and its closure in
+`runs/r15_grade_closure.rst`. The grade is signed off (`SIGNOFF PASS`),
+and one own check is open: its hold skew between flops is 0.4 ps over the
+plan's bound (section 3).
 
 Release 1.1 is commit cc89a7d. Its RTL, testbench and model changes are
 patches in `eco/`, applied to a copy of release 1.0's files, and its layout
@@ -47,39 +70,45 @@ the release rebuilds byte for byte.
 ## 2 Results
 
 The table below holds the specification's targets against the measured
-results of both releases. Release 1.0's figures come from the release runs
+results of the three releases; release 1.2's targets are those of its own
+limits (`signoff/feu_1100.limits.toml`), with a 909 ps core clock. Release 1.0's figures come from the release runs
 of commit 1349558 (r11), whose layout and figures equal those of r10.
 Release 1.1's come from the ECO's whole sign-off (r12) and the release
-runs of commit cc89a7d (r13), which gave the same layout.
+runs of commit cc89a7d (r13), which gave the same layout. Release 1.2's
+come from the whole sign-off with `--record` on a clean clone of commit
+e360c29 (r16), whose layout (final DEF a9c0ef9e) the `--release` run
+judged again.
 
-| Item | Target | Release 1.0 (r11) | Release 1.1 (r12, r13) |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed, also with `--release` | SIGNOFF PASS, 29 passed, also with `--release` |
-| Clock, func mode | 1.0 GHz (clk), 500 MHz (axi_clk) | setup +63.2 ps at SS | setup +47.7 ps at SS |
-| Hold, func mode | 0 ps or more | +30.4 ps at SS, +14.9 ps at FF | +35.3 ps at SS, +13.4 ps at FF |
-| Scan shift mode | 100 MHz | setup +4.38 ns at SS, hold +12.8 ps at FF | setup +4.38 ns at SS, hold +13.3 ps at FF |
-| Cells | about 50,000 | 50,358 after synthesis (QUEUE_DEPTH 7), 61,343 placed | 61,363 placed (20 added by the ECO) |
-| ECO against release 1.0 | pins, order, outline, placement kept | n/a | frozen check passes: 20 cells added (25 allowed), 51 nets rerouted (60 allowed), none moved, removed or resized |
-| SRAM macros | 18 | 18 (2 x 256x128, 16 x 256x64) | 18 |
-| Updates per cycle, workload | 3.0 or more | 3.08 | 3.08 |
-| Remote latency | 7 cycles or fewer | 4 cycles | 4 cycles |
-| Sweep latency | 6 cycles or fewer | 4 cycles | 4 cycles |
-| Die | frozen outline | 180.792 x 250.560 um (45,299 um2), goals met | unchanged |
-| Utilization | 52% at the floorplan | 52.25% at the floorplan, 55.3% routed | 55.3% routed |
-| Static IR drop | 3% or less | 2.08% | 2.08% |
-| DRC and LVS | clean | 0 DRC violations, LVS pass | 0 DRC violations, LVS pass |
-| Global-route overflow | none | 0 tracks after the first route and after its repair | 0 tracks after the ECO's incremental route |
-| Router violations | 0 | 0 | 0 |
-| SLVT share | 28% of cells or less | 4.2% | 4.2% |
-| Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | insertion 275 ps, skew 33.9 and -35.1 ps | insertion 275 ps, skew 33.9 and -35.1 ps |
-| Scan chains | 8, balanced | 8 of 1,634 to 1,635 flops, shift simulation passes | 8 of 1,634 to 1,635 flops, shift simulation passes |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | 100.0% lines, 99.8% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 caught, and 11 of 11 of the ECO's own |
-| Power, workload activity | no bound | 136 mW (109 mW in the SRAMs) | 136 mW (109 mW in the SRAMs) |
+| Item | Target | Release 1.0 (r11) | Release 1.1 (r12, r13) | Release 1.2, 1.1 GHz (r16) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed, also with `--release` | SIGNOFF PASS, 29 passed, also with `--release` | SIGNOFF PASS, 29 passed, with `--record` and `--release` |
+| Clock, func mode | 1.0 GHz (clk), 500 MHz (axi_clk) | setup +63.2 ps at SS | setup +47.7 ps at SS | 1.1 GHz (909 ps) and 550 MHz: setup +43.7 ps at SS, TNS 0 |
+| Hold, func mode | 0 ps or more | +30.4 ps at SS, +14.9 ps at FF | +35.3 ps at SS, +13.4 ps at FF | +35.4 ps at SS, +13.8 ps at FF |
+| Scan shift mode | 100 MHz | setup +4.38 ns at SS, hold +12.8 ps at FF | setup +4.38 ns at SS, hold +13.3 ps at FF | setup +4.39 ns at SS, hold +8.7 ps at FF |
+| Cells | about 50,000 | 50,358 after synthesis (QUEUE_DEPTH 7), 61,343 placed | 61,363 placed (20 added by the ECO) | 50,366 after synthesis at 909 ps, 61,511 placed |
+| ECO against release 1.0 | pins, order, outline, placement kept | n/a | frozen check passes: 20 cells added (25 allowed), 51 nets rerouted (60 allowed), none moved, removed or resized | frozen check passes: ports, pins, pin order and outline of release 1.0 |
+| SRAM macros | 18 | 18 (2 x 256x128, 16 x 256x64) | 18 | 18 |
+| Updates per cycle, workload | 3.0 or more | 3.08 | 3.08 | 3.08 |
+| Remote latency | 7 cycles or fewer | 4 cycles | 4 cycles | 4 cycles |
+| Sweep latency | 6 cycles or fewer | 4 cycles | 4 cycles | 4 cycles |
+| Die | frozen outline | 180.792 x 250.560 um (45,299 um2), goals met | unchanged | unchanged, goals met |
+| Utilization | 52% at the floorplan | 52.25% at the floorplan, 55.3% routed | 55.3% routed | 55.5% routed (placement density 50%) |
+| Static IR drop | 3% or less | 2.08% | 2.08% | 2.28% |
+| DRC and LVS | clean | 0 DRC violations, LVS pass | 0 DRC violations, LVS pass | 0 DRC violations, LVS pass |
+| Global-route overflow | none | 0 tracks after the first route and after its repair | 0 tracks after the ECO's incremental route | 0 tracks after the first route and after its repair |
+| Router violations | 0 | 0 | 0 | 0 |
+| SLVT share | 28% of cells or less | 4.2% | 4.2% | 5.3% |
+| Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | insertion 275 ps, skew 33.9 and -35.1 ps | insertion 275 ps, skew 33.9 and -35.1 ps | insertion 267 ps, skew 38.2 and -40.4 ps (open, section 3) |
+| Scan chains | 8, balanced | 8 of 1,634 to 1,635 flops, shift simulation passes | 8 of 1,634 to 1,635 flops, shift simulation passes | 8 of 1,634 to 1,635 flops, shift simulation passes |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | 100.0% lines, 99.8% branches | 100.0% lines, 99.8% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 caught, and 11 of 11 of the ECO's own | 30 of 30 and 20 of 20 caught |
+| Power, workload activity | no bound | 136 mW (109 mW in the SRAMs) | 136 mW (109 mW in the SRAMs) | 149.5 mW (119.8 mW in the SRAMs) |
 
 The flow's figures against sign-off, the overflow and clock-skew work and
-the worst paths of release 1.0 are in `runs/r10_closure.rst`, and those of
-the ECO in `runs/r12_eco.rst`. The cells and area of each unit, the
+the worst paths of release 1.0 are in `runs/r10_closure.rst`, those of
+the ECO in `runs/r12_eco.rst`, and those of the grade in
+`runs/r14_grade_first_layout.rst`, `runs/r15_grade_closure.rst` and
+`runs/r16_release.rst`. The cells and area of each unit, the
 bank-channel densities and the hold buffers by load are in the plan,
 section 12.3.
 
@@ -106,20 +135,27 @@ Closed:
   and the ECO's goals are met. The own checks run on the ECO's layout as
   on release 1.0's (`make eco-checks`), and the eleven mutants of the new
   logic are all caught (`make check-eco-mutants`).
+- Release 1.2: the 1.1 GHz grade planned (plan, section 13) and reviewed
+  before its first layout (design review, rows G1 to G14), laid out at
+  909 ps and signed off with `--record`. Its frozen check holds ports,
+  pins, pin order and outline to release 1.0's routed layout, and its
+  abstract's pins equal release 1.0's (`make views-1.2`). Every own check
+  passes on its layout but the clock report (`make grade-checks`). The
+  bank queues' placement, the placement density and the hold margins are
+  decided with figures (plan, section 13.9, run r15).
+- `make -j3 signoff` works from a clean clone: each file that a stage
+  writes and a later one reads is that stage's declared output, and the
+  sign-offs take at most as many memory slots at once as the machine holds.
 
 Open:
 
-- The bank queues' registers are placed in the bank channels rather than
-  at the centre, where the plan (section 6.2) and review finding R1 put
-  them: channels A, B and C stand at 32.7%, 39.6% and 41.0% density
-  against the plan's estimate of about 25%, and channel B holds 771
-  registers of the queues of banks 0 and 3, channel C 1,231 of banks 5
-  and 6. The flow sets no region for the queues. Timing, routing and the
-  bus plan pass with it, and the return registers of bank 3 sit in
-  channel A, which was not looked into.
-- The routed-design ECO repairs hold to 10 ps and adds 1,310 hold buffers,
-  4,596 in all (7.5% of the placed cells). A smaller margin was not
-  weighed against it.
+- The bank queues' registers stand in the bank channels beside their
+  banks (32.7% to 41.0% density in release 1.0, 37.4% to 41.0% in release
+  1.2), which the plan now states (sections 6.2 and 13.9). Held to the
+  centre in r15 they overflowed the global route by 16,380 tracks.
+- The routed-design ECO repairs hold to 10 ps at FF: 4,596 hold buffers in
+  release 1.0 and 4,493 in release 1.2, most of them on the scan chains.
+  Smaller margins at the earlier stages ended with more buffers (r15).
 - The timing models cover func mode only, and shift mode is timed at the
   top from the netlist, the SPEF and the shift constraints. OpenSTA passes
   no clock edge through a clock gate whose test enable is held high, so
@@ -148,12 +184,28 @@ Open:
   reference of the port budgets (runs/r12_eco.rst, section 4).
 - `make eco` also builds release 1.0's timing ECO stage, whose phony
   target of the same name the ECO's depends on.
+- Release 1.2: the hold skew between flops of clk at SS is -40.4 ps
+  against the plan's 40 ps (setup skew 38.2 ps), between the remote
+  ingress at the south-east and the banks' gated bus registers in the
+  channels, about 150 um apart on the direct remote path. Hold is repaired
+  on those paths and sign-off's hold passes. More than thirty trial builds
+  of the tree and the placement (r15) either missed the bound or left global-route
+  overflow, and the check is listed in `signoff/pending` as
+  `grade_clock_report`.
+- Release 1.2: `make ci` took 28 minutes in a run beside two whole
+  sign-offs, over the aim of about 20. The grade's bench runs and its flow
+  through placement with the early sign-off are in it.
+- Release 1.2: the grade's placement and tree corrections were judged on
+  one placement draw each; the skew of the trials spread from 36 to 58 ps
+  with small changes of the placement (r15).
 
 ## 4 RTL freeze
 
 The RTL is frozen at commit 115d122, with QUEUE_DEPTH 7, and the lock
 holds it. Release 1.1 changes it only through the patches in `eco/`,
-which `make eco-source` applies to a copy under `build/eco/src`. The outline is
+which `make eco-source` applies to a copy under `build/eco/src`. Release 1.2
+is synthesized from that same copy, with no RTL change, and the lock now
+holds the testbench, the test inputs and the patches as well. The outline is
 frozen with it: core 176.256 x 246.240 um, die 180.792 x 250.560 um
 (45,299 um2), from the 52% starting utilization, and the limits hold it as
 goals. An RTL change needs a reason from a report, a review or a failing
@@ -178,8 +230,11 @@ patched copy of release 1.1 (after applying the patches, the patched
 model's tests and the ECO mutants), synthesis and the flow through
 placement with the floorplan check, the equivalence check of the placed
 netlist, `signoff run --early` on the placed DEF, and the SLVT, scan-shift
-and four-state checks. It took 12 minutes on a clean clone of the release
-1.1 commit. Other targets:
+and four-state checks. For release 1.2 it adds `signoff run
+signoff/feu_1100.toml --only lock,design,bench` and the grade's flow
+through placement with its `--early` run. It took 28 minutes on a clean
+clone of the release 1.2 commit, in a run beside two whole sign-offs (12
+minutes for release 1.1 alone). Other targets:
 
 | Target | Result |
 |---|---|
@@ -188,13 +243,23 @@ and four-state checks. It took 12 minutes on a clean clone of the release
 | `make checks` | The project's own checks on release 1.0's layout |
 | `make eco-checks` | The same checks on the ECO's layout, chain order and patched sources |
 | `make check-eco-mutants` | The patched bench against each mutant of the new logic |
-| `make signoff` | `make all`, every own check of both releases, the whole sign-off of `signoff/feu.toml` and `signoff/feu_eco.toml` side by side, and the views, each run whatever failed before, with a summary; fails on any miss that `signoff/pending` does not list |
+| `make grade` | The 1.1 GHz grade of release 1.2, from its synthesis to the GDS in `build/feu_1100/route`; `grade-place`, `grade-cts`, `grade-groute` and `grade-route` stop at a stage |
+| `make grade-checks` | The own checks on the grade's layout, chain order and sources, with the grade's clock and density bounds |
+| `make signoff` | `make all`, every own check of the three configurations, the whole sign-offs of `signoff/feu.toml`, `signoff/feu_eco.toml` and `signoff/feu_1100.toml` side by side, and the views, each run whatever failed before, with a summary; fails on any miss that `signoff/pending` does not list. Safe under `-j` |
+| `make views-1.2` | The grade's views in `build/views-1.2`, with its pins held to release 1.0's |
 | `make views` | LEF, Liberty (SS, TT, FF), netlist, SPEF, GDS, SDC of both modes with stand-alone constraints, pin map and bus plan of release 1.1 in `build/views`, from a whole sign-off run of the ECO's layout; `make views-1.0` writes release 1.0's |
 | `make check-negative` | Each own check on a bad input, where it must fail |
 | `make doc-images` | The pictures in `doc/images` |
 
 `build` should be a link to a folder outside the checkout. Only a
 `SIGNOFF PASS` from `signoff run` is signed off.
+
+One whole sign-off with 4 jobs peaked at 20.7 GB, summed over its
+processes (r14). `make signoff` therefore runs each sign-off and views run
+in one of `SIGNOFF_AT_ONCE` slots, by default as many as the memory holds
+at 21 GB each with 4 GB to spare (two on a machine of 47 GB), and logs the
+peak memory of each. `make signoff SIGNOFF_AT_ONCE=1` runs them one after
+another.
 
 ## 6 Contents
 
@@ -205,10 +270,10 @@ and four-state checks. It took 12 minutes on a clean clone of the release
 | `tb/` | Top-level testbench and the SRAM models for simulation |
 | `model/` | Reference and performance models, with their tests |
 | `tests/` | Test inputs with their generator, scan and reset benches |
-| `constraints/` | SDC for the func and shift modes |
-| `flow/` | Layout scripts, settings and make includes |
+| `constraints/` | SDC for the func and shift modes; `constraints/feu_1100` for the 1.1 GHz grade |
+| `flow/` | Layout scripts, settings and make includes; `flow/feu_1100` holds the grade's settings |
 | `scripts/` | The project's own checks, view generators and report excerpts |
-| `signoff/` | Sign-off configurations of both releases and the locked limits |
+| `signoff/` | Sign-off configurations of the three configurations, the locked limits and the open items |
 | `tools/` | Everything that names the implementation tools |
 | `doc/` | Specification, interface, integration notes, review table, release notes |
 | `runs/` | Run table, run records and report excerpts |
