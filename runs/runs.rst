@@ -163,3 +163,12 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,854 (placed cells, fill excluded)
      - r16_release.rst
+   * - r17 breakdown of release 1.1's standard-cell power and area
+     - rebuild of release 1.1 (DEF 322b8e0e), sign-off power and IR checks, one tree trial
+     - +37.8 (flow, release 1.1)
+     - 0
+     - +14.9 (FF, flow, release 1.1)
+     - not run
+     - not run
+     - 9,759.4 um2 cell area (release 1.1)
+     - r17_lp_breakdown.rst

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# power_groups.py
+# Sign-off's instance power and cell area by group
+# -----------------------------------------------------------------------------
+"""Groups the instance table of a sign-off power run (power/instances.tsv)
+by the kind of cell and the name that the flow gives it, adds the cell area
+from the LEF views, and compares the sum with the run's power_mw less
+macro_power_mw."""
+
+import argparse
+import collections
+import csv
+import glob
+import json
+import os
+import re
+import sys
+
+# -----------------------------------------------------------------------------
+# Groups
+# -----------------------------------------------------------------------------
+
+NAMED_GROUPS = [
+    ("clock-tree buffers", re.compile(r"^clkbuf_|_clock_buffer$")),
+    ("hold buffers",       re.compile(r"^hold\d+$")),
+    ("repair buffers",     re.compile(r"^(rebuffer|load_slew|split|wire|max_length|max_cap)\d+$")),
+    ("logic remapped by repair", re.compile(r"^remap\d+$")),
+    ("port buffers",       re.compile(r"^(input|output)\d+$")),
+    ("scan buffers",       re.compile(r"^scan_(en_tree|out_buffer)_")),
+]
+
+
+def group_of(name, cell):
+    if cell.startswith("fakeram"):
+        return "SRAM macros"
+    if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
+        return None
+    if cell.startswith(("DFF", "SDF", "DHL", "DLL")):
+        return "registers"
+    if cell.startswith("ICG"):
+        return "clock gates"
+    for group, pattern in NAMED_GROUPS:
+        if pattern.search(name):
+            return group
+    return "other logic"
+
+
+def cell_areas(lef_dir):
+    areas = {}
+    files = glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef"))
+    if not files:
+        sys.exit(f"no cell LEF files in {lef_dir}")
+    for path in files:
+        master = None
+        for line in open(path):
+            found = re.match(r"MACRO (\S+)", line)
+            if found:
+                master = found.group(1)
+            found = re.match(r"\s*SIZE ([0-9.]+) BY ([0-9.]+)", line)
+            if found and master:
+                areas[master] = float(found.group(1)) * float(found.group(2))
+    return areas
+
+
+# -----------------------------------------------------------------------------
+# Table
+# -----------------------------------------------------------------------------
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("run", help="folder of a sign-off run with a power check")
+parser.add_argument("--lef-dir", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/lef"))
+arguments = parser.parse_args()
+
+areas = cell_areas(arguments.lef_dir)
+figures = json.load(open(os.path.join(arguments.run, "report.json")))["figures"]
+for key in ("power_mw", "macro_power_mw"):
+    if key not in figures:
+        sys.exit(f"{key} missing from the run's report")
+
+power = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+leakage_by_vt = collections.defaultdict(float)
+rows = 0
+with open(os.path.join(arguments.run, "power", "instances.tsv")) as table:
+    for row in csv.DictReader(table, delimiter="\t"):
+        rows += 1
+        group = group_of(row["instance"], row["cell"])
+        if group is None:
+            continue
+        if group != "SRAM macros" and row["cell"] not in areas:
+            sys.exit(f"no LEF size for {row['cell']}")
+        entry = power[group]
+        entry[0] += 1
+        entry[1] += float(row["internal_w"])
+        entry[2] += float(row["switching_w"])
+        entry[3] += float(row["leakage_w"])
+        entry[4] += areas.get(row["cell"], 0.0)
+        vt = re.search(r"_ASAP7_75t_(R|L|SL)$", row["cell"])
+        if vt:
+            leakage_by_vt[vt.group(1)] += float(row["leakage_w"])
+if not rows:
+    sys.exit("the instance table is empty")
+
+print(f"{'group':26s} {'cells':>7s} {'internal':>9s} {'switching':>9s} {'leakage':>8s} {'total mW':>9s} {'area um2':>9s}")
+logic_power = logic_area = 0.0
+for group, entry in sorted(power.items(), key=lambda item: -(item[1][1] + item[1][2] + item[1][3])):
+    count, internal, switching, leakage, area = entry
+    total = internal + switching + leakage
+    if group != "SRAM macros":
+        logic_power += total
+        logic_area += area
+    print(f"{group:26s} {count:7d} {1e3 * internal:9.3f} {1e3 * switching:9.3f} {1e3 * leakage:8.3f} "
+          f"{1e3 * total:9.3f} {area:9.1f}")
+print(f"{'standard cells':26s} {'':7s} {'':9s} {'':9s} {'':8s} {1e3 * logic_power:9.3f} {logic_area:9.1f}")
+for vt in ("R", "L", "SL"):
+    print(f"leakage of {vt} cells: {1e3 * leakage_by_vt[vt]:.3f} mW")
+goal = figures["power_mw"] - figures["macro_power_mw"]
+print(f"sign-off power_mw - macro_power_mw: {goal:.3f} mW, table less SRAM macros: {1e3 * logic_power:.3f} mW, "
+      f"difference {goal - 1e3 * logic_power:+.3f} mW")

@@ -199,6 +199,12 @@ Open:
   one placement draw each; the skew of the trials spread from 36 to 58 ps
   with small changes of the placement (r15).
 
+- Release 1.3 (power and area recovery of the 1.0 GHz grade) has begun:
+  its locked limits and sign-off configuration (`signoff/feu_lp.toml`) are
+  in place, and release 1.1's standard-cell power and area are broken down
+  by group (runs/r17_lp_breakdown.rst). No layout of it has been built or
+  signed off, and its make rules are not written yet.
+
 ## 4 RTL freeze
 
 The RTL is frozen at commit 115d122, with QUEUE_DEPTH 7, and the lock
