@@ -112,7 +112,8 @@ depths: $(foreach depth,$(DEPTHS),$(SYN_DIR)/depth-$(depth)/feu.v)
 # from these. They may set EQUIV_NETLIST to the last netlist that CI builds,
 # FINAL_NETLIST to the routed one, EARLY_INPUT to the placed DEF, FLOW_RESULTS
 # to the final results and CLEAN_DIRS to their folders.
-include flow/flow.mk flow/route.mk flow/checks.mk flow/views.mk flow/eco.mk flow/feu_1100.mk
+include flow/flow.mk flow/route.mk flow/checks.mk flow/views.mk flow/eco.mk \
+        flow/layout_config.mk flow/feu_1100.mk
 
 # -----------------------------------------------------------------------------
 # Equivalence
@@ -122,10 +123,11 @@ EQUIV_NETLIST   ?= $(SYN_DIR)/feu.v
 FINAL_NETLIST   ?= $(SYN_DIR)/feu.v
 FINAL_EQUIV_DIR := $(BUILD)/equiv-final
 
-# Stamp of a check's inputs and the check itself. Arguments: netlist.
+# Stamp of a check's inputs and the check itself. Arguments: netlist, then
+# the synthesis folder and RTL of the reference, by default release 1.0's.
 equiv_inputs = { $(EQUIV_VERSION); echo $(PARAMETERS) $(1); \
-                 sha256sum $(SYN_DIR)/feu.v $(1) $(RTL_FILES) tools/equiv.sh tools/tools.mk; }
-equiv_run    = $(EQUIV) $(1) $(SYN_DIR)/hints $(@D) $(SYN_DIR)/rtl.f $(PARAMETERS)
+                 sha256sum $(or $(2),$(SYN_DIR))/feu.v $(1) $(or $(3),$(RTL_FILES)) tools/equiv.sh tools/tools.mk; }
+equiv_run    = $(EQUIV) $(1) $(or $(2),$(SYN_DIR))/hints $(@D) $(or $(2),$(SYN_DIR))/rtl.f $(PARAMETERS)
 
 $(EQUIV_DIR)/inputs.sha: $(SYN_DIR)/feu.v $(EQUIV_NETLIST) FORCE
 	@mkdir -p $(@D)
