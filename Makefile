@@ -113,7 +113,7 @@ depths: $(foreach depth,$(DEPTHS),$(SYN_DIR)/depth-$(depth)/feu.v)
 # FINAL_NETLIST to the routed one, EARLY_INPUT to the placed DEF, FLOW_RESULTS
 # to the final results and CLEAN_DIRS to their folders.
 include flow/flow.mk flow/route.mk flow/checks.mk flow/views.mk flow/eco.mk \
-        flow/layout_config.mk flow/feu_1100.mk
+        flow/layout_config.mk flow/feu_1100.mk flow/feu_lp.mk
 
 # -----------------------------------------------------------------------------
 # Equivalence
@@ -175,7 +175,7 @@ include flow/signoff.mk
 # -----------------------------------------------------------------------------
 
 .PHONY: all clean
-all: synth $(FLOW_RESULTS) equiv equiv-final eco grade
+all: synth $(FLOW_RESULTS) equiv equiv-final eco grade lp lp-equiv
 
 clean:
 	rm -rf $(SYN_DIR) $(EQUIV_DIR) $(FINAL_EQUIV_DIR) $(CLEAN_DIRS)

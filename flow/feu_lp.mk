@@ -1,0 +1,33 @@
+# -----------------------------------------------------------------------------
+# feu_lp.mk
+# Release 1.3: the power-recovered 1.0 GHz layout of release 1.1
+# -----------------------------------------------------------------------------
+
+LP_DIR            := $(BUILD)/feu_lp
+LP_FLOW           := flow/feu_lp
+LP_SDC            := constraints/func.sdc
+LP_SHIFT_SDC      := constraints/shift.sdc
+LP_DESIGN         := eco/design.json
+LP_SIGNOFF_CONFIG := signoff/feu_lp.toml
+LP_SIGNOFF_DIR    ?= build/signoff/feu_lp
+
+# The clock bounds are release 1.0's, and so is the channel limit, since the
+# placement density is release 1.0's too.
+LP_CLOCK_INSERTION_PS := 300
+LP_CLOCK_SKEW_PS      := 40
+LP_CHANNEL_PCT        := 55
+
+LP_RELEASE        := 1.3
+LP_VIEW_SDC_DIR   := constraints
+LP_VIEW_LIMITS    := signoff/feu_lp.limits.toml
+LP_DOC_NAME       := lp
+
+# The chains are stitched again in the order of the clock tree, so the cts
+# stage writes the order that the checks read. Scripts that are not yet in
+# the checkout drop out of the stamps until they are added.
+LP_STAGE_SCRIPTS  := $(wildcard flow/clock_groups.tcl flow/scan_restitch.tcl flow/recover.tcl)
+LP_CTS_OUTPUTS     = $(LP_ROUTE_DIR)/scan_chains.txt
+LP_SCAN_ORDER      = $(LP_ROUTE_DIR)/scan_chains.txt
+LP_EQUIV_DIR      := $(LP_DIR)/equiv-final
+
+$(eval $(call layout_config,LP,lp))
