@@ -174,8 +174,26 @@ include flow/signoff.mk
 # Everything
 # -----------------------------------------------------------------------------
 
+# The configurations by the names of their sign-off files. make all and make
+# signoff take those in CONFIGS (make signoff CONFIGS="feu feu_lp"). Every
+# one but release 1.0 is held to release 1.0's routed layout, so it is built
+# for them too.
+ALL_CONFIGS      := feu feu_eco feu_1100 feu_lp
+CONFIGS          ?= $(ALL_CONFIGS)
+targets_feu       = synth $(FLOW_RESULTS) equiv equiv-final
+targets_feu_eco   = eco
+targets_feu_1100  = $(ROUTE_DIR)/final.def grade
+targets_feu_lp    = $(ROUTE_DIR)/final.def lp lp-equiv
+
+ifeq ($(strip $(CONFIGS)),)
+$(error CONFIGS lists no configuration)
+endif
+ifneq ($(filter-out $(ALL_CONFIGS),$(CONFIGS)),)
+$(error CONFIGS: $(filter-out $(ALL_CONFIGS),$(CONFIGS)) is not one of $(ALL_CONFIGS))
+endif
+
 .PHONY: all clean
-all: synth $(FLOW_RESULTS) equiv equiv-final eco grade lp lp-equiv
+all: $(foreach config,$(CONFIGS),$(targets_$(config)))
 
 clean:
 	rm -rf $(SYN_DIR) $(EQUIV_DIR) $(FINAL_EQUIV_DIR) $(CLEAN_DIRS)

@@ -7,6 +7,7 @@ SIGNOFF_OUT        ?= build/signoff/feu
 ECO_SIGNOFF_CONFIG ?= signoff/feu_eco.toml
 ECO_SIGNOFF_OUT    ?= build/signoff/feu_eco
 GRADE_SIGNOFF_OUT  ?= $(GRADE_SIGNOFF_DIR)
+LP_SIGNOFF_OUT     ?= $(LP_SIGNOFF_DIR)
 SIGNOFF_JOBS       ?= 4
 SIGNOFF_ARGS       ?=
 SIGNOFF_ONLY       ?=
@@ -15,13 +16,29 @@ SIGNOFF_STEPS      ?= build/make-signoff
 
 # Each own check stands in signoff/pending under its target's name without
 # check- and with underscores (check-clock-report as clock_report), with eco_
-# in front for release 1.1 (eco_clock_report) and grade_ for the 1.1 GHz
-# grade (grade_clock_report).
+# in front for release 1.1 (eco_clock_report), grade_ for the 1.1 GHz grade
+# (grade_clock_report) and lp_ for the power-recovered layout
+# (lp_clock_report).
 check_key    = $(subst -,_,$(patsubst check-%,%,$(1)))
-RELEASE_KEYS = all $(foreach check,$(OWN_CHECKS),$(call check_key,$(check))) signoff
+RELEASE_KEYS = $(foreach check,$(OWN_CHECKS),$(call check_key,$(check))) signoff
 ECO_KEYS     = eco $(foreach check,$(OWN_CHECKS),eco_$(call check_key,$(check))) eco_mutants eco_signoff eco_views
 GRADE_KEYS   = $(foreach check,$(OWN_CHECKS),grade_$(call check_key,$(check))) grade_signoff grade_views
-SIGNOFF_KEYS = $(RELEASE_KEYS) $(ECO_KEYS) $(GRADE_KEYS)
+LP_KEYS      = $(foreach check,$(OWN_CHECKS),lp_$(call check_key,$(check))) lp_equiv lp_signoff lp_views
+SIGNOFF_KEYS = all $(RELEASE_KEYS) $(ECO_KEYS) $(GRADE_KEYS) $(LP_KEYS)
+
+# Group and keys of each configuration of CONFIGS. The summary judges the
+# rebuild and the keys of the configurations that ran.
+group_feu      := signoff-release
+group_feu_eco  := signoff-eco
+group_feu_1100 := signoff-grade
+group_feu_lp   := signoff-lp
+keys_feu        = $(RELEASE_KEYS)
+keys_feu_eco    = $(ECO_KEYS)
+keys_feu_1100   = $(GRADE_KEYS)
+keys_feu_lp     = $(LP_KEYS)
+SIGNOFF_GROUPS  = $(foreach config,$(CONFIGS),$(group_$(config)))
+RUN_KEYS        = all $(foreach config,$(CONFIGS),$(keys_$(config)))
+LEFT_OUT_KEYS   = $(filter-out $(RUN_KEYS),$(SIGNOFF_KEYS))
 
 # A whole sign-off of this block with 4 jobs peaked at 20.7 GB, summed over
 # its processes (r14), and r13 lost one to the kernel with three and a views
@@ -102,29 +119,43 @@ signoff-grade:
 	@$(call signoff_step,grade_views,$(call in_slot,views-1.2) $(MAKE) --no-print-directory views-1.2 GRADE_SIGNOFF_DIR=$(GRADE_SIGNOFF_OUT))
 
 # -----------------------------------------------------------------------------
-# All three configurations
+# Release 1.3, the power-recovered layout
 # -----------------------------------------------------------------------------
 
-# The ECO starts from the rebuilt layout of release 1.0, and the three groups
-# then run side by side, each sign-off in its own folder and slot. Where the
-# rebuild failed, a group would rebuild a layout again under another group's
-# checks, so the groups run one after the other.
+# As for the grade, the sign-off asks for its slot ahead of the own checks.
+.PHONY: signoff-lp
+signoff-lp:
+	@mkdir -p $(SIGNOFF_STEPS)
+	@if $(call step_passed,all); then \
+	    $(call signoff_step,lp_signoff,$(call signoff_command,$(LP_SIGNOFF_CONFIG),$(LP_SIGNOFF_OUT))); \
+	else \
+	    $(call signoff_skip,lp_signoff,the rebuild failed); \
+	fi
+	@$(foreach check,$(OWN_CHECKS),$(call signoff_step,lp_$(call check_key,$(check)),$(MAKE) --no-print-directory lp-$(check));)
+	@$(call signoff_step,lp_equiv,$(MAKE) --no-print-directory lp-equiv)
+	@$(call signoff_step,lp_views,$(call in_slot,views-1.3) $(MAKE) --no-print-directory views-1.3 LP_SIGNOFF_DIR=$(LP_SIGNOFF_OUT))
+
+# -----------------------------------------------------------------------------
+# Every configuration
+# -----------------------------------------------------------------------------
+
+# The rebuild (make all, of the configurations in CONFIGS) comes first, and
+# the groups then run side by side, each sign-off in its own folder and
+# slot. Where the rebuild failed, a group would rebuild a layout again under
+# another group's checks, so the groups run one after the other.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS)
 	@rm -f $(SIGNOFF_STEPS)/*.log $(SIGNOFF_STEPS)/*.status
 	@$(call signoff_step,all,$(MAKE) --no-print-directory all)
 	@if $(call step_passed,all); then \
-	    $(MAKE) --no-print-directory signoff-release & \
-	    $(MAKE) --no-print-directory signoff-eco & \
-	    $(MAKE) --no-print-directory signoff-grade & \
+	    $(foreach group,$(SIGNOFF_GROUPS),$(MAKE) --no-print-directory $(group) &) \
 	    wait; \
 	else \
-	    $(MAKE) --no-print-directory signoff-release; \
-	    $(MAKE) --no-print-directory signoff-eco; \
-	    $(MAKE) --no-print-directory signoff-grade; \
+	    $(foreach group,$(SIGNOFF_GROUPS),$(MAKE) --no-print-directory $(group);) \
 	fi
 	@python3 scripts/signoff_summary.py --steps $(SIGNOFF_STEPS) --pending $(SIGNOFF_PENDING) \
-	    --keys $(SIGNOFF_KEYS) --signoff-keys signoff eco_signoff grade_signoff $(if $(SIGNOFF_ONLY),--partial) \
+	    --keys $(RUN_KEYS) --signoff-keys signoff eco_signoff grade_signoff lp_signoff $(if $(SIGNOFF_ONLY),--partial) \
+	    $(if $(LEFT_OUT_KEYS),--left-out $(LEFT_OUT_KEYS)) \
 	    > $(SIGNOFF_STEPS)/summary.txt; \
 	    status=$$?; cat $(SIGNOFF_STEPS)/summary.txt; exit $$status

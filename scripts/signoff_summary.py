@@ -66,6 +66,7 @@ parser.add_argument("--pending", required=True, help="open items of the project"
 parser.add_argument("--keys", nargs="+", required=True, help="steps in order")
 parser.add_argument("--signoff-keys", nargs="+", default=["signoff"], help="steps that run the sign-off command")
 parser.add_argument("--partial", action="store_true", help="the sign-offs ran with --only")
+parser.add_argument("--left-out", nargs="+", default=[], help="steps of configurations that were not asked for")
 arguments = parser.parse_args()
 
 pending, pending_error = read_pending(arguments.pending)
@@ -108,7 +109,11 @@ for key in arguments.keys:
         lines.append((key, "FAIL", shown))
         misses.append(key)
 
+# A pending row of a configuration that was left out is shown, not judged
 for key in sorted(set(pending) - set(arguments.keys)):
+    if key in arguments.left_out:
+        lines.append((key, "NOT RUN", f"configuration not asked for; pending: {pending[key]}"))
+        continue
     lines.append((key, "FAIL", f"{arguments.pending} lists a key that no step has"))
     misses.append(key)
 if pending_error:
@@ -121,4 +126,8 @@ for key, result, text in lines:
 if misses:
     print(f"make signoff: FAIL {' '.join(misses)}, which {arguments.pending} does not list")
     sys.exit(1)
+if arguments.left_out:
+    print(f"make signoff: PASS every step that ran passed or is listed in {arguments.pending}; "
+          f"{len(arguments.left_out)} steps of configurations not asked for did not run")
+    sys.exit(0)
 print(f"make signoff: PASS every step passed or is listed in {arguments.pending}")
