@@ -207,7 +207,7 @@ clean:
 # and the own checks that need no clock tree.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-docs ci-function ci-eco ci-grade
+.PHONY: ci ci-model ci-docs ci-function ci-eco ci-grade ci-lp
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
@@ -228,4 +228,9 @@ ci-eco: eco-source check-eco-mutants
 ci-grade: grade-early
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/grade -j 6
 
-ci: ci-model ci-docs ci-function ci-eco ci-grade place check-floorplan equiv early check-slvt check-scan-shift check-xprop
+# Release 1.3: the power-recovered layout's configuration and its design,
+# which names the patched copy.
+ci-lp: eco-source
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design --out $(CI_DIR)/lp -j 6
+
+ci: ci-model ci-docs ci-function ci-eco ci-grade ci-lp place check-floorplan equiv early check-slvt check-scan-shift check-xprop
