@@ -216,6 +216,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 estimate_parasitics -placement
 
+if {$clock_leaf_sizing} {
+    source [file join [file dirname [info script]] clock_groups.tcl]
+}
+
 # -----------------------------------------------------------------------------
 # Branch balance
 # -----------------------------------------------------------------------------
@@ -305,6 +309,11 @@ if {$gate_late_ps > 0} {
     }
 }
 
+if {$scan_restitch} {
+    source [file join [file dirname [info script]] scan_restitch.tcl]
+    estimate_parasitics -placement
+}
+
 set report [open $route_dir/sram_clock.rpt w]
 puts $report [format "%-44s %10s %10s %8s" SRAM registers clock lead]
 dict for {name pins} $register_pins {
@@ -326,6 +335,9 @@ report_checks -corner ss -path_delay max -group_path_count 10 -sort_by_slack -fi
 # -----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $vt_recover_slack_ps]} {
+    source [file join [file dirname [info script]] recover.tcl]
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose

@@ -57,6 +57,58 @@ for {set round 0} {$round < $eco_branch_rounds} {incr round} {
 report_corners "branches balanced"
 
 # -----------------------------------------------------------------------------
+# Leaf balance on extracted wires
+# -----------------------------------------------------------------------------
+
+# Small gated groups on sized leaves came out of routing up to 30 ps ahead of
+# the trunk's registers (r18). A leaf whose registers arrive ahead of the
+# mean register by more than the window takes the next slower cell of
+# clock_leaf_cells, and one that arrives behind it the next faster, a step a
+# round.
+if {$eco_leaf_window_ps > 0} {
+    set leaf_pins [dict create]
+    set all_pins {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        if {[lsearch -exact $clock_leaf_cells [[$inst getMaster] getName]] < 0} continue
+        set pins {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {![llength $pin] || [[[$iterm getInst] getMaster] isBlock] || ![get_property $pin is_register_clock]} {
+                set pins {}
+                break
+            }
+            lappend pins $pin
+        }
+        if {[llength $pins]} {
+            dict set leaf_pins [$inst getName] $pins
+            lappend all_pins {*}$pins
+        }
+    }
+    for {set round 0} {$round < $eco_leaf_rounds} {incr round} {
+        set arrivals [lmap pin $all_pins {get_property $pin arrival_max_rise}]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set resized 0
+        dict for {name pins} $leaf_pins {
+            set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+            set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+            set step [lsearch -exact $clock_leaf_cells [[[$block findInst $name] getMaster] getName]]
+            if {$offset < -$eco_leaf_window_ps && $step > 0} {
+                replace_cell $name [lindex $clock_leaf_cells [expr {$step - 1}]]
+                incr resized
+            } elseif {$offset > $eco_leaf_window_ps && $step < [llength $clock_leaf_cells] - 1} {
+                replace_cell $name [lindex $clock_leaf_cells [expr {$step + 1}]]
+                incr resized
+            }
+        }
+        puts [format "leaf balance round %d: mean register %.1f ps, %d leaves resized" $round $mean $resized]
+        if {!$resized} break
+    }
+    report_corners "leaves balanced"
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 

@@ -58,6 +58,24 @@ set sram_wire_delay    0.6
 set gate_late_ps       0
 set gate_strong_cell   ICGx3
 set gate_rounds        3
+# With clock_leaf_sizing on, each buffer that drives register clock pins
+# alone is sized anew from clock_leaf_cells, slowest first, and grows one cell
+# a round while its registers arrive later than on the builder's cell by more
+# than the tolerance (ps) or see edges slower than the limit (ps) at SS. The
+# slow hold buffers head the list, because behind a gate even BUFx2 left the
+# group early, the gate being faster with the lighter load.
+set clock_leaf_sizing       0
+set clock_leaf_cells        {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R
+                             BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                             BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                             BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_tolerance_ps 3.0
+set clock_leaf_slew_ps      80.0
+
+# With scan_restitch on, the chains are stitched again behind the tree, in
+# bins of clock arrival no wider than scan_arrival_bin_ps, latest first.
+set scan_restitch          0
+set scan_arrival_bin_ps    6.0
 
 # -----------------------------------------------------------------------------
 # Timing repair
@@ -66,6 +84,9 @@ set gate_rounds        3
 set setup_margin       20
 set hold_margin        15
 set max_utilization    75
+# Setup slack thresholds (ps), in turn, above which LVT and SLVT logic moves
+# to RVT after the tree's setup repair. Empty leaves it off.
+set vt_recover_slack_ps {}
 
 # The routed design's ECO repairs hold at FF to this margin on the flow's own
 # extraction. Sign-off read FF hold 2.5 and 2.6 ps worse than the flow's last
@@ -85,6 +106,10 @@ set eco_cap_margin     20
 set eco_branch_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
                         BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco_branch_rounds  6
+# With a window (ps) above 0, the ECO also moves each sized leaf one cell a
+# round towards the mean register arrival, up to eco_leaf_rounds rounds.
+set eco_leaf_window_ps 0
+set eco_leaf_rounds    4
 
 # -----------------------------------------------------------------------------
 # Global route
