@@ -1048,3 +1048,138 @@ latency run, SLVT share, clock report against section 13.7, bus plan,
 floorplan, unit figures and channel densities, global-route overflow) and
 to the whole sign-off of ``signoff/feu_1100.toml``. Its figures are given in
 the run records and the release notes against release 1.1's.
+
+14 Power and area recovery (release 1.3)
+----------------------------------------
+
+14.1 What is recovered
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 (configuration ``feu_lp``) is a new layout of release 1.1's
+function at 1.0 GHz on release 1.0's outline, pins, pin order, macros,
+layers, grid, constraints and port budgets. Its standard cells must draw at
+most 24.2 mW at the workload's activity (``power_mw - macro_power_mw``) and
+cover at most 9,370 um2, at least 10% and 4% below release 1.1 (26.85 mW and
+9,759 um2 in r12). The RTL, the testbench and the constraints are those of
+release 1.1, and the new steps are settings of the layout stages that stay
+off for releases 1.0 to 1.2.
+
+14.2 Where the power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's layout was broken down from sign-off's instance power at TT
+with the workload's activity (r17, ``scripts/power_groups.py``). The
+registers' internal power was split into clock pins and the rest by
+``scripts/register_clock_power.tcl``, which holds every register pin but the
+clock still and computes again. The table gives the groups.
+
+===============================  ======  ==========  ==========
+Group (r12)                      Cells   Power (mW)  Area (um2)
+===============================  ======  ==========  ==========
+Registers, clock pins            13,076  11.20       4,768.2
+Registers, other pins and Q              1.14
+Clock-tree buffers and nets      1,349   9.35        344.6
+Clock gates and gated nets       929     1.04        243.8
+Other logic and remapped logic   36,456  2.42        3,656.4
+Repair buffers                   3,830   1.17        275.9
+Hold buffers                     4,596   0.33        368.7
+Port and scan buffers            1,127   0.20        101.8
+Total                                    26.85       9,759.4
+===============================  ======  ==========  ==========
+
+Leakage at TT is 0.05 mW in all, so Vt changes act through internal power
+alone there. The register clock pins are fixed by the RTL and the clock
+gating that synthesis inferred. The recovery therefore lies in the clock
+tree (9.35 mW and 344.6 um2), the hold buffers (368.7 um2) and the repair
+and Vt mix of the logic.
+
+14.3 Sources and expected savings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The savings expected from the breakdown are listed below, each with the
+stage that takes it.
+
+===========================================  ===================  =============  ============
+Source                                       Stage                Power (mW)     Area (um2)
+===========================================  ===================  =============  ============
+882 BUFx12f behind the gates (1.74 mW        Tree, leaf sizing    -1.5           -150
+internal) sized to the slowest cell that
+keeps their registers' arrival
+Trunk leaves BUFx12 (1.80 mW internal)       Tree, leaf sizing    -0.8           -40
+sized the same way
+Lighter load on the gates                    Tree                 -0.25          0
+Scan chains stitched by clock net, hold      Tree, ECO            -0.1           -180
+buffers from 4,596 to at most 2,300
+LVT and SLVT logic to RVT with slack         Tree                 -0.05 to -0.1  0
+Total                                                             -2.7 to -2.8   -370
+===========================================  ===================  =============  ============
+
+The area goal needs the scan chains as well as the tree. The power goal is
+within 0.1 mW of the expected savings, so each step is measured at
+sign-off's power on a trial layout before the next is added.
+
+14.4 Margins kept
+~~~~~~~~~~~~~~~~~
+
+Setup is repaired to 20 ps at SS at every stage, and hold to 10 ps at FF
+in the routed design's ECO, as in release 1.0. Before routing, hold is met
+to 10 ps at FF instead of 15 ps. The routed ECO repairs to its own 10 ps
+on extracted wires in any case, and the 5 ps more before routing bought
+hold buffers twice on the same ends.
+
+14.5 Vt plan and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the kit's TT Liberty an RVT cell draws less internal power than its LVT
+and SLVT twins, and the RVT registers draw less clock-pin power than LVT
+ones. The registers and the clock gates therefore keep RVT. After the
+tree's setup repair, logic whose worst setup slack at SS exceeds 150, 100,
+70 and then 50 ps moves to RVT, with timing updated between the steps and
+the setup repair run again. The SLVT share stays under the limit of the
+SLVT check, and leakage at TT is expected below 0.05 mW.
+
+14.6 Hold-buffer target
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has 4,596 hold buffers, 2,530 of them on scan inputs when
+counted by their load as in section 12.3. The target is at most 2,300 in
+all. The scan chains are stitched again behind the tree (section 14.8), so
+that most of their links join flops on one clock net.
+
+14.7 Clock tree bounds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in release 1.0 with BUFx12 and BUFx12f, and each
+buffer that drives registers alone is then sized from HB2xp67 up to
+BUFx12f, RVT before LVT at each size, to the slowest cell that keeps its
+registers within 12 ps of their arrival on the builder's cell. A slower
+edge at the register lowers its clock-pin energy as well. After routing,
+the ECO moves each such leaf one cell a round towards the mean register
+arrival until it lies within 12 ps. The bounds are those of section 4 at
+SS: insertion at most 300 ps and skew between flops joined by a path at
+most 40 ps, read by the clock report on the final layout.
+
+14.8 Scan chain order
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight chains keeps the flops of its band of the placement,
+1,634 or 1,635 of them, so its length, inversion and pins stay as in
+release 1.0, and it begins and ends at the west edge. Behind the tree the
+flops of a chain are grouped by their clock net, and the groups are binned
+by their mean arrival at SS, 3 ps a bin, latest first. Within a bin the
+chain runs east along one strip of groups and west along the next, and
+takes the flops of each group together. A link then joins flops of one
+clock net, which share their whole clock path, or steps to a group that
+arrives no later than 3 ps after the last. No lockup latch is used. The
+order is written to ``scan_chains.txt`` in the layout's route folder, which
+the scan-shift check and the views read.
+
+14.9 What stays unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, macro places, pins and their order, power grid, routing
+layers, placement density, SRAM clock taps, port buffers and both modes'
+constraints are release 1.0's. The frozen check of sign-off holds ports,
+pins, pin order and outline against release 1.0's routed DEF. Placement and
+the clock tree are new, because the tree's cells and the chains' order are
+what the recovery changes.

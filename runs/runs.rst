@@ -172,3 +172,12 @@ SS and FF. Each run has a short record beside this file.
      - not run
      - 9,759.4 um2 cell area (release 1.1)
      - r17_lp_breakdown.rst
+   * - r18 trial layouts of release 1.3 (tree, scan chains, Vt and leaf balance)
+     - trial builds to the final DEF, sign-off power checks on four of them
+     - +26.1 (flow, chosen trial G12)
+     - 0
+     - +12.7 (FF, flow, G12)
+     - 0 after global route and its repair (G12)
+     - 0
+     - 9,327.7 um2 cell area (G11)
+     - r18_lp_trials.rst
