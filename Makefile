@@ -166,6 +166,22 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+# Standard-cell power and area by group, from the instance power of a
+# sign-off run with a power check (POWER_RUN), with the registers' clock
+# pins split out. The split needs parasitics in SPEF: the run's own TT file
+# where it kept one, else POWER_SPEF.
+POWER_RUN  ?= build/signoff/feu_lp
+POWER_SPEF ?= $(POWER_RUN)/parasitics/TT.spef
+
+.PHONY: power-breakdown
+power-breakdown:
+	RUN=$(POWER_RUN) SPEF=$(POWER_SPEF) $(OPENROAD) -no_splash -no_init -threads 1 -exit \
+	    scripts/register_clock_power.tcl > $(POWER_RUN)/register_clock_power.log 2>&1 \
+	    || { tail -5 $(POWER_RUN)/register_clock_power.log; exit 1; }
+	python3 scripts/power_groups.py $(POWER_RUN) --registers $(POWER_RUN)/register_clock_power.tsv \
+	    > $(POWER_RUN)/power_breakdown.txt
+	cat $(POWER_RUN)/power_breakdown.txt
+
 # The rebuild, every own check, the whole sign-off and the views, each run
 # whatever failed before, with a summary against signoff/pending.
 include flow/signoff.mk

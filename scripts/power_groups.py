@@ -70,6 +70,8 @@ def cell_areas(lef_dir):
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("run", help="folder of a sign-off run with a power check")
 parser.add_argument("--lef-dir", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/lef"))
+parser.add_argument("--registers", help="table of register_clock_power.tcl, which splits the "
+                    "registers' internal power into clock pins and other pins")
 arguments = parser.parse_args()
 
 areas = cell_areas(arguments.lef_dir)
@@ -101,6 +103,17 @@ with open(os.path.join(arguments.run, "power", "instances.tsv")) as table:
 if not rows:
     sys.exit("the instance table is empty")
 
+split = None
+if arguments.registers:
+    with open(arguments.registers) as table:
+        rows_read = list(csv.DictReader(table, delimiter="\t"))
+    if len(rows_read) != 1:
+        sys.exit(f"{arguments.registers}: one row expected, {len(rows_read)} read")
+    split = {key: float(rows_read[0][key]) for key in ("internal_w", "clock_pins_w", "other_pins_w")}
+    if abs(split["internal_w"] - power["registers"][1]) > 0.01 * power["registers"][1]:
+        sys.exit(f"{arguments.registers}: register internal power {split['internal_w']:.6f} W differs "
+                 f"from the run's {power['registers'][1]:.6f} W by more than 1%")
+
 print(f"{'group':26s} {'cells':>7s} {'internal':>9s} {'switching':>9s} {'leakage':>8s} {'total mW':>9s} {'area um2':>9s}")
 logic_power = logic_area = 0.0
 for group, entry in sorted(power.items(), key=lambda item: -(item[1][1] + item[1][2] + item[1][3])):
@@ -111,6 +124,10 @@ for group, entry in sorted(power.items(), key=lambda item: -(item[1][1] + item[1
         logic_area += area
     print(f"{group:26s} {count:7d} {1e3 * internal:9.3f} {1e3 * switching:9.3f} {1e3 * leakage:8.3f} "
           f"{1e3 * total:9.3f} {area:9.1f}")
+    if group == "registers" and split:
+        share = internal / split["internal_w"]
+        for part, key in (("clock pins", "clock_pins_w"), ("other pins", "other_pins_w")):
+            print(f"  {part:24s} {'':7s} {1e3 * share * split[key]:9.3f}")
 print(f"{'standard cells':26s} {'':7s} {'':9s} {'':9s} {'':8s} {1e3 * logic_power:9.3f} {logic_area:9.1f}")
 for vt in ("R", "L", "SL"):
     print(f"leakage of {vt} cells: {1e3 * leakage_by_vt[vt]:.3f} mW")
