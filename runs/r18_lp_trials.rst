@@ -68,25 +68,25 @@ The sign-off power of G5 (leaf tolerance 5 ps) was 24.41 mW, 0.21 mW over
 the goal. The trials that followed are listed below with what each
 decided.
 
-========  ================================================  ==========  =======  =========  ========  ======================
-Trial     Change                                            Logic (mW)  Area     Hold bufs  Skew SS   Decision
-========  ================================================  ==========  =======  =========  ========  ======================
-G5        leaves slowest first, tolerance 5 ps, chains      24.41       9,289.8  2,073      38.2      base
+========  ================================================  ==========  =========  =========  ========  ======================
+Trial     Change                                            Logic (mW)  Area       Hold bufs  Skew SS   Decision
+========  ================================================  ==========  =========  =========  ========  ======================
+G5        leaves slowest first, tolerance 5 ps, chains      24.41       9,289.8    2,073      38.2      base
           by net, hold margin 10 ps before routing          sign-off
-G6        tree built from RVT buffers                       25.02       9,316.4  2,860      57.3      rejected (skew,
-                                                            estimate                                  insertion 319 ps)
-G7        leaves that drive gates sized too                 25.20       9,312.6  2,187      45.1      rejected (skew, no
-                                                            estimate                                  saving)
-G8        G5 and LVT/SLVT logic to RVT above 150 to 50 ps   24.35       9,308.4  2,141      40.5      kept (5,603 cells)
+G6        tree built from RVT buffers                       25.02       9,316.4    2,860      57.3      rejected (skew,
+                                                            estimate                                    insertion 319 ps)
+G7        leaves that drive gates sized too                 25.20       9,312.6    2,187      45.1      rejected (skew, no
+                                                            estimate                                    saving)
+G8        G5 and LVT/SLVT logic to RVT above 150 to 50 ps   24.35       9,308.4    2,141      40.5      kept (5,603 cells)
                                                             sign-off
-G8b       G8 and ECO leaf balance within 12 ps              not read    not read not read   37.6      kept
-G10       G8b and RVT cells first at each leaf size         24.31       9,308.5  2,166      37.6      kept
+G8b       G8 and ECO leaf balance within 12 ps              not read    not read   not read   37.6      kept
+G10       G8b and RVT cells first at each leaf size         24.31       9,308.5    2,166      37.6      kept
                                                             sign-off
-G11       G10 with leaf tolerance 12 ps                     23.86       9,327.7  2,337      36.6      kept
+G11       G10 with leaf tolerance 12 ps                     23.86       9,327.7    2,337      36.6      kept
                                                             sign-off
-G12       G11 with 3 ps arrival bins                        not read    not read 2,285      39.1      chosen
-G13       G12 with ECO window 8 ps                          not read    not read 2,439      42.9      rejected
-========  ================================================  ==========  =======  =========  ========  ======================
+G12       G11 with 3 ps arrival bins                        not read    not read   2,285      39.1      chosen
+G13       G12 with ECO window 8 ps                          not read    not read   2,439      42.9      rejected
+========  ================================================  ==========  =========  =========  ========  ======================
 
 Two trials on G10's layout read the register side. With every trunk leaf
 (BUFx6f) made a BUFx12f, the registers' internal power rose from 11.87 to
