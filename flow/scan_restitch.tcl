@@ -52,12 +52,12 @@ if {[dict size $placed_chains] != $scan_chain_count} {
 # their whole clock path, so the chain takes them one after the other, and
 # only the steps between nets carry skew. The nets of a chain are binned by
 # the mean arrival of their flops, latest bin first, no bin wider than
-# scan_arrival_bin_ps. Within a bin the chain runs east along one strip of
-# nets and west along the next, as at placement, so that it ends each bin at
-# the west edge.
-proc strip_order {points strips} {
+# scan_arrival_bin_ps. The chain crosses its band once a bin, east and west
+# in turn, and twice in the last bin where needed to end at the west edge.
+# With two crossings a bin the global route kept one M6 gcell edge a track
+# over capacity (r19).
+proc strip_order {points strips eastward} {
     set order {}
-    set eastward 1
     foreach strip [split_even [lsort -real -index 2 $points] $strips] {
         set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
         foreach point [lsort -real $direction -index 1 $strip] {
@@ -65,7 +65,7 @@ proc strip_order {points strips} {
         }
         set eastward [expr {!$eastward}]
     }
-    return $order
+    return [list $order $eastward]
 }
 
 set chains {}
@@ -95,16 +95,17 @@ dict for {chain flops} $placed_chains {
         dict lappend bins $bin [list $members [expr {$x / $count}] [expr {$y / $count}]]
     }
     set order {}
-    foreach bin [lsort -integer [dict keys $bins]] {
-        set points [dict get $bins $bin]
-        set flop_count 0
-        foreach point $points {
-            incr flop_count [llength [lindex $point 0]]
+    set eastward 1
+    set bin_list [lsort -integer [dict keys $bins]]
+    foreach bin $bin_list {
+        set strips 1
+        if {$bin == [lindex $bin_list end] && $eastward} {
+            set strips 2
         }
-        set strips [expr {2 * int(ceil($flop_count / (2.0 * $scan_strip_flops)))}]
-        foreach step [strip_order $points $strips] {
-            lassign $step members eastward
-            set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
+        lassign [strip_order [dict get $bins $bin] $strips $eastward] steps eastward
+        foreach step $steps {
+            lassign $step members direction
+            set direction [expr {$direction ? "-increasing" : "-decreasing"}]
             set members [lmap flop $members {list $flop {*}[flop_centre $flop]}]
             foreach member [lsort -integer $direction -index 1 $members] {
                 lappend order [lindex $member 0]
