@@ -23,9 +23,8 @@ LP_VIEW_LIMITS    := signoff/feu_lp.limits.toml
 LP_DOC_NAME       := lp
 
 # The chains are stitched again in the order of the clock tree, so the cts
-# stage writes the order that the checks read. Scripts that are not yet in
-# the checkout drop out of the stamps until they are added.
-LP_STAGE_SCRIPTS  := $(wildcard flow/clock_groups.tcl flow/scan_restitch.tcl flow/recover.tcl)
+# stage writes the order that the checks and the views read.
+LP_STAGE_SCRIPTS  := flow/clock_groups.tcl flow/scan_restitch.tcl flow/recover.tcl
 LP_CTS_OUTPUTS     = $(LP_ROUTE_DIR)/scan_chains.txt
 LP_SCAN_ORDER      = $(LP_ROUTE_DIR)/scan_chains.txt
 LP_EQUIV_DIR      := $(LP_DIR)/equiv-final

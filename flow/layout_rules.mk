@@ -173,6 +173,7 @@ views-$($(1)_RELEASE):
 	    VIEW_SYNTH_NETLIST=$(abspath $($(1)_SYN_DIR)/feu.v) VIEW_SDC_DIR=$($(1)_VIEW_SDC_DIR) \
 	    VIEW_LIMITS=$($(1)_VIEW_LIMITS) PNR_SDC=$($(1)_SDC)
 	python3 scripts/compare_pins.py --lef $($(1)_VIEWS_DIR)/feu.lef --reference $(ROUTE_DIR)/final.def
+	cp $($(1)_SCAN_ORDER) $($(1)_VIEWS_DIR)/feu_scan_chains.txt
 
 # The configuration's section of the integration notes includes these
 # tables and its picture, which are copied from its signed-off layout and
