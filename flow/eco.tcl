@@ -63,8 +63,9 @@ report_corners "branches balanced"
 # Small gated groups on sized leaves came out of routing up to 30 ps ahead of
 # the trunk's registers (r18). A leaf whose registers arrive ahead of the
 # mean register by more than the window takes the next slower cell of
-# clock_leaf_cells, and one that arrives behind it the next faster, a step a
-# round.
+# clock_leaf_cells, and one that arrives behind it, or whose registers see
+# an edge slower than clock_leaf_slew_ps, the next faster, a step a round.
+# A leaf grown for its edge is not made slower again.
 if {$eco_leaf_window_ps > 0} {
     set leaf_pins [dict create]
     set all_pins {}
@@ -86,6 +87,7 @@ if {$eco_leaf_window_ps > 0} {
             lappend all_pins {*}$pins
         }
     }
+    set slew_bound [dict create]
     for {set round 0} {$round < $eco_leaf_rounds} {incr round} {
         set arrivals [lmap pin $all_pins {get_property $pin arrival_max_rise}]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -93,8 +95,13 @@ if {$eco_leaf_window_ps > 0} {
         dict for {name pins} $leaf_pins {
             set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
             set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+            set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
             set step [lsearch -exact $clock_leaf_cells [[[$block findInst $name] getMaster] getName]]
-            if {$offset < -$eco_leaf_window_ps && $step > 0} {
+            if {$slew > $clock_leaf_slew_ps && $step < [llength $clock_leaf_cells] - 1} {
+                replace_cell $name [lindex $clock_leaf_cells [expr {$step + 1}]]
+                dict set slew_bound $name 1
+                incr resized
+            } elseif {$offset < -$eco_leaf_window_ps && $step > 0 && ![dict exists $slew_bound $name]} {
                 replace_cell $name [lindex $clock_leaf_cells [expr {$step - 1}]]
                 incr resized
             } elseif {$offset > $eco_leaf_window_ps && $step < [llength $clock_leaf_cells] - 1} {

@@ -94,7 +94,27 @@ dict for {chain flops} $placed_chains {
         set bin [expr {int(($latest - $arrival / $count) / $scan_arrival_bin_ps)}]
         dict lappend bins $bin [list $members [expr {$x / $count}] [expr {$y / $count}]]
     }
-    set order {}
+    # The two westernmost nets open and close the chain, beside its pins,
+    # whatever their arrival. Only their links to the bins carry skew.
+    set ends {}
+    foreach bin [dict keys $bins] {
+        foreach point [dict get $bins $bin] {
+            lappend ends [list $bin $point]
+        }
+    }
+    set ends [lrange [lsort -real -index {1 1} $ends] 0 1]
+    foreach end $ends {
+        lassign $end bin point
+        set rest [lsearch -all -inline -not -exact [dict get $bins $bin] $point]
+        if {[llength $rest]} {
+            dict set bins $bin $rest
+        } else {
+            dict unset bins $bin
+        }
+    }
+    lassign $ends head tail
+    set order [lsort -integer -increasing -index 1 [lmap flop [lindex $head 1 0] {list $flop {*}[flop_centre $flop]}]]
+    set order [lmap member $order {lindex $member 0}]
     set eastward 1
     set bin_list [lsort -integer [dict keys $bins]]
     foreach bin $bin_list {
@@ -111,6 +131,12 @@ dict for {chain flops} $placed_chains {
                 lappend order [lindex $member 0]
             }
         }
+    }
+    foreach member [lsort -integer -decreasing -index 1 [lmap flop [lindex $tail 1 0] {list $flop {*}[flop_centre $flop]}]] {
+        lappend order [lindex $member 0]
+    }
+    if {[llength $order] != [llength $flops]} {
+        error "chain $chain: [llength $order] flops ordered of [llength $flops]"
     }
     for {set index 1} {$index < [llength $order]} {incr index} {
         lappend rises [expr {[dict get $arrivals [[lindex $order $index] getName]] -
