@@ -388,3 +388,78 @@ G14  none      Clock-tree bounds. r12's late insertion was   None needed (G2 and
                logic share, against 4.7% of 850 ps at 1.0
                GHz.
 ===  ========  ============================================  ============================================  ==================================
+
+---------------------------------------------------------
+Release 1.3: power and area recovery of the 1.0 GHz grade
+---------------------------------------------------------
+
+Plan section 14 was reviewed on its trial layouts (r18) by working the
+cases below with static timing at SS and FF on the flow's extraction of
+trial G12, the Liberty tables and sign-off's power runs of release 1.1 and
+trial G11. Sign-off itself was not part of the review. Findings L1 to L9
+are faults or unmeasured claims, and rows L10 to L12 record cases that were
+worked and found correct.
+
+===  ========  ============================================  ============================================  ==================================
+ID   Severity  Failing case                                  Fix or reason for none                        Covered by
+===  ========  ============================================  ============================================  ==================================
+L1   medium    Clock leaves on HB1xp67 and HB2xp67 gave      The ECO's leaf balance grows a leaf whose     whole sign-off of feu_lp (clocks
+               register clock edges up to 115.4 ps at SS     registers see an edge over 80 ps at SS on     check at TT), run r19
+               on G12 (release 1.1: 46.4 ps), and 390        extracted wires and never makes it slower
+               registers over the 80 ps that the tree stage  again. The first whole sign-off of feu_lp
+               sized to, because the limit was held on       failed the clock slew at TT (66.7 ps against
+               placement estimates only. Slow edges also     60 ps on 39 pins) before this fix.
+               cost the decoder about 21 ps of setup.
+L2   medium    Chain links between clock nets carry skew.    Section 14.8 corrected: the bins hold the     check-scan-shift, hold at FF in
+               Of G12's 13,068 links, 1,483 step between     nets' mean arrivals only, and hold on the     both modes at sign-off, hold
+               nets, and 403 of them need 433 hold buffers.  steps between nets is met by the hold repair  buffers by load in the unit
+               Routed, the worst step is 18.8 ps at SS, not  at FF. The buffers on scan inputs fell from   figures (r19)
+               the 3 ps that section 14.8 claimed, since     2,532 to about 450.
+               only the nets' means are binned and the
+               derate on the unshared clock path is not
+               counted.
+L3   medium    In shift mode scan_en is held at 1, and the   Section 14.8 states that the scan-input       whole sign-off of feu_lp (hold in
+               timer then passes only the falling scan       hold of gated flops rests on the functional   func mode at FF covers every
+               clock edge through the clock gates, so the    mode's check at FF, which times every link,   link)
+               5,448 gated flops have no scan-input checks   the same wires and the same clock tree. The
+               in shift. This holds for every release.       shift-mode timing is otherwise unchanged.
+L4   medium    The ECO's leaf window of 12 ps lets leaf      Kept at 12 ps: a window of 8 ps (trial G13)   check-clock-report of feu_lp,
+               groups lie 24 ps apart, and G12's skew read   gave 42.9 ps of skew and 2,439 hold buffers.  whole sign-off (clocks)
+               39.1 ps against the bound of 40 ps. Six       The skew of the release layout is read by
+               leaves stayed outside the window after four   the clock report against the bound.
+               rounds.
+L5   medium    The cut of the hold margin before routing     Measured on the release settings: 15 ps gave  r19 trials H1 and H2
+               from 15 to 10 ps was not measured, and r15    2,365 hold buffers and 10 ps 2,322 (trials
+               had found the opposite on the 1.1 GHz grade.  H2 and H1), so 10 ps stays.
+L6   low       The chains began and ended up to 151 um       The two westernmost clock nets of each chain  check-scan-shift, check-layout-
+               east of the west edge, with head and tail     open and close it.                            floorplan (r19)
+               wires of 299 and 283 um, because each bin
+               was walked along its own nets only.
+L7   low       Section 14.3 gave 1.74 mW for the leaves      Section 14.3 corrected from the breakdown.    make power-breakdown on the
+               behind the gates (1.65 mW) and left out the                                                 release layout's sign-off run
+               upper tree, which grew from 115 to 166
+               buffers (+0.29 mW). The trunk leaves saved
+               1.26 mW, not 0.8 mW.
+L8   low       The claim that a slower edge lowers the       Section 14.7 corrected: the effect is below   none needed
+               registers' clock-pin energy is not borne out  1% (trial on G10 in r18).
+               by the SDFHx1 tables, which are flat within
+               3%.
+L9   low       The hold-buffer target of 2,300 is met by 15  The release layout's count is reported by     unit figures of feu_lp (r19)
+               buffers in G12 and missed by 37 in G11.       load, and a miss is listed as open.
+L10  none      Clock-gate enables after the rebuild. Worst   None needed.                                  whole sign-off of feu_lp at SS
+               ENA slack at SS is +33.2 ps (release 1.1:
+               +66.9 ps), with gate clocks from 154 to 236
+               ps.
+L11  none      Setup after Vt recovery and leaf sizing.      None needed (L1 removes the slow edges).      whole sign-off of feu_lp at SS
+               G12's WNS is +26.6 ps at SS. The decoder has
+               23 endpoints under 40 ps (release 1.1: 0),
+               u_csr_axi +46.9 ps, the ``ri_`` inputs +75.1
+               ps.
+L12  none      Activity. Sign-off annotates every pin from   None needed.                                  sign-off power of feu_lp
+               a zero-delay simulation of the layout's own
+               netlist, and buffers take the toggles of
+               their input net, so release 1.1 and 1.3 are
+               compared on one workload. Glitch power is
+               left out of both. RVT draws 6 to 9% less
+               internal power than LVT in all 167 TT pairs.
+===  ========  ============================================  ============================================  ==================================

@@ -1096,27 +1096,30 @@ and Vt mix of the logic.
 14.3 Sources and expected savings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The savings expected from the breakdown are listed below, each with the
-stage that takes it.
+The savings are listed below by source, each with the stage that takes it.
+The expected figures come from the breakdown, and the measured ones from
+sign-off's power run of trial G11 (r18) grouped in the same way.
 
-===========================================  ===================  =============  ============
-Source                                       Stage                Power (mW)     Area (um2)
-===========================================  ===================  =============  ============
-882 BUFx12f behind the gates (1.74 mW        Tree, leaf sizing    -1.5           -150
-internal) sized to the slowest cell that
-keeps their registers' arrival
-Trunk leaves BUFx12 (1.80 mW internal)       Tree, leaf sizing    -0.8           -40
-sized the same way
-Lighter load on the gates                    Tree                 -0.25          0
-Scan chains stitched by clock net, hold      Tree, ECO            -0.1           -180
-buffers from 4,596 to at most 2,300
-LVT and SLVT logic to RVT with slack         Tree                 -0.05 to -0.1  0
-Total                                                             -2.7 to -2.8   -370
-===========================================  ===================  =============  ============
+=====================================  ==============  ========  ========  ========
+Source                                 Stage           Expected  G11       Area
+                                                       (mW)      (mW)      (um2)
+=====================================  ==============  ========  ========  ========
+882 BUFx12f behind the gates (1.65 mW  Tree, leaves    -1.5      -1.45
+internal), sized down
+Trunk leaves, 284 BUFx12 among 333     Tree, leaves    -0.8      -1.26
+(1.88 mW internal), sized down
+Upper tree, 115 buffers, grown to 166  Tree            0         +0.29
+Lighter load on the gates              Tree            -0.25     -0.29
+Tree in all                                                                -204
+Hold buffers from 4,596 to about       Tree, ECO       -0.1      -0.05     -178
+2,300, chains stitched by clock net
+LVT and SLVT logic to RVT with slack   Tree            -0.1      -0.08     -75
+Registers                              Tree            0         -0.10
+Total                                                  -2.75     -2.99     -432
+=====================================  ==============  ========  ========  ========
 
-The area goal needs the scan chains as well as the tree. The power goal is
-within 0.1 mW of the expected savings, so each step is measured at
-sign-off's power on a trial layout before the next is added.
+The area goal needs the scan chains as well as the tree, and leaves 42 um2
+of margin in G11. The power goal leaves 0.34 mW.
 
 14.4 Margins kept
 ~~~~~~~~~~~~~~~~~
@@ -1124,8 +1127,9 @@ sign-off's power on a trial layout before the next is added.
 Setup is repaired to 20 ps at SS at every stage, and hold to 10 ps at FF
 in the routed design's ECO, as in release 1.0. Before routing, hold is met
 to 10 ps at FF instead of 15 ps. The routed ECO repairs to its own 10 ps
-on extracted wires in any case, and the 5 ps more before routing bought
-hold buffers twice on the same ends.
+on extracted wires in any case. On the release settings 15 ps before
+routing ended with 2,365 hold buffers and 10 ps with 2,322 (r19, trials H2
+and H1), so the 5 ps more bought buffers twice on the same ends.
 
 14.5 Vt plan and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1152,10 +1156,12 @@ that most of their links join flops on one clock net.
 The tree is built as in release 1.0 with BUFx12 and BUFx12f, and each
 buffer that drives registers alone is then sized from HB2xp67 up to
 BUFx12f, RVT before LVT at each size, to the slowest cell that keeps its
-registers within 12 ps of their arrival on the builder's cell. A slower
-edge at the register lowers its clock-pin energy as well. After routing,
-the ECO moves each such leaf one cell a round towards the mean register
-arrival until it lies within 12 ps. The bounds are those of section 4 at
+registers within 12 ps of their arrival on the builder's cell and their
+edges within 80 ps at SS. The registers' clock-pin energy changes by less
+than 1% with the edge. After routing, the ECO moves each such leaf one cell
+a round towards the mean register arrival until it lies within 12 ps, and
+grows any leaf whose registers see an edge over 80 ps on the extracted
+wires, so that sign-off's limit of 60 ps at TT holds. The bounds are those of section 4 at
 SS: insertion at most 300 ps and skew between flops joined by a path at
 most 40 ps, read by the clock report on the final layout.
 
@@ -1164,15 +1170,23 @@ most 40 ps, read by the clock report on the final layout.
 
 Each of the eight chains keeps the flops of its band of the placement,
 1,634 or 1,635 of them, so its length, inversion and pins stay as in
-release 1.0, and it begins and ends at the west edge. Behind the tree the
-flops of a chain are grouped by their clock net, and the groups are binned
-by their mean arrival at SS, 3 ps a bin, latest first. Within a bin the
-chain runs east along one strip of groups and west along the next, and
-takes the flops of each group together. A link then joins flops of one
-clock net, which share their whole clock path, or steps to a group that
-arrives no later than 3 ps after the last. No lockup latch is used. The
-order is written to ``scan_chains.txt`` in the layout's route folder, which
-the scan-shift check and the views read.
+release 1.0. Behind the tree the flops of a chain are grouped by their
+clock net. The two westernmost nets open and close the chain beside its
+pins. The others are binned by their mean arrival at SS, 3 ps a bin,
+latest first, and the chain crosses its band once a bin, east and west in
+turn, taking the flops of each net together. No lockup latch is used.
+
+Most links (11,585 of 13,068 in trial G12) then join flops of one clock
+net, which share their whole clock path, and meet hold at FF by their
+order. The links between nets see the skew of their unshared branches and
+the derates on them, and their hold at FF is met by the hold repair, which
+put about 450 buffers on scan inputs (release 1.1: 2,532). In shift mode
+``scan_en`` is held at 1, and the timer then passes only the falling edge
+of the scan clock through the clock gates. The scan-input hold of the
+gated flops therefore rests on the functional mode's check at FF, which
+times every link over the same wires and tree. The order is written to
+``scan_chains.txt`` in the layout's route folder, which the scan-shift
+check and the views read.
 
 14.9 What stays unchanged
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,10 +7,10 @@
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# The builder's BUFx12 and BUFx12f leaves drew 4.2 mW behind the gates and
-# 4.4 mW on the trunk in release 1.1. Each leaf gets the slowest cell that
-# keeps its registers within 12 ps of their arrival on the builder's cell.
-# The slower edges also lower the registers' own clock-pin power (r18).
+# The builder's BUFx12f leaves behind the gates drew 2.5 mW and its BUFx12
+# trunk leaves 4.4 mW in release 1.1. Each leaf gets the slowest cell that
+# keeps its registers within 12 ps of their arrival on the builder's cell
+# and their edges within 80 ps at SS.
 set clock_leaf_sizing       1
 set clock_leaf_tolerance_ps 12.0
 
