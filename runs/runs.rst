@@ -181,3 +181,12 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,327.7 um2 cell area (G11)
      - r18_lp_trials.rst
+   * - r19 layout and sign-off of feu_lp (release 1.3)
+     - make build of four configurations, own checks, two whole sign-offs of feu_lp with --record (the first failed its clock slew)
+     - +38.0
+     - 0
+     - +11.8 (FF)
+     - 0 after global route and its repair
+     - 0
+     - 9,355.6 um2 cell area
+     - r19_lp_layout.rst

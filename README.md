@@ -13,7 +13,8 @@ chains. Release 1.1 adds STATUS.SWEEP_EMPTY, which tells firmware that a
 sweep found no new vertex, as a functional ECO on the routed layout of
 release 1.0. Release 1.2 is a speed grade of 1.1 GHz of release 1.1, laid
 out afresh on the same outline and pins, so that a tile can take either
-grade.
+grade. Release 1.3, in preparation, lays out release 1.1's function afresh
+at 1.0 GHz with the standard cells' power and area recovered (`feu_lp`).
 
 <img src="doc/images/routed.png" alt="Routed layout of feu" width="300">
 
@@ -22,7 +23,8 @@ stand in columns at the north, the two segment buffers at the south west,
 and the bank buses run in the channels between the columns. The picture is
 made by `make doc-images`. The grade of release 1.2 is in
 `doc/images/routed_1100.png`, made by `make doc-images-1.2`: the same
-macros and pins, with its logic spread further into the south-east.
+macros and pins, with its logic spread further into the south-east. The
+layout of release 1.3 is in `doc/images/routed_lp.png`.
 
 ## 1 Release
 
@@ -103,6 +105,32 @@ judged again.
 | Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | 100.0% lines, 99.8% branches | 100.0% lines, 99.8% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 caught, and 11 of 11 of the ECO's own | 30 of 30 and 20 of 20 caught |
 | Power, workload activity | no bound | 136 mW (109 mW in the SRAMs) | 136 mW (109 mW in the SRAMs) | 149.5 mW (119.8 mW in the SRAMs) |
+
+### 2.1 Release 1.3 (not yet released)
+
+The power-recovered layout `feu_lp` is judged by its own limits
+(`signoff/feu_lp.limits.toml`), which are release 1.0's with two goals
+added. Its figures come from the whole sign-off with `--record` of r19 on
+a build of the files of commit 0b384cd (final DEF 6234eccf), which ended
+in `SIGNOFF PASS feu_lp: 29 passed`, against release 1.1's of r12.
+
+| Item | Goal | Release 1.1 (r12) | Release 1.3 (r19) |
+|---|---|---|---|
+| Standard-cell power, workload activity (`power_mw - macro_power_mw`) | 24.2 mW or less | 26.85 mW | 23.89 mW (-11.0%) |
+| Standard-cell area | 9,370 um2 or less | 9,759.4 um2 | 9,355.6 um2 (-4.1%) |
+| Clock-tree buffers | | 1,349, 344.6 um2, 9.35 mW | 1,428, 141.1 um2, 6.87 mW |
+| Hold buffers | 2,300 or fewer (plan) | 4,596 | 2,317 (open, section 3) |
+| Setup at SS, func | 0 ps or more | +47.7 ps | +38.0 ps, TNS 0 |
+| Hold at SS and FF, func | 0 ps or more | +35.3 and +13.4 ps | +30.7 and +11.8 ps |
+| Scan shift, setup SS and hold FF | | +4.38 ns and +13.3 ps | +4.41 ns and +11.8 ps |
+| Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | 275 ps, 33.9 and -35.1 ps | 268 ps, 37.5 and -36.4 ps |
+| SLVT share | 28% or less | 4.2% | 1.7% |
+| Static IR drop | 3% or less | 2.08% | 2.08% |
+| Frozen against release 1.0 | ports, pins, pin order, outline | n/a | frozen check passes |
+
+Every own check passes on its layout (`make lp-checks`), and its routed
+netlist is equivalent to the patched RTL (`make lp-equiv`). The breakdown
+by group is in `runs/r19_lp_layout.rst` and the plan in section 14.
 
 The flow's figures against sign-off, the overflow and clock-skew work and
 the worst paths of release 1.0 are in `runs/r10_closure.rst`, those of
@@ -199,11 +227,23 @@ Open:
   one placement draw each; the skew of the trials spread from 36 to 58 ps
   with small changes of the placement (r15).
 
-- Release 1.3 (power and area recovery of the 1.0 GHz grade) has begun:
-  its locked limits and sign-off configuration (`signoff/feu_lp.toml`) are
-  in place, and release 1.1's standard-cell power and area are broken down
-  by group (runs/r17_lp_breakdown.rst). No layout of it has been built or
-  signed off, and its make rules are not written yet.
+- Release 1.3 (`feu_lp`, power and area recovery of the 1.0 GHz grade)
+  is laid out and signed off in a working build of the files of commit
+  0b384cd (run r19, section 2.1), but not yet released: `make -j3 signoff` on a
+  clean clone for all four configurations and `signoff run
+  signoff/feu_lp.toml --release` have not been run, and no release notes
+  are written for it. Its views (`make views-1.3`) were started on r19's
+  sign-off run and had not finished when this status was written.
+- Release 1.3: the plan's target of at most 2,300 hold buffers is missed
+  by 17 (2,317, of them 1,864 functional, SRAM or both, and 453 on scan
+  inputs). Trials with 2 ps arrival bins and with 8 or 15 ps of hold
+  margin before routing ended with 2,321 to 2,365 (r19). The target was
+  met (2,283) before the clock-edge guard of the ECO and the chain ends at
+  the west edge were added.
+- Release 1.3: the chains' steps between clock nets meet hold at FF by
+  hold buffers, not by their order (design review, row L2), and in shift
+  mode the gated flops' scan inputs are timed only through the functional
+  mode's check (row L3, every release).
 
 ## 4 RTL freeze
 
@@ -238,21 +278,29 @@ placement with the floorplan check, the equivalence check of the placed
 netlist, `signoff run --early` on the placed DEF, and the SLVT, scan-shift
 and four-state checks. For release 1.2 it adds `signoff run
 signoff/feu_1100.toml --only lock,design,bench` and the grade's flow
-through placement with its `--early` run. It took 28 minutes on a clean
+through placement with its `--early` run, and for release 1.3 `signoff
+run signoff/feu_lp.toml --only lock,design`; feu_lp's placement and
+`--early` run stay in `make signoff`. On a clean clone of commit 76c691a
+with an empty HOME it passed in 11 minutes 28 seconds, beside a whole
+sign-off. It took 28 minutes on a clean
 clone of the release 1.2 commit, in a run beside two whole sign-offs (12
 minutes for release 1.1 alone). Other targets:
 
 | Target | Result |
 |---|---|
-| `make all` | Synthesis, layout to the GDS, both equivalence checks, then the ECO of release 1.1 |
+| `make all` | Synthesis, layout to the GDS and equivalence checks of the four configurations (release 1.0, the ECO of release 1.1, the grade and feu_lp); `CONFIGS` takes a subset |
 | `make eco` | The patched copy, its synthesis and the ECO on release 1.0's routed database, to the GDS in `build/eco/route` |
 | `make checks` | The project's own checks on release 1.0's layout |
 | `make eco-checks` | The same checks on the ECO's layout, chain order and patched sources |
 | `make check-eco-mutants` | The patched bench against each mutant of the new logic |
 | `make grade` | The 1.1 GHz grade of release 1.2, from its synthesis to the GDS in `build/feu_1100/route`; `grade-place`, `grade-cts`, `grade-groute` and `grade-route` stop at a stage |
 | `make grade-checks` | The own checks on the grade's layout, chain order and sources, with the grade's clock and density bounds |
-| `make signoff` | `make all`, every own check of the three configurations, the whole sign-offs of `signoff/feu.toml`, `signoff/feu_eco.toml` and `signoff/feu_1100.toml` side by side, and the views, each run whatever failed before, with a summary; fails on any miss that `signoff/pending` does not list. Safe under `-j` |
+| `make signoff` | `make all`, every own check of the four configurations, the whole sign-offs of `signoff/feu.toml`, `signoff/feu_eco.toml`, `signoff/feu_1100.toml` and `signoff/feu_lp.toml` in memory slots, and the views, each run whatever failed before, with a summary; fails on any miss that `signoff/pending` does not list. `CONFIGS="feu feu_lp"` takes a subset. Safe under `-j` |
 | `make views-1.2` | The grade's views in `build/views-1.2`, with its pins held to release 1.0's |
+| `make lp` | The power-recovered layout of release 1.3, from its synthesis to the GDS in `build/feu_lp/route`; `lp-place`, `lp-cts`, `lp-groute` and `lp-route` stop at a stage, and `lp-equiv` checks its routed netlist against the patched RTL |
+| `make lp-checks` | The own checks on feu_lp's layout, with its own chain order |
+| `make views-1.3` | feu_lp's views in `build/views-1.3`, with its pins held to release 1.0's and its chain order |
+| `make power-breakdown POWER_RUN=DIR` | Standard-cell power and area by group from a sign-off run's instance power, with the registers' clock pins split out |
 | `make views` | LEF, Liberty (SS, TT, FF), netlist, SPEF, GDS, SDC of both modes with stand-alone constraints, pin map and bus plan of release 1.1 in `build/views`, from a whole sign-off run of the ECO's layout; `make views-1.0` writes release 1.0's |
 | `make check-negative` | Each own check on a bad input, where it must fail |
 | `make doc-images` | The pictures in `doc/images` |
