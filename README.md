@@ -171,6 +171,16 @@ Closed:
   passes on its layout but the clock report (`make grade-checks`). The
   bank queues' placement, the placement density and the hold margins are
   decided with figures (plan, section 13.9, run r15).
+- Release 1.3: release 1.1's standard-cell power and area broken down by
+  group, with the registers' clock pins split out (`make
+  power-breakdown`, r17 and r19), the recovery planned (plan, section 14)
+  and reviewed (design review, rows L1 to L12), and `feu_lp` laid out with
+  sized clock leaves, chains restitched by clock net, Vt recovery and a
+  leaf balance in the ECO, all steps off for releases 1.0 to 1.2, whose
+  final DEFs still rebuild byte for byte. Its whole sign-off passes with
+  `--record` and both recovery goals, and every own check passes on its
+  layout. The configurations' stage rules are one template
+  (`flow/layout_rules.mk`) that the grade and feu_lp instantiate.
 - `make -j3 signoff` works from a clean clone: each file that a stage
   writes and a later one reads is that stage's declared output, and the
   sign-offs take at most as many memory slots at once as the machine holds.
@@ -232,7 +242,8 @@ Open:
   0b384cd (run r19, section 2.1), but not yet released: `make -j3 signoff` on a
   clean clone for all four configurations and `signoff run
   signoff/feu_lp.toml --release` have not been run, and no release notes
-  are written for it. Its views (`make views-1.3`) were started on r19's
+  are written for it. The clean clone's time of `make -j3 signoff` for
+  the four configurations is therefore not known. Its views (`make views-1.3`) were started on r19's
   sign-off run and had not finished when this status was written.
 - Release 1.3: the plan's target of at most 2,300 hold buffers is missed
   by 17 (2,317, of them 1,864 functional, SRAM or both, and 453 on scan
