@@ -122,7 +122,10 @@ Scan buffers                539     0.000    57.8      540     0.000    58.1
 Standard cells                      26.850   9,759.4           23.892   9,355.6
 ==========================  ======  =======  ========  ======  =======  ========
 
-The clock tree gave 2.48 mW and 203.5 um2, the gates' lighter load 0.29 mW,
+``make power-breakdown`` split the registers' internal power into 11.10 mW
+on the clock pins and 0.76 mW on the other pins (release 1.1: 11.20 and
+0.77 mW), with the run's TT parasitics. The clock tree gave 2.48 mW and
+203.5 um2, the gates' lighter load 0.29 mW,
 the hold buffers 178.8 um2. Leakage at TT fell from 0.050 to 0.025 mW
 (RVT 0.008, LVT 0.004, SLVT 0.013 mW). The logic power is 11.0% below
 release 1.1 and the cell area 4.1%.
@@ -147,12 +150,16 @@ SLVT and LVT share of cells        4.2% and 8.2%         1.7% and 6.5%
 Static IR drop                     2.08%                 2.08%
 =================================  ====================  ====================
 
+A clean clone of commit 8514286 rebuilt feu_lp with ``make lp`` to the same
+final DEF (6234eccf).
+
 6 Not done
 ==========
 
 The clean-clone ``make -j3 signoff`` of the four configurations and the
 ``--release`` run of feu_lp were not run, so release 1.3 is not released.
 The hold-buffer target of 2,300 is missed by 17. The register clock-pin
-split of release 1.3 (``make power-breakdown``) used the run's TT SPEF,
-copied before the run ended. The views (`make views-1.3`) had not
+split of release 1.3 used a copy of the run's TT SPEF, identical to the one
+that the finished run kept. Release 1.1's split (r17's run keeps no TT
+file) used the flow's own extraction of its final layout. The views (`make views-1.3`) had not
 finished when this record was written.
