@@ -161,5 +161,6 @@ The clean-clone ``make -j3 signoff`` of the four configurations and the
 The hold-buffer target of 2,300 is missed by 17. The register clock-pin
 split of release 1.3 used a copy of the run's TT SPEF, identical to the one
 that the finished run kept. Release 1.1's split (r17's run keeps no TT
-file) used the flow's own extraction of its final layout. The views (`make views-1.3`) had not
-finished when this record was written.
+file) used the flow's own extraction of its final layout. The views (``make views-1.3``) were
+started on this run and stopped unfinished, after the stand-alone
+constraints of func mode at three corners and shift mode at SS.

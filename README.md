@@ -244,7 +244,9 @@ Open:
   signoff/feu_lp.toml --release` have not been run, and no release notes
   are written for it. The clean clone's time of `make -j3 signoff` for
   the four configurations is therefore not known. Its views (`make views-1.3`) were started on r19's
-  sign-off run and had not finished when this status was written.
+  sign-off run and stopped unfinished, after the stand-alone constraints
+  of func mode at three corners and shift mode at SS, so the views and
+  their doc tables (`make doc-views-1.3`) are still to be made.
 - Release 1.3: the plan's target of at most 2,300 hold buffers is missed
   by 17 (2,317, of them 1,864 functional, SRAM or both, and 453 on scan
   inputs). Trials with 2 ps arrival bins and with 8 or 15 ps of hold
