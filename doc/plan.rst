@@ -1148,7 +1148,8 @@ SLVT check, and leakage at TT is expected below 0.05 mW.
 Release 1.1 has 4,596 hold buffers, 2,530 of them on scan inputs when
 counted by their load as in section 12.3. The target is at most 2,300 in
 all. The scan chains are stitched again behind the tree (section 14.8), so
-that most of their links join flops on one clock net.
+that most of their links join flops on one clock net. The unit-figures
+check of feu_lp fails above the target.
 
 14.7 Clock tree bounds
 ~~~~~~~~~~~~~~~~~~~~~~

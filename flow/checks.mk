@@ -194,16 +194,18 @@ UNIT_FIGURES_DIR    ?= build/measure
 
 # Global placement spreads cells to at most 55% of a bin (place_density), so
 # a channel above that was filled after placement, by repair or hold buffers.
-# The SRAM hold buffers are held to the 7,300 that the outline allows.
+# The SRAM hold buffers are held to the 7,300 that the outline allows, and
+# all hold buffers to the plan's target where a configuration has one.
 CHANNEL_DENSITY_PCT := 55
 SRAM_HOLD_LIMIT     := 7300
+HOLD_BUFFER_TARGET  ?=
 
 .PHONY: check-unit-figures
 check-unit-figures:
 	$(call run_check,unit_figures,$(UNIT_FIGURES_DIR)/unit_figures.log,\
 	    python3 scripts/unit_figures.py --def $(CHECK_LAYOUT).def --lef $(CHECK_LEFS) --plan doc/plan.rst \
 	    --channel-limit $(CHANNEL_DENSITY_PCT) --sram-hold-limit $(SRAM_HOLD_LIMIT) \
-	    --output $(UNIT_FIGURES_DIR),^unit_figures: PASS,^unit_figures: PASS)
+	    $(if $(HOLD_BUFFER_TARGET),--hold-target $(HOLD_BUFFER_TARGET)) --output $(UNIT_FIGURES_DIR),^unit_figures: PASS,^unit_figures: PASS)
 	@cat $(UNIT_FIGURES_DIR)/unit_figures.txt
 
 # -----------------------------------------------------------------------------

@@ -17,6 +17,9 @@ LP_CLOCK_INSERTION_PS := 300
 LP_CLOCK_SKEW_PS      := 40
 LP_CHANNEL_PCT        := 55
 
+# Plan, section 14: at most 2,300 hold buffers in all, counted by load.
+LP_HOLD_TARGET        := 2300
+
 LP_RELEASE        := 1.3
 LP_VIEW_SDC_DIR   := constraints
 LP_VIEW_LIMITS    := signoff/feu_lp.limits.toml

@@ -149,7 +149,8 @@ $(1)_CHECK_SETTINGS  = CHECK_DIR=$($(1)_CHECK_DIR) PNR_DIR=$($(1)_PNR_DIR) CHECK
                        SCAN_ORDER=$($(1)_SCAN_ORDER) CHECK_DESIGN=$($(1)_DESIGN) \
                        UNIT_FIGURES_DIR=$($(1)_MEASURE_DIR) PNR_NETLIST=$($(1)_SYN_DIR)/feu.v \
                        PNR_SDC=$($(1)_SDC) CLOCK_INSERTION_PS=$($(1)_CLOCK_INSERTION_PS) \
-                       CLOCK_SKEW_PS=$($(1)_CLOCK_SKEW_PS) CHANNEL_DENSITY_PCT=$($(1)_CHANNEL_PCT)
+                       CLOCK_SKEW_PS=$($(1)_CLOCK_SKEW_PS) CHANNEL_DENSITY_PCT=$($(1)_CHANNEL_PCT) \
+                       HOLD_BUFFER_TARGET=$($(1)_HOLD_TARGET)
 
 .PHONY: $(2)-checks
 $(2)-checks:

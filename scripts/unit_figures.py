@@ -337,6 +337,7 @@ parser.add_argument("--lef", nargs="+", required=True, help="technology, cell an
 parser.add_argument("--plan", required=True, help="plan with the unit table")
 parser.add_argument("--channel-limit", type=float, required=True, help="highest channel density, percent")
 parser.add_argument("--sram-hold-limit", type=int, required=True, help="most hold buffers on SRAM inputs")
+parser.add_argument("--hold-target", type=int, help="most hold buffers in all, where the plan sets a target")
 parser.add_argument("--output", required=True, help="folder for the report and tables")
 arguments = parser.parse_args()
 
@@ -494,6 +495,8 @@ for net, pins in sinks.items():
     sram_pins += sum(1 for load, _ in pins if groups.get(load) == "SRAM macros")
 if sram_hold > arguments.sram_hold_limit:
     failures.append(f"{sram_hold} hold buffers on SRAM inputs, over {arguments.sram_hold_limit}")
+if arguments.hold_target is not None and len(hold_buffers) > arguments.hold_target:
+    failures.append(f"{len(hold_buffers)} hold buffers in all, over the plan's target of {arguments.hold_target}")
 
 # -----------------------------------------------------------------------------
 # Report
@@ -584,4 +587,5 @@ if failures:
 densest = max(channel_rows, key=lambda row: row[-1])
 print(f"unit_figures: PASS {len(standard)} placed standard cells in {len(plan_units)} units and "
       f"{len(group_cells)} groups, channel {densest[0]} densest at {densest[-1]:.1f}% (limit "
-      f"{arguments.channel_limit:g}%), {sram_hold} hold buffers on SRAM inputs (limit {arguments.sram_hold_limit})")
+      f"{arguments.channel_limit:g}%), {sram_hold} hold buffers on SRAM inputs (limit {arguments.sram_hold_limit})"
+      + (f", {len(hold_buffers)} in all (target {arguments.hold_target})" if arguments.hold_target is not None else ""))
