@@ -245,8 +245,9 @@ ci-grade: grade-early
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/grade -j 6
 
 # Release 1.3: the power-recovered layout's configuration and its design,
-# which names the patched copy.
-ci-lp: eco-source
+# which names the patched copy, and its flow through placement with the
+# early sign-off of the placed design.
+ci-lp: eco-source lp-early
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design --out $(CI_DIR)/lp -j 6
 
 ci: ci-model ci-docs ci-function ci-eco ci-grade ci-lp place check-floorplan equiv early check-slvt check-scan-shift check-xprop
