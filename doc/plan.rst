@@ -1151,6 +1151,16 @@ all. The scan chains are stitched again behind the tree (section 14.8), so
 that most of their links join flops on one clock net. The unit-figures
 check of feu_lp fails above the target.
 
+The hold repair pads an end by whole cells. With the buffers that the
+other repairs use it took BUFx2 (about 14 ps at FF for 0.073 um2) and
+BUFx4, and in r19's layout 733 of its 2,317 hold buffers drove another.
+The kit's RVT delay cells HB1xp67 to HB4xp67 give about 18 to 42 ps at FF
+for 0.058 to 0.102 um2, so feu_lp's hold repair may take them
+(``hold_cells`` in ``flow/feu_lp/route_settings.tcl``), and only the hold
+repair: the flow's list of cells not to use (``flow/settings.tcl``) keeps
+the xp67 cells out of every other repair. feu_lp's clock leaves have used
+HB1xp67 and HB2xp67 since r19, routed and passed by sign-off's DRC.
+
 14.7 Clock tree bounds
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -338,7 +338,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {[llength $vt_recover_slack_ps]} {
     source [file join [file dirname [info script]] recover.tcl]
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

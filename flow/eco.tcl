@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+repair_hold $eco_hold_margin
 
 # Cells that kept their master and place are locked while the new and resized
 # ones are legalized, so that only those move.

@@ -32,7 +32,7 @@ report_corners "global route"
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -84,6 +84,10 @@ set scan_arrival_bin_ps    6.0
 set setup_margin       20
 set hold_margin        15
 set max_utilization    75
+# Cells that the hold repair may insert besides the buffers that the other
+# repairs use; they are usable only during the hold repair. Empty leaves the
+# choice to the repair among those buffers.
+set hold_cells         {}
 # Setup slack thresholds (ps), in turn, above which LVT and SLVT logic moves
 # to RVT after the tree's setup repair. Empty leaves it off.
 set vt_recover_slack_ps {}
@@ -192,6 +196,18 @@ proc report_corners {stage} {
         [expr {1e12 * [sta::total_negative_slack_scene_cmd $ff min]}] \
         [expr {1e12 * [sta::worst_slack_scene $ss min]}] \
         [expr {1e12 * [sta::worst_slack_scene $ff max]}]]
+}
+
+# Hold repair to a margin (ps) at FF, with the hold cells usable during it.
+proc repair_hold {margin} {
+    global hold_cells max_utilization
+    if {[llength $hold_cells]} {
+        unset_dont_use $hold_cells
+    }
+    repair_timing -hold -hold_margin $margin -max_utilization $max_utilization
+    if {[llength $hold_cells]} {
+        set_dont_use $hold_cells
+    }
 }
 
 # Violations left in a report of the detailed router.

@@ -50,3 +50,14 @@ set vt_recover_slack_ps     {150 100 70 50}
 
 # Sized leaves are brought within 12 ps of the mean register once routed.
 set eco_leaf_window_ps      12
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+
+# In r19's layout the hold repair padded with BUFx2 and BUFx4 (1,596 and 721
+# of 2,317), and 733 of them drove another hold buffer, since a BUFx2 gives
+# some 14 ps at FF. The kit's RVT delay cells give 18 to 42 ps on the same or
+# less area (HB1xp67 18 ps on 0.058 um2 against BUFx2's 14 ps on 0.073 um2,
+# at FF, 10 ps slew and 1.44 fF), so the hold repair takes them, and only it.
+set hold_cells              {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
