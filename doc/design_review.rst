@@ -444,10 +444,12 @@ L8   low       The claim that a slower edge lowers the       Section 14.7 correc
                registers' clock-pin energy is not borne out  1% (trial on G10 in r18).
                by the SDFHx1 tables, which are flat within
                3%.
-L9   low       The hold-buffer target of 2,300 is met by 15  The release layout's count is reported by     unit figures of feu_lp (r19)
-               buffers in G12 and missed by 37 in G11.       load, the unit-figures check of feu_lp
+L9   low       The hold-buffer target of 2,300 is met by 15  The release layout's count is reported by     unit figures of feu_lp (r19,
+               buffers in G12 and missed by 37 in G11.       load, the unit-figures check of feu_lp        r20)
                                                              fails above the target, and a miss is a
-                                                             row of the pending list.
+                                                             row of the pending list. r19 missed it by
+                                                             17; the hold repair's delay cells (plan,
+                                                             section 14.6) gave 1,914 in r20.
 L10  none      Clock-gate enables after the rebuild. Worst   None needed.                                  whole sign-off of feu_lp at SS
                ENA slack at SS is +33.2 ps (release 1.1:
                +66.9 ps), with gate clocks from 154 to 236

@@ -47,16 +47,16 @@ feu_eco,wire_length_um,534058
 feu_lp,bench_remote_latency_cycles,4
 feu_lp,bench_sweep_latency_cycles,4
 feu_lp,bench_updates_per_cycle,3.08
-feu_lp,cell_area_um2,9355.62
+feu_lp,cell_area_um2,9258.85
 feu_lp,core_area_um2,43401.3
 feu_lp,die_area_um2,45299.2
 feu_lp,excepted_endpoints,0
 feu_lp,exceptions,2
-feu_lp,hold_slack_ns,0.011836
-feu_lp,logic_power_mw,23.8924
+feu_lp,hold_slack_ns,0.012445
+feu_lp,logic_power_mw,23.6832
 feu_lp,period_ns,1
-feu_lp,power_mw,133.02
-feu_lp,setup_slack_ns,0.038014
+feu_lp,power_mw,132.812
+feu_lp,setup_slack_ns,0.048706
 feu_lp,synth_cells,48657
 feu_lp,timed_endpoints,57602
-feu_lp,wire_length_um,543534
+feu_lp,wire_length_um,542652
