@@ -190,3 +190,12 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,355.6 um2 cell area
      - r19_lp_layout.rst
+   * - r20 feu_lp, hold repair with delay cells
+     - whole sign-off with --record, own checks, equivalence
+     - +48.7
+     - 0
+     - +12.4 (FF)
+     - 0 after global route and its repair
+     - 0
+     - 9,258.9 um2 cell area
+     - r20_lp_hold_cells.rst
