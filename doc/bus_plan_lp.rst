@@ -11,22 +11,22 @@ slack from launch to station, both at SS.
 ========  ====  ====================  ============  ===========  ==========  =========  ============  =========  ==========
 Bus       Bits  Station               Station (um)  Launch (um)  Apart (um)  Repeaters  Hold buffers  Skew (ps)  Slack (ps)
 ========  ====  ====================  ============  ===========  ==========  =========  ============  =========  ==========
-Bank 0    72    Channel A, row 1      36, 212       34, 198      16.0        0          5             7.2        697.1
-Bank 1    72    Channel A, row 2      38, 155       38, 139      19.2        0          11            9.7        649.3
-Bank 2    72    Channel A, row 3      62, 137       66, 136      5.4         1          54            11.3       731.7
-Bank 3    72    Channel B, row 1      94, 207       91, 198      12.0        0          45            11.1       698.2
-Bank 4    72    Channel B, row 2      100, 162      99, 143      20.2        2          59            10.7       638.7
-Bank 5    72    Channel C, row 1      155, 209      152, 199     12.8        0          33            7.7        712.1
-Bank 6    72    Channel C, row 2      153, 155      147, 148     13.6        0          78            11.6       682.0
-Bank 7    72    Channel C, row 3      154, 127      150, 117     14.2        0          12            6.2        677.5
-Return 0  64    Centre, after the OR  98, 116       23, 207      167.1       2          0             -1.7       335.2
-Return 1  64    Centre, after the OR  98, 116       23, 180      139.9       0          0             3.5        323.3
-Return 2  64    Centre, after the OR  98, 116       24, 159      117.7       7          0             3.2        290.4
-Return 3  64    Centre, after the OR  98, 116       49, 204      136.9       30         0             1.1        231.6
-Return 4  64    Centre, after the OR  98, 116       98, 174      61.7        3          0             2.8        492.9
-Return 5  64    Centre, after the OR  98, 116       115, 197     98.2        25         0             4.0        509.9
-Return 6  64    Centre, after the OR  98, 116       114, 172     72.3        5          0             3.0        457.4
-Return 7  64    Centre, after the OR  98, 116       119, 161     69.1        18         0             4.9        514.8
+Bank 0    72    Channel A, row 1      36, 212       34, 198      16.0        0          5             7.1        712.7
+Bank 1    72    Channel A, row 2      38, 155       38, 139      19.2        0          12            8.0        647.2
+Bank 2    72    Channel A, row 3      62, 137       66, 136      5.4         1          65            11.1       723.7
+Bank 3    72    Channel B, row 1      94, 207       91, 198      12.0        0          49            10.3       694.0
+Bank 4    72    Channel B, row 2      100, 162      99, 143      20.2        2          68            9.4        606.0
+Bank 5    72    Channel C, row 1      155, 209      152, 199     12.8        0          35            7.7        713.1
+Bank 6    72    Channel C, row 2      153, 155      147, 148     13.6        0          90            10.1       663.1
+Bank 7    72    Channel C, row 3      154, 127      150, 117     14.2        0          12            6.1        664.4
+Return 0  64    Centre, after the OR  98, 116       23, 207      167.1       2          0             -1.5       340.8
+Return 1  64    Centre, after the OR  98, 116       23, 180      139.9       0          0             4.1        288.8
+Return 2  64    Centre, after the OR  98, 116       24, 159      117.7       7          0             4.0        272.8
+Return 3  64    Centre, after the OR  98, 116       49, 204      136.9       30         0             2.2        269.1
+Return 4  64    Centre, after the OR  98, 116       98, 174      61.7        3          0             4.8        489.4
+Return 5  64    Centre, after the OR  98, 116       115, 197     98.2        25         0             6.4        478.0
+Return 6  64    Centre, after the OR  98, 116       114, 172     72.3        5          0             5.0        486.0
+Return 7  64    Centre, after the OR  98, 116       119, 161     69.1        18         0             4.8        515.2
 ========  ====  ====================  ============  ===========  ==========  =========  ============  =========  ==========
 
 The routed wire of each bus is given below by layer, in um. The return rows
@@ -36,20 +36,20 @@ and 0 hold buffers are left out of the rows above.
 ========  =====  ===  ====  ====  ====  ====  ====
 Bus       Wire   M2   M3    M4    M5    M6    M7
 ========  =====  ===  ====  ====  ====  ====  ====
-Bank 0    1462   92   485   138   649   10    87
-Bank 1    1706   102  498   147   647   132   179
-Bank 2    875    157  281   184   162   91    0
-Bank 3    1145   148  415   161   422   0     0
-Bank 4    1792   109  613   157   636   37    240
-Bank 5    1169   138  404   138   455   6     28
-Bank 6    1328   175  437   252   333   97    34
-Bank 7    1223   167  458   205   340   53    0
-Return 0  11509  398  1260  1525  3153  3305  1869
-Return 1  10604  412  1035  1515  2622  3305  1715
-Return 2  11721  389  1259  1505  3005  3314  2249
-Return 3  12890  481  1034  2129  3060  4283  1904
-Return 4  4486   131  719   197   1873  159   1407
-Return 5  6630   126  1017  233   2349  968   1937
-Return 6  4939   173  649   399   1749  545   1423
-Return 7  5719   234  715   553   2135  674   1409
+Bank 0    1460   87   461   135   729   18    30
+Bank 1    1709   98   483   147   710   139   130
+Bank 2    876    145  306   183   139   103   0
+Bank 3    1146   139  390   168   428   0     22
+Bank 4    1790   106  572   153   600   41    317
+Bank 5    1165   142  385   126   443   9     59
+Bank 6    1321   168  437   251   352   101   13
+Bank 7    1227   167  440   198   324   63    36
+Return 0  11513  412  1226  1556  3169  3254  1895
+Return 1  10605  430  1032  1538  2708  3257  1640
+Return 2  11724  404  1225  1542  3171  3254  2128
+Return 3  12886  522  1059  2144  3100  4215  1844
+Return 4  4479   134  680   192   1964  153   1355
+Return 5  6621   129  906   261   2465  930   1929
+Return 6  4934   176  636   395   1902  540   1286
+Return 7  5716   186  624   558   2278  712   1358
 ========  =====  ===  ====  ====  ====  ====  ====
