@@ -3,7 +3,50 @@ Raasay-FEU Frontier Expansion Unit: Release Notes
 ==================================================
 
 ---------------
-1 Release 1.2
+1 Release 1.3
+---------------
+
+Release 1.3 of ``feu`` is commit d87204b, a new layout of release 1.1's
+function (``rtl/`` with the patches of ``eco/``) at 1.0 GHz, with the
+standard cells' power and area recovered (plan, section 14). It drops into
+the tile of releases 1.0 and 1.1: the same outline, pins, pin order,
+macros, layers, port budgets and constraints. The clock tree was built
+anew with smaller leaves, the scan chains were stitched again in the order
+of the tree, cells with slack were moved to RVT, and hold is repaired with
+the kit's delay cells rather than buffers. The configuration is
+``feu_lp`` (``signoff/feu_lp.toml``, settings in ``flow/feu_lp``), and it
+builds in ``build/feu_lp``. Releases 1.0, 1.1 and 1.2 are unchanged and
+still rebuild byte for byte.
+
+For the integrator, the chain order, the timing models, the SPEF and the
+clock insertion are new (integration notes, section 13): a test program
+takes the chain order from the views of release 1.3 (``make views-1.3``).
+The power at the workload's activity is 132.8 mW, of which 23.7 mW in the
+standard cells (release 1.1: 136.0 and 26.9 mW).
+
+The release was built and judged on clean checkouts of commit d87204b, as
+below. The runs are recorded as r21 in ``runs/r21_release.rst``, the
+breakdown of release 1.1 as r17, the trial layouts as r18, the first
+layout and sign-offs of feu_lp as r19 and the hold repair's delay cells,
+with the sign-off that recorded release 1.3's figures, as r20.
+
+=====================================================  ======================================
+Step                                                   Result
+=====================================================  ======================================
+``make -j3 signoff`` (all four configurations)         every step passed, one listed
+``signoff run signoff/feu_lp.toml --release``          SIGNOFF PASS, 30 passed
+``make ci`` with an empty HOME                         passed in 15 minutes alone (fd4870b)
+=====================================================  ======================================
+
+Both recovery goals of the locked limits are met: 23.68 mW of
+standard-cell power (goal 24.2 mW, release 1.1 26.85 mW) and 9,258.9 um2
+of cell area (goal 9,370 um2, release 1.1 9,759.4 um2). Every own check
+passes on its layout, with 1,914 hold buffers against the plan's target of
+2,300 (release 1.1: 4,596). The listed step of ``make -j3 signoff`` is the
+grade's clock report of release 1.2.
+
+---------------
+2 Release 1.2
 ---------------
 
 Release 1.2 of ``feu`` is commit e360c29, a speed grade of 1.1 GHz of
@@ -37,7 +80,7 @@ against the plan's 40 ps (section 7). Everything else passed, the whole
 sign-off included.
 
 ---------------
-2 Release 1.1
+3 Release 1.1
 ---------------
 
 Release 1.1 of ``feu`` is commit cc89a7d. It adds STATUS bit 5,
@@ -71,7 +114,7 @@ the new registers sit behind the sequencer's next-state logic. The other
 figures are those of release 1.0 within a few ps (section 5).
 
 ---------------
-3 Release 1.0
+4 Release 1.0
 ---------------
 
 Release 1.0 of ``feu`` is commit 1349558. It holds the RTL frozen at

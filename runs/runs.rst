@@ -199,3 +199,12 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,258.9 um2 cell area
      - r20_lp_hold_cells.rst
+   * - r21 release 1.3, commit d87204b
+     - clean-checkout rebuild of the four configurations under -j3, own checks, four whole sign-offs, views, --release of feu_lp, make ci
+     - +48.7
+     - 0
+     - +12.4 (FF)
+     - 0 after global route and its repair
+     - 0
+     - 9,258.9 um2 cell area
+     - r21_release.rst

@@ -13,8 +13,9 @@ chains. Release 1.1 adds STATUS.SWEEP_EMPTY, which tells firmware that a
 sweep found no new vertex, as a functional ECO on the routed layout of
 release 1.0. Release 1.2 is a speed grade of 1.1 GHz of release 1.1, laid
 out afresh on the same outline and pins, so that a tile can take either
-grade. Release 1.3, in preparation, lays out release 1.1's function afresh
-at 1.0 GHz with the standard cells' power and area recovered (`feu_lp`).
+grade. Release 1.3 lays out release 1.1's function afresh at 1.0 GHz
+with the standard cells' power and area recovered (`feu_lp`), on the same
+outline and pins.
 
 <img src="doc/images/routed.png" alt="Routed layout of feu" width="300">
 
@@ -27,6 +28,27 @@ macros and pins, with its logic spread further into the south-east. The
 layout of release 1.3 is in `doc/images/routed_lp.png`.
 
 ## 1 Release
+
+Release 1.3 is commit d87204b. It is release 1.1's function laid out
+afresh at 1.0 GHz with a smaller clock tree, scan chains stitched again in
+the tree's order, Vt recovery and hold repair by delay cells, on the
+outline, pins, pin order, macros,
+layers, port budgets and constraints of release 1.0 (plan, section 14).
+Its configuration is `signoff/feu_lp.toml` with settings in `flow/feu_lp`,
+and it builds in `build/feu_lp`. On a clean checkout of it with an empty
+build folder, `make -j3 signoff` ran the four configurations in 1 hour 51
+minutes (beside the `--release` run below): every step passed but the grade's
+clock report, which `signoff/pending` lists, and the final DEFs of
+releases 1.0, 1.1 and 1.2 rebuilt byte for byte (4d245547, 322b8e0e,
+a9c0ef9e) and feu_lp's as in r20 (e6068e6b).
+On another clean checkout of it, `signoff run signoff/feu_lp.toml
+--release` ended in `SIGNOFF PASS feu_lp: 30 passed`, with both recovery
+goals met, and every own check passes on its layout, the plan's
+hold-buffer target included. The runs are recorded in
+`runs/r21_release.rst`, the breakdown in `runs/r17_lp_breakdown.rst`, the
+trials in `runs/r18_lp_trials.rst`, the first layout in
+`runs/r19_lp_layout.rst` and the hold repair's delay cells in
+`runs/r20_lp_hold_cells.rst`.
 
 Release 1.2 is commit e360c29. It is release 1.1's function, synthesized
 and laid out afresh for a 909 ps core clock and a 1,818 ps bus clock, with
@@ -106,31 +128,37 @@ judged again.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 caught, and 11 of 11 of the ECO's own | 30 of 30 and 20 of 20 caught |
 | Power, workload activity | no bound | 136 mW (109 mW in the SRAMs) | 136 mW (109 mW in the SRAMs) | 149.5 mW (119.8 mW in the SRAMs) |
 
-### 2.1 Release 1.3 (not yet released)
+### 2.1 Release 1.3
 
 The power-recovered layout `feu_lp` is judged by its own limits
 (`signoff/feu_lp.limits.toml`), which are release 1.0's with two goals
-added. Its figures come from the whole sign-off with `--record` of r19 on
-a build of the files of commit 0b384cd (final DEF 6234eccf), which ended
-in `SIGNOFF PASS feu_lp: 29 passed`, against release 1.1's of r12.
+added. Its figures come from the whole sign-off with `--record` of r20 on
+a build of the files of commit efd05c4 (final DEF e6068e6b), which ended
+in `SIGNOFF PASS feu_lp: 29 passed`, against release 1.1's of r12. The
+release runs of commit d87204b (r21) rebuilt the same DEF and gave the same
+figures, and the `--release` run ended in `SIGNOFF PASS feu_lp: 30 passed`.
 
-| Item | Goal | Release 1.1 (r12) | Release 1.3 (r19) |
+| Item | Goal | Release 1.1 (r12) | Release 1.3 (r20, r21) |
 |---|---|---|---|
-| Standard-cell power, workload activity (`power_mw - macro_power_mw`) | 24.2 mW or less | 26.85 mW | 23.89 mW (-11.0%) |
-| Standard-cell area | 9,370 um2 or less | 9,759.4 um2 | 9,355.6 um2 (-4.1%) |
-| Clock-tree buffers | | 1,349, 344.6 um2, 9.35 mW | 1,428, 141.1 um2, 6.87 mW |
-| Hold buffers | 2,300 or fewer (plan) | 4,596 | 2,317 (open, section 3) |
-| Setup at SS, func | 0 ps or more | +47.7 ps | +38.0 ps, TNS 0 |
-| Hold at SS and FF, func | 0 ps or more | +35.3 and +13.4 ps | +30.7 and +11.8 ps |
-| Scan shift, setup SS and hold FF | | +4.38 ns and +13.3 ps | +4.41 ns and +11.8 ps |
-| Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | 275 ps, 33.9 and -35.1 ps | 268 ps, 37.5 and -36.4 ps |
-| SLVT share | 28% or less | 4.2% | 1.7% |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed, also with `--release` | SIGNOFF PASS, 29 passed with `--record`, 30 with `--release` |
+| Standard-cell power, workload activity (`power_mw - macro_power_mw`) | 24.2 mW or less | 26.85 mW | 23.68 mW (-11.8%) |
+| Standard-cell area | 9,370 um2 or less | 9,759.4 um2 | 9,258.9 um2 (-5.1%) |
+| Clock-tree buffers | | 1,349, 344.6 um2, 9.35 mW | 1,428, 141.0 um2, 6.87 mW |
+| Hold buffers | 2,300 or fewer (plan) | 4,596, 368.7 um2 | 1,914, 119.2 um2 |
+| Setup at SS, func | 0 ps or more | +47.7 ps | +48.7 ps, TNS 0 |
+| Hold at SS and FF, func | 0 ps or more | +35.3 and +13.4 ps | +30.7 and +12.4 ps |
+| Scan shift, setup SS and hold FF | | +4.38 ns and +13.3 ps | +4.41 ns and +12.4 ps |
+| Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | 275 ps, 33.9 and -35.1 ps | 268 ps, 36.7 and -35.9 ps |
+| SLVT share | 28% or less | 4.2% | 2.2% |
 | Static IR drop | 3% or less | 2.08% | 2.08% |
 | Frozen against release 1.0 | ports, pins, pin order, outline | n/a | frozen check passes |
 
-Every own check passes on its layout (`make lp-checks`), and its routed
+Every own check passes on its layout (`make lp-checks`), the unit-figures
+check with the plan's hold-buffer target among them, and its routed
 netlist is equivalent to the patched RTL (`make lp-equiv`). The breakdown
-by group is in `runs/r19_lp_layout.rst` and the plan in section 14.
+by group is in `runs/r20_lp_hold_cells.rst` (against r19) and
+`runs/r19_lp_layout.rst` (against release 1.1), and the plan in section
+14.
 
 The flow's figures against sign-off, the overflow and clock-skew work and
 the worst paths of release 1.0 are in `runs/r10_closure.rst`, those of
@@ -173,14 +201,22 @@ Closed:
   decided with figures (plan, section 13.9, run r15).
 - Release 1.3: release 1.1's standard-cell power and area broken down by
   group, with the registers' clock pins split out (`make
-  power-breakdown`, r17 and r19), the recovery planned (plan, section 14)
+  power-breakdown`, r17, r19 and r20), the recovery planned (plan, section 14)
   and reviewed (design review, rows L1 to L12), and `feu_lp` laid out with
   sized clock leaves, chains restitched by clock net, Vt recovery and a
-  leaf balance in the ECO, all steps off for releases 1.0 to 1.2, whose
-  final DEFs still rebuild byte for byte. Its whole sign-off passes with
-  `--record` and both recovery goals, and every own check passes on its
-  layout. The configurations' stage rules are one template
-  (`flow/layout_rules.mk`) that the grade and feu_lp instantiate.
+  leaf balance in the ECO, and its hold repair inserting delay cells, all
+  steps off for releases 1.0 to 1.2, whose final DEFs still rebuild byte
+  for byte. Its whole sign-off passes with `--record` and both recovery
+  goals, every own check passes on its layout with 1,914 hold buffers
+  against the plan's 2,300, and its views are written
+  with the abstract's pins equal to release 1.0's and the new chain order
+  (`make views-1.3`, integration notes, section 13). The configurations'
+  stage rules are one template (`flow/layout_rules.mk`) that the grade and
+  feu_lp instantiate.
+- Release 1.3 released from clean checkouts of commit d87204b (r21):
+  `make -j3 signoff` over the four configurations, with the three released
+  DEFs byte for byte, and `signoff run signoff/feu_lp.toml --release`
+  ending in `SIGNOFF PASS feu_lp: 30 passed`.
 - `make -j3 signoff` works from a clean clone: each file that a stage
   writes and a later one reads is that stage's declared output, and the
   sign-offs take at most as many memory slots at once as the machine holds.
@@ -231,28 +267,13 @@ Open:
   overflow, and the check is listed in `signoff/pending` as
   `grade_clock_report`.
 - Release 1.2: `make ci` took 28 minutes in a run beside two whole
-  sign-offs, over the aim of about 20. The grade's bench runs and its flow
+  sign-offs, over the aim of about 20. Alone on a clean clone it took 15
+  minutes in r21. The grade's bench runs and its flow
   through placement with the early sign-off are in it.
 - Release 1.2: the grade's placement and tree corrections were judged on
   one placement draw each; the skew of the trials spread from 36 to 58 ps
   with small changes of the placement (r15).
 
-- Release 1.3 (`feu_lp`, power and area recovery of the 1.0 GHz grade)
-  is laid out and signed off in a working build of the files of commit
-  0b384cd (run r19, section 2.1), but not yet released: `make -j3 signoff` on a
-  clean clone for all four configurations and `signoff run
-  signoff/feu_lp.toml --release` have not been run, and no release notes
-  are written for it. The clean clone's time of `make -j3 signoff` for
-  the four configurations is therefore not known. Its views (`make views-1.3`) were started on r19's
-  sign-off run and stopped unfinished, after the stand-alone constraints
-  of func mode at three corners and shift mode at SS, so the views and
-  their doc tables (`make doc-views-1.3`) are still to be made.
-- Release 1.3: the plan's target of at most 2,300 hold buffers is missed
-  by 17 (2,317, of them 1,864 functional, SRAM or both, and 453 on scan
-  inputs). Trials with 2 ps arrival bins and with 8 or 15 ps of hold
-  margin before routing ended with 2,321 to 2,365 (r19). The target was
-  met (2,283) before the clock-edge guard of the ECO and the chain ends at
-  the west edge were added.
 - Release 1.3: the chains' steps between clock nets meet hold at FF by
   hold buffers, not by their order (design review, row L2), and in shift
   mode the gated flops' scan inputs are timed only through the functional
@@ -292,10 +313,10 @@ netlist, `signoff run --early` on the placed DEF, and the SLVT, scan-shift
 and four-state checks. For release 1.2 it adds `signoff run
 signoff/feu_1100.toml --only lock,design,bench` and the grade's flow
 through placement with its `--early` run, and for release 1.3 `signoff
-run signoff/feu_lp.toml --only lock,design`; feu_lp's placement and
-`--early` run stay in `make signoff`. On a clean clone of commit 76c691a
-with an empty HOME it passed in 11 minutes 28 seconds, beside a whole
-sign-off. It took 28 minutes on a clean
+run signoff/feu_lp.toml --only lock,design` and feu_lp's flow through
+placement with its `--early` run. On a clean clone of commit fd4870b alone
+on the machine, with an empty HOME, it passed in 14 minutes 39 seconds,
+with the installation of pytest (r21). It took 28 minutes on a clean
 clone of the release 1.2 commit, in a run beside two whole sign-offs (12
 minutes for release 1.1 alone). Other targets:
 
