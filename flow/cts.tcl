@@ -45,6 +45,13 @@ clock_tree_synthesis \
     -max_skew             $clock_max_skew \
     -sink_clustering_size $clock_cluster_size
 
+# Spare flops join every other spare in being held, now that they have a leaf
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Port budgets behind the tree
 # -----------------------------------------------------------------------------

@@ -15,6 +15,8 @@
 #
 #   PREFIX_STAGE_SCRIPTS   none                  further scripts of the cts and eco stages
 #   PREFIX_CTS_OUTPUTS     none                  further files that the cts stage writes
+#   PREFIX_PLACE_SCRIPTS   none                  further scripts of the placement stage
+#   PREFIX_PLACE_OUTPUTS   none                  further files that the placement stage writes
 #   PREFIX_SCAN_ORDER      pnr/scan_chains.txt   chain order that the checks read
 #   PREFIX_EQUIV_DIR       none                  folder of an equivalence check of final.v
 

@@ -12,6 +12,8 @@ $(1)_ROUTE_DIR      := $($(1)_DIR)/route
 $(1)_SETTINGS       := flow/settings.tcl $($(1)_FLOW)/settings.tcl
 $(1)_ROUTE_INPUTS   := $(ROUTE_INPUTS) $($(1)_FLOW)/settings.tcl $($(1)_FLOW)/route_settings.tcl
 $(1)_STAGE_SCRIPTS  ?=
+$(1)_PLACE_SCRIPTS  ?=
+$(1)_PLACE_OUTPUTS  ?=
 $(1)_CTS_OUTPUTS    ?=
 $(1)_SCAN_ORDER     ?= $($(1)_PNR_DIR)/scan_chains.txt
 $(1)_EQUIV_DIR      ?=
@@ -44,9 +46,9 @@ $(eval $(call content_stamp,$($(1)_PNR_DIR)/pdn.sha,flow/pdn.tcl $($(1)_SETTINGS
 $($(1)_PNR_DIR)/pdn.odb: $($(1)_PNR_DIR)/floorplan.odb $($(1)_PNR_DIR)/pdn.sha
 	$(call layout_stage,$(1),flow/pdn.tcl,$($(1)_PNR_DIR)/pdn)
 
-$(eval $(call content_stamp,$($(1)_PNR_DIR)/place.sha,$($(1)_SDC) flow/place.tcl flow/scan_stitch.tcl $($(1)_SETTINGS)))
+$(eval $(call content_stamp,$($(1)_PNR_DIR)/place.sha,$(strip $($(1)_SDC) flow/place.tcl flow/scan_stitch.tcl $($(1)_SETTINGS) $($(1)_PLACE_SCRIPTS))))
 $($(1)_PNR_DIR)/place.odb $($(1)_PNR_DIR)/place.def $($(1)_PNR_DIR)/place.v \
-$($(1)_PNR_DIR)/scan_chains.txt &: $($(1)_PNR_DIR)/pdn.odb $($(1)_PNR_DIR)/place.sha
+$($(1)_PNR_DIR)/scan_chains.txt $($(1)_PLACE_OUTPUTS) &: $($(1)_PNR_DIR)/pdn.odb $($(1)_PNR_DIR)/place.sha
 	$(call layout_stage,$(1),flow/place.tcl,$($(1)_PNR_DIR)/place)
 	grep -h "^worst slack\|^tns\|^place:" $($(1)_PNR_DIR)/place.log
 
@@ -150,7 +152,8 @@ $(1)_CHECK_SETTINGS  = CHECK_DIR=$($(1)_CHECK_DIR) PNR_DIR=$($(1)_PNR_DIR) CHECK
                        UNIT_FIGURES_DIR=$($(1)_MEASURE_DIR) PNR_NETLIST=$($(1)_SYN_DIR)/feu.v \
                        PNR_SDC=$($(1)_SDC) CLOCK_INSERTION_PS=$($(1)_CLOCK_INSERTION_PS) \
                        CLOCK_SKEW_PS=$($(1)_CLOCK_SKEW_PS) CHANNEL_DENSITY_PCT=$($(1)_CHANNEL_PCT) \
-                       HOLD_BUFFER_TARGET=$($(1)_HOLD_TARGET)
+                       HOLD_BUFFER_TARGET=$($(1)_HOLD_TARGET) SHIFT_SDC=$($(1)_SHIFT_SDC) \
+                       SPARE_RECORD=$($(1)_PNR_DIR)/spare_cells.txt
 
 .PHONY: $(2)-checks
 $(2)-checks:

@@ -70,6 +70,14 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 odb::dbBlockage_destroy $strip_blockage
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+if {$spare_cells} {
+    source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
+# -----------------------------------------------------------------------------
 # Design repair
 # -----------------------------------------------------------------------------
 

@@ -221,6 +221,26 @@ set place_density      0.55
 set port_buffer        BUFx2_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# With spare_cells on, groups of spare_group_cells (kind and cell, in pairs)
+# are placed after global placement so that every logic cell lies within
+# spare_reach_um of a group, each unit of spare_units gets a group of its
+# own, and there are at least spare_min_groups. Every spare_gate_every-th
+# group also holds a clock gate.
+set spare_cells        0
+set spare_reach_um     26.0
+set spare_min_groups   1
+set spare_units        {}
+set spare_group_cells  {}
+set spare_gate_every   0
+set spare_gate_cell    ICGx1_ASAP7_75t_R
+set spare_tie_cell     TIELOx1_ASAP7_75t_R
+set spare_tie_pin      L
+set spare_clock_pin    CLK
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 
