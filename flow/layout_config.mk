@@ -19,6 +19,8 @@
 #   PREFIX_PLACE_OUTPUTS   none                  further files that the placement stage writes
 #   PREFIX_SCAN_ORDER      pnr/scan_chains.txt   chain order that the checks read
 #   PREFIX_EQUIV_DIR       none                  folder of an equivalence check of final.v
+#   PREFIX_SHIFT_HOLD      none                  any value: repair hold in shift mode after the ECO
+#   PREFIX_SPARE_TABLE     none                  any value: the views get a table of the spare cells
 
 # Environment of a configuration's stage scripts. Argument: variable prefix.
 layout_env     = env PNR_DIR=$($(1)_PNR_DIR) PNR_NETLIST=$($(1)_SYN_DIR)/feu.v PNR_SDC=$($(1)_SDC) \

@@ -17,6 +17,8 @@ $(1)_PLACE_OUTPUTS  ?=
 $(1)_CTS_OUTPUTS    ?=
 $(1)_SCAN_ORDER     ?= $($(1)_PNR_DIR)/scan_chains.txt
 $(1)_EQUIV_DIR      ?=
+$(1)_SHIFT_HOLD     ?=
+$(1)_SPARE_TABLE    ?=
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched copy
@@ -67,7 +69,9 @@ $($(1)_ROUTE_DIR)/groute.odb: $($(1)_ROUTE_DIR)/cts.odb $($(1)_ROUTE_DIR)/route.
 	$(call layout_stage,$(1),flow/route.tcl,$($(1)_ROUTE_DIR)/groute,ROUTE_STOP_AFTER=global)
 	$(call layout_figures,$($(1)_ROUTE_DIR)/groute)
 
-$($(1)_ROUTE_DIR)/route.odb $($(1)_ROUTE_DIR)/congestion.rpt &: $($(1)_ROUTE_DIR)/cts.odb $($(1)_ROUTE_DIR)/route.sha
+# The router writes congestion.rpt only where overflow is left, so it is no
+# target here, or the stage would run again on every call.
+$($(1)_ROUTE_DIR)/route.odb: $($(1)_ROUTE_DIR)/cts.odb $($(1)_ROUTE_DIR)/route.sha
 	$(call layout_stage,$(1),flow/route.tcl,$($(1)_ROUTE_DIR)/route)
 	$(call layout_figures,$($(1)_ROUTE_DIR)/route)
 
@@ -76,10 +80,22 @@ $($(1)_ROUTE_DIR)/eco.odb: $($(1)_ROUTE_DIR)/route.odb $($(1)_ROUTE_DIR)/eco.sha
 	$(call layout_stage,$(1),flow/eco.tcl,$($(1)_ROUTE_DIR)/eco)
 	$(call layout_figures,$($(1)_ROUTE_DIR)/eco)
 
+# Where the configuration sets SHIFT_HOLD, hold is also repaired in shift
+# mode, with its shift constraints, between the ECO and the finish.
+ifneq ($($(1)_SHIFT_HOLD),)
+$(1)_ROUTED_DB      := $($(1)_ROUTE_DIR)/shift_hold.odb
+$(eval $(call content_stamp,$($(1)_ROUTE_DIR)/shift_hold.sha,$($(1)_SHIFT_SDC) flow/shift_hold.tcl $($(1)_ROUTE_INPUTS)))
+$($(1)_ROUTE_DIR)/shift_hold.odb: $($(1)_ROUTE_DIR)/eco.odb $($(1)_ROUTE_DIR)/shift_hold.sha
+	$(call layout_stage,$(1),flow/shift_hold.tcl,$($(1)_ROUTE_DIR)/shift_hold,PNR_SDC=$($(1)_SHIFT_SDC))
+	$(call layout_figures,$($(1)_ROUTE_DIR)/shift_hold)
+else
+$(1)_ROUTED_DB      := $($(1)_ROUTE_DIR)/eco.odb
+endif
+
 $(eval $(call content_stamp,$($(1)_ROUTE_DIR)/finish.sha,$($(1)_SDC) flow/finish.tcl $($(1)_ROUTE_INPUTS)))
 $($(1)_ROUTE_DIR)/final.odb $($(1)_ROUTE_DIR)/final.def $($(1)_ROUTE_DIR)/final.v &: \
-        $($(1)_ROUTE_DIR)/eco.odb $($(1)_ROUTE_DIR)/finish.sha
-	$(call layout_stage,$(1),flow/finish.tcl,$($(1)_ROUTE_DIR)/finish,ROUTED_DB=$($(1)_ROUTE_DIR)/eco.odb)
+        $($(1)_ROUTED_DB) $($(1)_ROUTE_DIR)/finish.sha
+	$(call layout_stage,$(1),flow/finish.tcl,$($(1)_ROUTE_DIR)/finish,ROUTED_DB=$($(1)_ROUTED_DB))
 	$(call layout_figures,$($(1)_ROUTE_DIR)/finish)
 
 $($(1)_ROUTE_DIR)/feu.gds: $($(1)_ROUTE_DIR)/final.def $(ROUTE_DIR)/gds.sha
@@ -178,6 +194,9 @@ views-$($(1)_RELEASE):
 	    VIEW_LIMITS=$($(1)_VIEW_LIMITS) PNR_SDC=$($(1)_SDC)
 	python3 scripts/compare_pins.py --lef $($(1)_VIEWS_DIR)/feu.lef --reference $(ROUTE_DIR)/final.def
 	cp $($(1)_SCAN_ORDER) $($(1)_VIEWS_DIR)/feu_scan_chains.txt
+	$(if $($(1)_SPARE_TABLE),python3 scripts/spare_table.py --def $($(1)_ROUTE_DIR)/final.def \
+	    --record $($(1)_PNR_DIR)/spare_cells.txt --lef $(CHECK_LEFS) \
+	    --csv $($(1)_VIEWS_DIR)/feu_spare_cells.csv --rst $($(1)_VIEWS_DIR)/feu_spare_cells.rst)
 
 # The configuration's section of the integration notes includes these
 # tables and its picture, which are copied from its signed-off layout and
