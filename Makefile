@@ -113,7 +113,7 @@ depths: $(foreach depth,$(DEPTHS),$(SYN_DIR)/depth-$(depth)/feu.v)
 # FINAL_NETLIST to the routed one, EARLY_INPUT to the placed DEF, FLOW_RESULTS
 # to the final results and CLEAN_DIRS to their folders.
 include flow/flow.mk flow/route.mk flow/checks.mk flow/views.mk flow/eco.mk \
-        flow/layout_config.mk flow/feu_1100.mk flow/feu_lp.mk
+        flow/layout_config.mk flow/feu_1100.mk flow/feu_lp.mk flow/feu_sp.mk
 
 # -----------------------------------------------------------------------------
 # Equivalence
@@ -169,9 +169,11 @@ early: $(EARLY_INPUT)
 # Standard-cell power and area by group, from the instance power of a
 # sign-off run with a power check (POWER_RUN), with the registers' clock
 # pins split out. The split needs parasitics in SPEF: the run's own TT file
-# where it kept one, else POWER_SPEF.
+# where it kept one, else POWER_SPEF. The run's DEF splits the clock-tree
+# leaves, the buffers that drive registers alone, from the rest of the tree.
 POWER_RUN  ?= build/signoff/feu_lp
 POWER_SPEF ?= $(POWER_RUN)/parasitics/TT.spef
+POWER_DEF  ?= $(POWER_RUN)/layout/final.def
 
 .PHONY: power-breakdown
 power-breakdown:
@@ -179,7 +181,7 @@ power-breakdown:
 	    scripts/register_clock_power.tcl > $(POWER_RUN)/register_clock_power.log 2>&1 \
 	    || { tail -5 $(POWER_RUN)/register_clock_power.log; exit 1; }
 	python3 scripts/power_groups.py $(POWER_RUN) --registers $(POWER_RUN)/register_clock_power.tsv \
-	    > $(POWER_RUN)/power_breakdown.txt
+	    --def $(POWER_DEF) > $(POWER_RUN)/power_breakdown.txt
 	cat $(POWER_RUN)/power_breakdown.txt
 
 # The rebuild, every own check, the whole sign-off and the views, each run
@@ -194,12 +196,13 @@ include flow/signoff.mk
 # signoff take those in CONFIGS (make signoff CONFIGS="feu feu_lp"). Every
 # one but release 1.0 is held to release 1.0's routed layout, so it is built
 # for them too.
-ALL_CONFIGS      := feu feu_eco feu_1100 feu_lp
+ALL_CONFIGS      := feu feu_eco feu_1100 feu_lp feu_sp
 CONFIGS          ?= $(ALL_CONFIGS)
 targets_feu       = synth $(FLOW_RESULTS) equiv equiv-final
 targets_feu_eco   = eco
 targets_feu_1100  = $(ROUTE_DIR)/final.def grade
 targets_feu_lp    = $(ROUTE_DIR)/final.def lp lp-equiv
+targets_feu_sp    = $(ROUTE_DIR)/final.def sp sp-equiv
 
 ifeq ($(strip $(CONFIGS)),)
 $(error CONFIGS lists no configuration)
@@ -223,7 +226,7 @@ clean:
 # and the own checks that need no clock tree.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-docs ci-function ci-eco ci-grade ci-lp
+.PHONY: ci ci-model ci-docs ci-function ci-eco ci-grade ci-lp ci-sp
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
@@ -250,4 +253,8 @@ ci-grade: grade-early
 ci-lp: eco-source lp-early
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design --out $(CI_DIR)/lp -j 6
 
-ci: ci-model ci-docs ci-function ci-eco ci-grade ci-lp place check-floorplan equiv early check-slvt check-scan-shift check-xprop
+# Release 1.4: the tape-out base's configuration and its design.
+ci-sp: eco-source
+	signoff run $(SP_SIGNOFF_CONFIG) --only lock,design --out $(CI_DIR)/sp -j 6
+
+ci: ci-model ci-docs ci-function ci-eco ci-grade ci-lp ci-sp place check-floorplan equiv early check-slvt check-scan-shift check-xprop
