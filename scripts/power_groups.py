@@ -31,7 +31,42 @@ NAMED_GROUPS = [
 ]
 
 
-def group_of(name, cell):
+# Spare cells carry the prefix spare_ and their group (spare_g07_nand2_0).
+SPARE_NAME = re.compile(r"^spare_g\d+_")
+
+
+REGISTER_CELL = re.compile(r"^(DFF|SDF|DHL|DLL)")
+
+
+# Clock-tree buffers whose output drives register clock pins alone, read from
+# the connections of a DEF. Names are compared without escapes.
+def tree_leaves(def_path):
+    text = open(def_path).read()
+    start, end = text.find("\nCOMPONENTS "), text.find("\nEND COMPONENTS")
+    if start < 0 or end < 0:
+        sys.exit(f"{def_path}: no COMPONENTS section")
+    cells = {}
+    for found in re.finditer(r"^\s*- (\S+) (\S+)", text[start:end], re.M):
+        cells[found.group(1).replace("\\", "")] = found.group(2)
+    start, end = text.find("\nNETS "), text.find("\nEND NETS")
+    if start < 0 or end < 0:
+        sys.exit(f"{def_path}: no NETS section")
+    leaves = set()
+    for net in text[start:end].split("\n    - ")[1:]:
+        head = net.split(";", 1)[0].split("+", 1)[0]
+        pins = [(instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        drivers = [instance for instance, pin in pins if pin == "Y" and instance.startswith("clkbuf_")]
+        loads = [cells.get(instance, "") for instance, pin in pins if pin != "Y" and instance != "PIN"]
+        if len(drivers) == 1 and loads and all(REGISTER_CELL.match(cell) for cell in loads):
+            leaves.add(drivers[0])
+    if not leaves:
+        sys.exit(f"{def_path}: no clock-tree buffer drives registers alone")
+    return leaves
+
+
+def group_of(name, cell, leaves):
+    if SPARE_NAME.match(name):
+        return "spare flops" if cell.startswith("SDF") else "spare gates and ties"
     if cell.startswith("fakeram"):
         return "SRAM macros"
     if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
@@ -40,6 +75,8 @@ def group_of(name, cell):
         return "registers"
     if cell.startswith("ICG"):
         return "clock gates"
+    if name.replace("\\", "") in leaves:
+        return "clock-tree leaves"
     for group, pattern in NAMED_GROUPS:
         if pattern.search(name):
             return group
@@ -72,7 +109,10 @@ parser.add_argument("run", help="folder of a sign-off run with a power check")
 parser.add_argument("--lef-dir", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/lef"))
 parser.add_argument("--registers", help="table of register_clock_power.tcl, which splits the "
                     "registers' internal power into clock pins and other pins")
+parser.add_argument("--def", dest="def_file", help="final DEF of the run, which splits the clock-tree "
+                    "buffers that drive registers alone (the leaves) from the rest of the tree")
 arguments = parser.parse_args()
+leaves = tree_leaves(arguments.def_file) if arguments.def_file else set()
 
 areas = cell_areas(arguments.lef_dir)
 figures = json.load(open(os.path.join(arguments.run, "report.json")))["figures"]
@@ -86,7 +126,7 @@ rows = 0
 with open(os.path.join(arguments.run, "power", "instances.tsv")) as table:
     for row in csv.DictReader(table, delimiter="\t"):
         rows += 1
-        group = group_of(row["instance"], row["cell"])
+        group = group_of(row["instance"], row["cell"], leaves)
         if group is None:
             continue
         if group != "SRAM macros" and row["cell"] not in areas:

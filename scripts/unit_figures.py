@@ -182,6 +182,7 @@ LAYOUT_GROUPS = [
     ("repair buffers", re.compile(r"^(rebuffer|load_slew|split|wire|max_length)\d+$")),
     ("port buffers",   re.compile(r"^(input|output)\d+$")),
     ("scan buffers",   re.compile(r"^scan_(en_tree|out_buffer)_")),
+    ("spare cells",    re.compile(r"^spare_g\d+_")),
 ]
 
 # Logic that synthesis or the repair's remapping left without a unit name.
