@@ -20,6 +20,16 @@ foreach inst [$block getInsts] {
     puts $cell_file [format "%s %.3f %.3f" [string map {\\ ""} [$inst getName]] \
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+# The port buffers and their hold buffers are placed at the pins by design
+# repair, after the groups, so each signal pin counts as a cell to cover.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        puts $cell_file [format "pin:%s %.3f %.3f" [$bterm getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+}
 close $cell_file
 
 puts [exec python3 [file join [file dirname [info script]] .. scripts spare_sites.py] \
