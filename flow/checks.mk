@@ -229,6 +229,46 @@ check-groute-overflow:
 	    --limit $(GROUTE_OVERFLOW_TRACKS),^groute_overflow: PASS,^groute_overflow: PASS\|^Horizontal\|^Vertical)
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# The placement stage records each spare as inserted; the final layout must
+# hold every one with the same cell and place, inputs tied and outputs open.
+SPARE_RECORD       ?= $(PNR_DIR)/spare_cells.txt
+SPARE_MIN_PCT      := 1
+SPARE_DISTANCE_UM  := 30
+
+.PHONY: check-spares
+check-spares:
+	$(call run_check,spare_cells,$(CHECK_DIR)/spare_cells.log,\
+	    python3 scripts/check_spares.py --def $(CHECK_LAYOUT).def --record $(SPARE_RECORD) --lef $(CHECK_LEFS) \
+	    --min-share $(SPARE_MIN_PCT) --max-distance $(SPARE_DISTANCE_UM),^spare_cells: PASS,^spare_cells: PASS)
+	@cat $(CHECK_DIR)/spare_cells.log
+
+# -----------------------------------------------------------------------------
+# Scan inputs timed in shift
+# -----------------------------------------------------------------------------
+
+# Every scan flop's scan input that is not tied must have a setup and a hold
+# check under the shift constraints, at SS and at FF. It runs in OpenSTA, the
+# timer of sign-off, on the final DEF, since timers differ in the arcs of a
+# clock gate with a constant on its test enable (plan, section 15.9). The SS
+# run extracts the wires, and the FF run reads its file.
+SHIFT_SDC ?= constraints/shift.sdc
+
+.PHONY: check-shift-coverage
+check-shift-coverage:
+	@rm -f $(CHECK_DIR)/shift_coverage.spef
+	$(call run_check,shift_coverage,$(CHECK_DIR)/shift_coverage_ss.log,\
+	    env CHECK_DB=$(CHECK_LAYOUT).def CHECK_SDC=$(SHIFT_SDC) CHECK_CORNER=ss \
+	    CHECK_SPEF=$(CHECK_DIR)/shift_coverage.spef \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/shift_coverage.tcl,^shift_coverage: PASS,^shift \|^shift_coverage: PASS)
+	$(call run_check,shift_coverage,$(CHECK_DIR)/shift_coverage_ff.log,\
+	    env CHECK_DB=$(CHECK_LAYOUT).def CHECK_SDC=$(SHIFT_SDC) CHECK_CORNER=ff CHECK_SPEF_READ=1 \
+	    CHECK_SPEF=$(CHECK_DIR)/shift_coverage.spef \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/shift_coverage.tcl,^shift_coverage: PASS,^shift \|^shift_coverage: PASS)
+
+# -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
 

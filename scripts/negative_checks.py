@@ -140,6 +140,186 @@ def swap_pin_shapes(text, first, second):
 
 
 # -----------------------------------------------------------------------------
+# Spare-cell layouts
+# -----------------------------------------------------------------------------
+
+# The spare cases run on a small layout written here, so that they need no
+# layout with spares: two units, a clock tree with a delay-cell leaf and a
+# clock gate, and two spare groups tied to their own tie cells.
+SPARE_REGIONS = ["u_list_decoder", "g_bank[0].u_bank_queue"]
+SPARE_FUNCTIONS = [("inv0", "INVx1_ASAP7_75t_R", "logic", ["A"]),
+                   ("nand0", "NAND2xp5_ASAP7_75t_R", "logic", ["A", "B"]),
+                   ("nor0", "NOR2xp33_ASAP7_75t_R", "logic", ["A", "B"]),
+                   ("aoi0", "AOI21xp5_ASAP7_75t_R", "logic", ["A1", "A2", "B"]),
+                   ("oai0", "OAI21xp5_ASAP7_75t_R", "logic", ["A1", "A2", "B"]),
+                   ("xor0", "XOR2xp5_ASAP7_75t_R", "logic", ["A", "B"]),
+                   ("buf0", "BUFx4_ASAP7_75t_R", "logic", ["A"])]
+SPARE_WIDTHS = {"INVx1": 3, "NAND2xp5": 4, "NOR2xp33": 4, "AOI21xp5": 5, "OAI21xp5": 5, "XOR2xp5": 9,
+                "BUFx4": 7, "ICGx1": 18, "TIELOx1": 3}
+SITE = 54
+ROW = 270
+
+
+def spare_lefs():
+    if "FLOW_HOME" not in os.environ:
+        raise PrepareError("FLOW_HOME is not set")
+    folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    return [os.path.join(folder, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")] + \
+        [os.path.join(folder, "fakeram_256x64.lef")]
+
+
+def spare_layout():
+    components = []
+    nets = {}
+    record = ["# instance cell group region kind x_um y_um orient"]
+
+    def place(name, master, site, row, status="PLACED"):
+        orient = "N" if row % 2 == 0 else "FS"
+        components.append((name, master, 2268 + site * SITE, 2160 + row * ROW, orient, status))
+        return orient
+
+    def join(net, instance, pin):
+        nets.setdefault(net, []).append((instance, pin))
+
+    # Clock tree: port, root buffer, delay-cell leaf and a clock gate
+    join("clk", "PIN", "clk")
+    place("clkbuf_0_clk", "BUFx4_ASAP7_75t_R", 200, 14)
+    join("clk", "clkbuf_0_clk", "A")
+    join("clknet_0_clk", "clkbuf_0_clk", "Y")
+    place("clkbuf_leaf_0_clk", "HB1xp67_ASAP7_75t_L", 220, 10)
+    join("clknet_0_clk", "clkbuf_leaf_0_clk", "A")
+    join("clknet_leaf_0_clk", "clkbuf_leaf_0_clk", "Y")
+    gate = "u_list_decoder.u_gate.u_cell"
+    place(gate, "ICGx1_ASAP7_75t_R", 150, 20)
+    join("clknet_0_clk", gate, "CLK")
+    join("scan_en", "PIN", "scan_en")
+    join("scan_en", gate, "SE")
+    join("gclk_decoder", gate, "GCLK")
+
+    # Units: a chain of logic and a few scan flops each
+    for unit, first_site, clock in (("u_list_decoder", 40, "gclk_decoder"),
+                                    (r"g_bank\[0\].u_bank_queue", 600, "clknet_leaf_0_clk")):
+        previous = "scan_en"
+        for index in range(12):
+            name = f"{unit}.logic_{index}"
+            master, pins = [("INVx1_ASAP7_75t_R", ["A"]), ("NAND2xp5_ASAP7_75t_R", ["A", "B"]),
+                            ("AOI21xp5_ASAP7_75t_R", ["A1", "A2", "B"])][index % 3]
+            place(name, master, first_site + (index % 4) * 110, 2 + (index // 4) * 11)
+            for pin in pins:
+                join(previous, name, pin)
+            previous = f"{unit}_n{index}"
+            join(previous, name, "Y")
+        scan = "scan_en"
+        for index in range(6 if unit == "u_list_decoder" else 7):
+            name = f"{unit}.state_q\\[{index}\\]"
+            place(name, "SDFHx2_ASAP7_75t_R" if index == 6 else "SDFHx1_ASAP7_75t_R",
+                  first_site + 40 + (index % 3) * 140, 6 + (index // 3) * 16)
+            join(f"{unit}_n{index}", name, "D")
+            join(clock, name, "CLK")
+            join("scan_en", name, "SE")
+            join(scan, name, "SI")
+            scan = f"{unit}_q{index}"
+            join(scan, name, "QN")
+
+    # Cells that the check leaves out: a macro, fillers and taps, far away
+    place("u_segment_buffer.u_ram", "fakeram_256x64", 1600, 0, "FIXED")
+    for row in range(0, 36, 7):
+        place(f"TAP_{row}", "TAPCELL_ASAP7_75t_R", 0, row, "FIXED")
+        place(f"FILLER_{row}_0", "FILLER_ASAP7_75t_R", 2200, row)
+
+    # Spare groups, the first with the spare clock gate
+    for number, (region, first_site, clock) in enumerate((("u_list_decoder", 220, "clknet_leaf_0_clk"),
+                                                          ("g_bank[0].u_bank_queue", 780, "gclk_decoder"))):
+        group = f"g{number:02d}"
+        tie = f"spare_{group}_tie0"
+        tie_net = f"{tie}_L"
+        members = list(SPARE_FUNCTIONS) + [("flop0", "SDFHx1_ASAP7_75t_R", "flop", ["D", "SE", "SI"])]
+        if number == 0:
+            members.append(("gate0", "ICGx1_ASAP7_75t_R", "gate", ["ENA", "SE", "CLK"]))
+        members.append(("tie0", "TIELOx1_ASAP7_75t_R", "tie", []))
+        site = first_site
+        for suffix, master, kind, pins in members:
+            name = f"spare_{group}_{suffix}"
+            row = 17 if kind == "flop" else 16
+            orient = place(name, master, site, row)
+            if number == 1:
+                orient = {"N": "R0", "FS": "MX"}[orient]
+            record.append(f"{name:<22} {master:<22} {group} {region:<24} {kind:<5} "
+                          f"{(2268 + site * SITE) / 1000:.3f} {(2160 + row * ROW) / 1000:.3f} {orient}")
+            site += 0 if kind == "flop" else SPARE_WIDTHS[master.split("_")[0]]
+            for pin in pins:
+                join(tie_net, name, pin)
+            if kind == "flop":
+                join(clock, name, "CLK")
+            if kind == "tie":
+                join(tie_net, name, "L")
+            elif suffix in ("inv0", "nand0", "flop0"):
+                join(f"{name}_out", name, "QN" if kind == "flop" else "Y")
+
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN feu ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 180792 250560 ) ;"]
+    for row in range(36):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t 2268 {2160 + row * ROW} {'N' if row % 2 == 0 else 'FS'} "
+                     f"DO 3264 BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    for name, master, x, y, orient, status in components:
+        lines.append(f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;")
+    lines += ["END COMPONENTS", "PINS 2 ;",
+              "    - clk + NET clk + DIRECTION INPUT + USE SIGNAL + FIXED ( 90000 0 ) N ;",
+              "    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL + FIXED ( 0 40000 ) N ;",
+              "END PINS", f"NETS {len(nets)} ;"]
+    for net, pins in nets.items():
+        lines.append(f"    - {net} " + " ".join(f"( {instance} {pin} )" for instance, pin in pins)
+                     + " + USE SIGNAL ;")
+    lines += ["END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n", "\n".join(record) + "\n"
+
+
+def move_component(text, instance, dx, dy=0):
+    pattern = re.compile(r"^(\s*- %s \S+ \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))" % re.escape(instance), re.M)
+    text, count = pattern.subn(lambda match: f"{match.group(1)}{int(match.group(2)) + dx} "
+                                             f"{int(match.group(3)) + dy}{match.group(4)}", text)
+    if count != 1:
+        raise PrepareError(f"{count} placements of {instance} found")
+    return text
+
+
+def move_pin(text, instance, pin, net):
+    text, count = re.subn(r" \( %s %s \)" % (re.escape(instance), re.escape(pin)), "", text)
+    if count != 1:
+        raise PrepareError(f"{count} connections of {instance} {pin} found")
+    text, count = re.subn(r"^(\s*- %s)( .*;)$" % re.escape(net),
+                          lambda match: f"{match.group(1)} ( {instance} {pin} ){match.group(2)}", text, flags=re.M)
+    if count != 1:
+        raise PrepareError(f"{count} nets named {net} found")
+    return text
+
+
+# The instance goes from the components, the nets and the record.
+def drop_instance(text, record, instance):
+    text, count = re.subn(r"^\s*- %s \S+ .*;\n" % re.escape(instance), "", text, flags=re.M)
+    if count != 1:
+        raise PrepareError(f"{count} components named {instance} found")
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) - 1} ;", text, flags=re.M)
+    text = re.sub(r" \( %s \S+ \)" % re.escape(instance), "", text)
+    record, count = re.subn(r"^%s .*\n" % re.escape(instance), "", record, flags=re.M)
+    if count != 1:
+        raise PrepareError(f"{count} record lines of {instance} found")
+    return text, record
+
+
+def spare_inputs(folder, text, record):
+    write(os.path.join(folder, "final.def"), text)
+    write(os.path.join(folder, "spare_cells.txt"), record)
+    return ["--def", os.path.join(folder, "final.def"), "--record", os.path.join(folder, "spare_cells.txt"),
+            "--lef", *spare_lefs()]
+
+
+def spares_check(folder, text, record):
+    return ["python3", "scripts/check_spares.py", *spare_inputs(folder, text, record), "--regions", *SPARE_REGIONS]
+
+
+# -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
 
@@ -346,6 +526,60 @@ def prepare_abstract_pins(folder, arguments):
     return "ro_data[0] and ro_data[1] swapped in the LEF abstract, against the layout's pins", command, {}
 
 
+def prepare_shift_port(folder, arguments):
+    return "routed layout timed in shift with scan_en held at its port (constraints/shift.sdc)", \
+        make_command("check-shift-coverage", folder, CHECK_LAYOUT=f"{arguments.layout}/final",
+                     SHIFT_SDC="constraints/shift.sdc"), {}
+
+
+def prepare_spares_good(folder, arguments):
+    return "layout with two spare groups that meet every rule", spares_check(folder, *spare_layout()), {}
+
+
+def prepare_spares_moved(folder, arguments):
+    text, record = spare_layout()
+    text = move_component(text, "spare_g01_nand0", SITE)
+    return "spare_g01_nand0 moved east by one site", spares_check(folder, text, record), {}
+
+
+def prepare_spares_output(folder, arguments):
+    text, record = spare_layout()
+    text = move_pin(text, "u_list_decoder.logic_4", "A", "spare_g00_inv0_out")
+    return "input A of u_list_decoder.logic_4 moved to the output of spare_g00_inv0", \
+        spares_check(folder, text, record), {}
+
+
+def prepare_spares_untied(folder, arguments):
+    text, record = spare_layout()
+    text = move_pin(text, "spare_g01_nor0", "B", r"g_bank\[0\].u_bank_queue_n3")
+    return "input B of spare_g01_nor0 moved from its tie cell to a logic output", \
+        spares_check(folder, text, record), {}
+
+
+def prepare_spares_no_flop(folder, arguments):
+    text, record = drop_instance(*spare_layout(), "spare_g01_flop0")
+    return "spare flop of group g01 removed from the layout and the record", \
+        spares_check(folder, text, record), {}
+
+
+def prepare_spares_far(folder, arguments):
+    text, record = spare_layout()
+    text = move_component(text, "u_list_decoder.logic_2", 100000)
+    return "u_list_decoder.logic_2 moved 100 um east, beyond the groups", spares_check(folder, text, record), {}
+
+
+def prepare_spares_no_record(folder, arguments):
+    text, record = spare_layout()
+    return "record with its heading only", spares_check(folder, text, record.splitlines()[0] + "\n"), {}
+
+
+def prepare_spare_table_no_record(folder, arguments):
+    text, record = spare_layout()
+    command = ["python3", "scripts/spare_table.py", *spare_inputs(folder, text, record.splitlines()[0] + "\n"),
+               "--csv", os.path.join(folder, "spare_cells.csv"), "--rst", os.path.join(folder, "spare_cells.rst")]
+    return "spare table from a record with its heading only", command, {}
+
+
 CASES = [
     ("pin_order", prepare_pin_order,
      [r"^FAIL  south pins in order", r"^check_floorplan: FAIL"]),
@@ -387,7 +621,32 @@ CASES = [
      [r"^views: FAIL no signed-off parasitics .*signoff/parasitics/SS\.spef"]),
     ("signed_layout", prepare_signed_layout,
      [r"^views: FAIL \S+/final\.def is not the layout signed off in \S+/signoff$"]),
+    ("shift_port", prepare_shift_port,
+     [r"^shift_coverage: FAIL [0-9]+ scan inputs lack a setup or hold check with constraints/shift\.sdc, such as "]),
+    ("spares_good", prepare_spares_good,
+     [r"^spare_cells: PASS 17 spares and 2 tie cells in 2 groups, "]),
+    ("spares_moved", prepare_spares_moved,
+     [r"^FAIL  unchanged: spare_g01_nand0 at \(44\.604, 6\.480\), recorded at \(44\.550, 6\.480\)$",
+      r"^spare_cells: FAIL unchanged: spare_g01_nand0 "]),
+    ("spares_output", prepare_spares_output,
+     [r"^spare_cells: FAIL outputs: spare_g00_inv0 Y on net spare_g00_inv0_out with 1 other pin$"]),
+    ("spares_untied", prepare_spares_untied,
+     [r"^spare_cells: FAIL ties: spare_g01_nor0 B on net g_bank\[0\]\.u_bank_queue_n3 driven by "
+      r"g_bank\[0\]\.u_bank_queue\.logic_3 \(INVx1_ASAP7_75t_R\), not a tie cell$"]),
+    ("spares_no_flop", prepare_spares_no_flop,
+     [r"^spare_cells: FAIL groups: g01 has no scan flop SDFHx1_ASAP7_75t_R"]),
+    ("spares_far", prepare_spares_far,
+     [r"^spare_cells: FAIL distance: 1 cell over 30 um from a group centre, the farthest "
+      r"u_list_decoder\.logic_2 at [0-9.]+ um from g01"]),
+    ("spares_no_record", prepare_spares_no_record,
+     [r"^spare_cells: FAIL \S+/spare_cells\.txt lists no spare cells$"]),
+    ("spare_table_no_record", prepare_spare_table_no_record,
+     [r"^spare_table: FAIL \S+/spare_cells\.txt lists no spare cells$"]),
 ]
+
+# Cases on a good input, where the check must pass with the lines given, so
+# that a check that always fails is caught as well.
+PASSING_CASES = {"spares_good"}
 
 
 # -----------------------------------------------------------------------------
@@ -474,12 +733,16 @@ for name, prepare, expected in cases:
     if status is None:
         print(f"{name}: FAIL the check ran past {arguments.timeout} s, see {log_path}")
         failures.append(name)
-    elif status == 0:
+    elif name in PASSING_CASES and status != 0:
+        print(f"{name}: FAIL the check failed on a good input, see {log_path}")
+        failures.append(name)
+    elif name not in PASSING_CASES and status == 0:
         print(f"{name}: FAIL the check passed on a bad input, see {log_path}")
         failures.append(name)
     elif None in found:
         missing = [pattern for pattern, line in zip(expected, found) if line is None]
-        print(f"{name}: FAIL the check failed for another reason, expected /{'/, /'.join(missing)}/:")
+        outcome = "passed without its lines" if name in PASSING_CASES else "failed for another reason"
+        print(f"{name}: FAIL the check {outcome}, expected /{'/, /'.join(missing)}/:")
         for line in lines[-15:]:
             print(f"    {line}")
         failures.append(name)
@@ -490,4 +753,5 @@ for name, prepare, expected in cases:
 if failures:
     print(f"negative_checks: FAIL {len(failures)} of {len(cases)} cases: {' '.join(failures)}")
     sys.exit(1)
-print(f"negative_checks: PASS {len(cases)} cases, each check failed on its bad input with its own line")
+passing = "" if PASSING_CASES.isdisjoint(name for name, _, _ in cases) else " and passed on its good one"
+print(f"negative_checks: PASS {len(cases)} cases, each check failed on its bad input with its own line{passing}")
