@@ -30,6 +30,19 @@ foreach bterm [$block getBTerms] {
             [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
 }
+
+# The hold repair puts buffers at the SRAM pins, where there is no logic at
+# this stage, so the macros' connected signal pins count as cells as well.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        puts $cell_file [format "pin:%s/%s %.3f %.3f" [string map {\\ ""} [$inst getName]] \
+            [[$iterm getMTerm] getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+}
 close $cell_file
 
 puts [exec python3 [file join [file dirname [info script]] .. scripts spare_sites.py] \
