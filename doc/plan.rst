@@ -1208,3 +1208,239 @@ constraints are release 1.0's. The frozen check of sign-off holds ports,
 pins, pin order and outline against release 1.0's routed DEF. Placement and
 the clock tree are new, because the tree's cells and the chains' order are
 what the recovery changes.
+
+15 Tape-out base with spare cells (release 1.4)
+-----------------------------------------------
+
+15.1 What the base is
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 (configuration ``feu_sp``) is the layout that goes to tape-out.
+It is release 1.3's function and method, the patched copy of release 1.1
+with the settings of ``flow/feu_lp``, laid out afresh with spare cells, so
+that a functional change after the base masks are ordered can be made in
+metal alone. It keeps release 1.0's outline, pins, pin order, macros,
+layers, grid and port budgets, and it is held to release 1.3's goals: at
+most 24.2 mW of standard-cell power (``power_mw - macro_power_mw``) and at
+most 9,370 um2 of cell area, spares included. Release 1.3 left 0.52 mW and
+111 um2 under them (r20). Two things change besides the spares: the clock
+tree's leaves take buffers only, and shift mode times the scan inputs of
+the gated flops.
+
+15.2 Spare-cell mix
+~~~~~~~~~~~~~~~~~~~
+
+The mix is taken from the design itself. Release 1.1's change used 20
+cells: two scan flops, four AND2, two inverters, two NOR3, two NOR5, and
+one each of OAI21, NAND2, AND3, AND5, OR2, OR5, NOR4 and AO33. The mapped
+logic of release 1.3 is led by INVx1 (10,945), AO332x1, OA332x1, AO32x1,
+OA21x2 and AO21x1, and its two-input gates are mostly AND2x2, OR2x2,
+NOR2x1 and NAND2x1, all in RVT. A group therefore holds the cells below,
+every fourth group a clock gate as well.
+
+=====================  =========  ============  ======  ==========
+Cell                   Per group  Use           Count   Area (um2)
+=====================  =========  ============  ======  ==========
+INVx1_ASAP7_75t_R      2          logic         122     5.34
+NAND2x1_ASAP7_75t_R    1          logic         61      5.34
+NOR2x1_ASAP7_75t_R     1          logic         61      5.34
+AOI21x1_ASAP7_75t_R    1          logic         61      7.12
+OAI21x1_ASAP7_75t_R    1          logic         61      7.12
+XOR2x2_ASAP7_75t_R     1          logic         61      9.78
+AND2x2_ASAP7_75t_R     1          logic         61      5.34
+AO32x1_ASAP7_75t_R     1          logic         61      7.12
+BUFx4_ASAP7_75t_R      1          long wires    61      6.23
+SDFHx1_ASAP7_75t_R     1          register      61      22.24
+ICGx1_ASAP7_75t_R      1 in 4     clock gate    16      4.20
+TIELOx1_ASAP7_75t_R    1          input ties    61      2.67
+Total                                           748     87.80
+=====================  =========  ============  ======  ==========
+
+The 687 spares (tie cells not counted) are 1.19% of the 57,859 placed
+standard cells of the final layout, counted without fillers, tap cells
+and macros. Wider
+functions are built from several gates of a group, as the five-input
+terms of release 1.1's change would be. BUFx4 drives a wire across a bank
+channel and a macro column (about 60 um on M4 and M5) within the slew
+limit at SS. SDFHx1 and ICGx1 are the design's own scan flop and clock
+gate. A register that needs the synchronous reset takes it through a
+group's AND2 or NOR2, since SDFHx1 has no reset pin.
+
+15.3 Where the groups stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every placed standard cell must lie within 30 um (Manhattan) of a group's
+centre and of a spare flop. The groups are sited on the global placement,
+where the logic has found its places but no repair or clock buffer has been
+added yet. Design repair later puts the port buffers at the block's pins,
+and the hold repair puts buffers at the SRAMs' pins, where no logic stands
+at that stage, so every signal pin of the block and every connected signal
+pin of a macro counts as a point to cover as well. Twelve groups are
+seeded first, one at the median cell of each of the eight bank queues
+(three channels), the list decoder, the scatter crossbar, the level sweep
+and the register block (``u_csr_axi``). The rest are chosen greedily, each
+at a cell or pin that covers the most cells and pins not yet within 26 um
+of a group, until all are covered and at least 54 groups stand
+(``scripts/spare_sites.py``). The cover took 61 groups. The 4 um below the
+bound leave room for the cells that repair, the tree and the hold repair
+move or add later. On the final layout the farthest cell lies 27.5 um from
+a group and 28.7 um from a spare flop. Tap cells and fillers are not
+counted.
+
+15.4 How the spares are made and held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are created in the placement stage after the timing-driven
+global placement and before design repair (``flow/spare_cells.tcl``). Each
+group's cells are set side by side at its site and legalized with the rest
+of the design, and then given the placement status FIRM, which detailed
+placement, the tree and the routed design's ECO treat as fixed. Their
+instance names are ``spare_<group>_<function>_<n>`` (for example
+``spare_g07_nand2_0``), so that a later change finds a group by query. The
+placement stage writes their record (instance, cell, group, seeded unit,
+place and orientation) to ``spare_cells.txt`` in the layout's placement
+folder.
+
+Every spare input is tied low through the group's own TIELOx1, whose net
+``spare_<group>_low`` is marked dont_touch, and every output is left
+unconnected. The gates, buffers, clock gates and tie cells are marked
+dont_touch when they are made, so that design repair, the timing and hold
+repairs, buffer removal, the Vt recovery (which also moves only LVT and
+SLVT cells, while the spares are RVT) and the routed design's ECO leave
+them as they are. A spare flop marked dont_touch stops the tree builder,
+so the flops are marked once the tree is built.
+
+The spare flops hang on the clock tree: their clock pins join ``clk``
+before the tree is built, and the builder clusters them with the registers
+around them. A change that uses one then needs no new clock wire, and the
+flop's arrival is already inside the tree's skew. The cost is the clock
+power of 61 register clock pins, about 0.05 mW from release 1.1's 0.86 uW
+for each (section 14.2), and a share of their leaves. A spare clock gate has
+its clock pin tied low, since a gate on the tree with nothing behind it
+would be a branch that the builder cannot balance. A change that uses one
+joins its clock pin to the nearest leaf net.
+
+The spare flops are not on the scan chains, whose length, order and pins
+stay those of the clock-ordered stitching (section 14.8). Their scan
+enable and scan input are tied low. A change that uses a spare flop as a
+functional register can leave it off the chains, which the scan-shift
+check then finds unchanged, or can join it by cutting one link and
+routing it through the flop's SI and QN. Joining it lengthens that chain
+by one flop and inverts the rest of it, which the chain's expected pattern
+in the scan-shift check must then follow.
+
+15.5 Clock-tree leaves
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's final layout (DEF e6068e6b) has 575 tree leaves on delay
+cells: 547 HB1xp67_ASAP7_75t_L and 28 HB2xp67_ASAP7_75t_L, among 1,207
+leaves that drive registers alone. Their large delay moves with the supply
+more than a buffer's does, which a production tree does not carry. In
+feu_sp the leaf list of section 14.7 starts at BUFx2_ASAP7_75t_R, the
+slowest buffer, and holds buffers only. Delay cells stay allowed for the
+hold repair (``hold_cells``). The leaves that took delay cells move to
+BUFx2_R, which costs 0.015 um2 a leaf (8.6 um2 in all) and their
+difference in internal power, which the breakdown of the first layout
+gives. In release 1.3's trials, the gated groups on BUFx2 came out up to
+30 ps ahead of the trunk (r18), so the bounds of section 14.7 (skew at
+most 40 ps and insertion at most 300 ps at SS) are read by the clock
+report on the final layout. In feu_sp's final layout (r22) the 1,218
+leaves are 827 BUFx2_R, 300 BUFx3_L, 49 BUFx2_L, 26 BUFx4f_L, 6 BUFx6f_L,
+5 BUFx3_R and 5 other buffers, and no delay cell.
+
+15.6 Shift mode
+~~~~~~~~~~~~~~~
+
+In release 1.3's shift constraints ``scan_en`` is held at 1, which makes
+the clock gates' test enable a constant 1 and leaves the scan inputs of
+the 5,448 gated flops without a check in shift mode (design review, L3).
+The cause, found from the gate's Liberty and the timer's arcs, and the
+mend in ``constraints/feu_sp/shift.sdc`` are given in section 15.9. The
+released configurations keep their constraints.
+
+15.7 Budget
+~~~~~~~~~~~
+
+The table gives the expected changes against release 1.3's r20 layout.
+
+====================================  ============  ============
+Item                                  Power (mW)    Area (um2)
+====================================  ============  ============
+Release 1.3 (r20)                     23.68         9,258.9
+Spare gates, clock gates and ties                   +65.6
+Spare flops                           +0.05         +22.2
+Leaves on BUFx2_R for delay cells     from layout   +8.6
+Hold buffers of shift mode            below 0.02    +10
+Expected                              about 23.8    9,365
+Goal                                  24.2          9,370
+====================================  ============  ============
+
+The spares' inputs are tied and their outputs open, so only the spare
+flops draw dynamic power, at their clock pins, and the spares' leakage at
+TT is below 0.001 mW. The area leaves about 5 um2, which the count of
+hold and repair buffers can take up from one layout to the next, so the
+first layout is read against the goal before routing is judged. The power
+leaves some 0.4 mW.
+
+15.8 Margins, targets and what stays unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is repaired to 20 ps at SS at every stage and hold to 10 ps at FF in
+the routed design's ECO, and the hold-buffer target stays at 2,300. The
+outline, macro places, pins and their order, power grid, routing layers,
+placement density, SRAM clock taps, port buffers, the chain order's method
+and the functional constraints are release 1.3's. The frozen check of
+sign-off holds ports, pins, pin order and outline against release 1.0's
+routed DEF. Placement and the clock tree are new, because the spares stand
+among the logic and the tree hangs the spare flops and takes new leaves.
+
+15.9 Shift mode: cause and mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gate ICGx1_ASAP7_75t_R has three arcs from CLK to GCLK in the
+kit's Liberty: two ``combinational_fall`` arcs, one with the condition
+``(ENA) + (!ENA * SE)`` and one with ``(!ENA * !SE)``, and a third arc
+with no condition, which carries both the rise and the fall. With
+``scan_en`` held at 1 on its port, SE is a constant 1 at every gate, so the
+first condition is true whatever ENA holds. OpenSTA, the timer of sign-off,
+then takes the conditional arc whose condition holds and drops the arc with
+no condition, so only the falling edge of ``scan_clk`` reaches GCLK, and the
+rising-edge scan flops behind the gate have no edge to be checked against.
+In functional mode SE is a constant 0 and ENA is free, so neither condition
+is decided and all three arcs are timed.
+
+On feu_sp's clock-tree database with release 1.3's shift constraints,
+OpenSTA times 7,520 of the 13,076 chained scan inputs and leaves 5,556
+without a setup or hold check. The router's own timer, given the same
+database and constraints, times all of them, so the stages' reports never
+showed the gap. The cause is how the timer reads the kit's conditional
+arcs, and it is mended in the constraints.
+
+``constraints/feu_sp/shift.sdc`` holds the scan enable at 1 on the SE pins
+of the chained scan flops instead of on the ``scan_en`` port. The gates'
+SE pins are then not constant, neither condition is decided, and the rise
+passes through the arc with no condition as in functional mode. The SRAM
+enables, which are ``chip_enable & ~scan_en`` (``rtl/sram_256x64.sv``,
+``rtl/sram_256x128.sv``), are held at 0 on the macros' ``ce_in`` pins, as the
+port constant held them. The gates' enables and the other logic that
+``scan_en`` reaches are timed, with the port's budget, which asks more
+than the released constraints did. No exception is added. The spare flops,
+whose scan enable is tied low, are left out of the constant. With these
+constraints OpenSTA times all 13,076 chained scan inputs at SS and at FF;
+the 61 spare flops' scan inputs are tied low and have nothing to time.
+
+``make sp-check-shift-coverage`` counts the scan inputs with a setup and a
+hold check in OpenSTA at SS and FF on the final DEF and fails if a driven
+one has none. ``make check-negative`` runs it with release 1.3's shift
+constraints on release 1.0's layout, where it must fail (case
+``shift_port``).
+
+Once the gated flops are timed, chain links between branches of the tree
+meet hold at FF by less than the routed ECO's 10 ps margin. feu_sp
+therefore repairs hold in shift mode after the timing ECO
+(``flow/shift_hold.tcl``, the stage ``shift_hold`` of the template, on by
+``SP_SHIFT_HOLD``): the routed database is read with the shift
+constraints, hold is repaired to the same 10 ps at FF, and the new cells
+are legalized and routed as in the ECO. The finish stage then reads it with
+the functional constraints, so its figures show the functional timing
+after the repair. The first layout's figures are in run r22.
