@@ -253,8 +253,9 @@ ci-grade: grade-early
 ci-lp: eco-source lp-early
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design --out $(CI_DIR)/lp -j 6
 
-# Release 1.4: the tape-out base's configuration and its design.
-ci-sp: eco-source
+# Release 1.4: the tape-out base's configuration, its design, and its
+# placement with the spares and the early sign-off.
+ci-sp: eco-source sp-early
 	signoff run $(SP_SIGNOFF_CONFIG) --only lock,design --out $(CI_DIR)/sp -j 6
 
 ci: ci-model ci-docs ci-function ci-eco ci-grade ci-lp ci-sp place check-floorplan equiv early check-slvt check-scan-shift check-xprop
