@@ -64,6 +64,68 @@ close $site_file
 # Every input but a flop's clock is tied low through the group's own tie
 # cell. The flops join the clock net here, so that the tree builder takes
 # them as sinks and a later change needs no new clock wire.
+# Each group is set side by side in the span of a row nearest its site that
+# no tap cell or macro (with its halo) takes, and fixed there before the
+# design is legalized, so that the legalizer moves the logic around it.
+# Legalized with the rest, groups in full channels were torn up to 38 um
+# apart.
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+}
+set site_width [lindex $row_spans 0 4]
+set row_height [expr {[lindex $row_spans 0 3] - [lindex $row_spans 0 1]}]
+
+# Intervals of each row taken by fixed cells, keyed by the row's lower edge
+set halo [expr {round($macro_halo * $dbu)}]
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    set margin [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+    set y0 [expr {[$box yMin] - $margin}]
+    for {set y [expr {$y0 - ($y0 % $row_height)}]} {$y < [$box yMax] + $margin} {incr y $row_height} {
+        dict lappend taken $y [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+    }
+}
+
+# The nearest place of a span of the width, by Manhattan distance, within
+# reach of the site (dbu), as x, y, distance and the row's orientation, or
+# an empty list.
+proc free_span {x y width reach} {
+    global row_spans taken site_width
+    set best {}
+    foreach row $row_spans {
+        lassign $row row_x0 row_y0 row_x1 row_y1 row_site row_orient
+        set dy [expr {abs($row_y0 - $y)}]
+        if {$dy > $reach || $row_x1 - $row_x0 < $width} continue
+        set gaps {}
+        set start $row_x0
+        set intervals [lsort -integer -index 0 [expr {[dict exists $taken $row_y0] ? [dict get $taken $row_y0] : {}}]]
+        foreach interval $intervals {
+            lassign $interval x0 x1
+            if {$x1 <= $start} continue
+            if {$x0 >= $row_x1} break
+            lappend gaps [list $start [expr {min($x0, $row_x1)}]]
+            set start [expr {max($start, $x1)}]
+        }
+        lappend gaps [list $start $row_x1]
+        foreach gap $gaps {
+            lassign $gap gap_x0 gap_x1
+            set low  [expr {$row_x0 + (($gap_x0 - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+            set high [expr {$row_x0 + (($gap_x1 - $width - $row_x0) / $site_width) * $site_width}]
+            if {$high < $low} continue
+            set place_x [expr {$row_x0 + ((min(max($x, $low), $high) - $row_x0) / $site_width) * $site_width}]
+            set distance [expr {abs($place_x - $x) + $dy}]
+            if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 2])} {
+                set best [list $place_x $row_y0 $distance $row_orient]
+            }
+        }
+    }
+    return $best
+}
+
 set clock_net [[$block findBTerm $clock_port] getNet]
 set spares {}
 set tie_nets {}
@@ -105,23 +167,44 @@ foreach site $sites {
         lappend placed $inst
     }
 
-    # The group is packed around its site and legalized with the rest.
+    # The group's cells stand side by side in the nearest free span, with
+    # the flop, the widest, in the middle.
+    set flops {}
+    set others {}
+    foreach inst $placed {
+        if {[string match *_sdfh_* [$inst getName]]} {
+            lappend flops $inst
+        } else {
+            lappend others $inst
+        }
+    }
+    set middle [expr {[llength $others] / 2}]
+    set placed [concat [lrange $others 0 [expr {$middle - 1}]] $flops [lrange $others $middle end]]
+    set group_width 0
+    foreach inst $placed {
+        incr group_width [[$inst getMaster] getWidth]
+    }
+    set span [free_span [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $group_width \
+                  [expr {round($spare_reach_um * $dbu)}]]
+    if {$span eq ""} {
+        error "no free span of [expr {$group_width / double($dbu)}] um within $spare_reach_um um of group $group"
+    }
+    lassign $span group_x group_y distance orient
     set column 0
     foreach inst $placed {
-        set width [[$inst getMaster] getWidth]
-        $inst setLocation [expr {round($x * $dbu) + $column}] [expr {round($y * $dbu)}]
+        $inst setOrient $orient
+        $inst setLocation [expr {$group_x + $column}] $group_y
         $inst setPlacementStatus PLACED
-        incr column $width
+        incr column [[$inst getMaster] getWidth]
     }
+    dict lappend taken $group_y [list $group_x [expr {$group_x + $group_width}]]
 }
 global_connect
 puts "spare cells: [llength $sites] groups, [llength $spares] cells with the tie cells"
 
 # -----------------------------------------------------------------------------
-# Legalize and fix
+# Fix, hold and legalize
 # -----------------------------------------------------------------------------
-
-detailed_placement
 
 # The gates and ties are held from every repair and sizing step from here. A
 # flop held so stops the tree builder, so the flops are held once the tree
@@ -136,6 +219,8 @@ foreach spare $spares {
 foreach net $tie_nets {
     $net setDoNotTouch 1
 }
+detailed_placement
+check_placement -verbose
 
 # -----------------------------------------------------------------------------
 # Record

@@ -10,12 +10,14 @@
 # Spare cells
 # -----------------------------------------------------------------------------
 
-# Groups are placed on the global placement within 26 um of every logic cell,
-# which leaves 4 um for the cells that the later stages move or add before
-# the 30 um bound is read on the final layout. 54 groups of eleven spares
-# and a gate in every fourth group give 608 spares, 1% of some 58,000 cells.
+# Groups are sited on the global placement within 24 um of every logic cell
+# and pin. Of the 6 um to the 30 um bound read on the final layout, half a
+# group's row is taken by its width and the rest by the move to a free span
+# and by the cells that the later stages move or add. At least 54 groups of
+# eleven spares and a gate in every fourth group give 608 spares or more, 1%
+# of some 58,000 cells.
 set spare_cells        1
-set spare_reach_um     26.0
+set spare_reach_um     24.0
 set spare_min_groups   54
 set spare_gate_every   4
 set spare_units {
