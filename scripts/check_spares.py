@@ -330,6 +330,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--min-share", type=float, default=1.0, help="least share of spares, percent of cells")
     parser.add_argument("--max-distance", type=float, default=30.0, help="farthest cell from a group, um")
+    parser.add_argument("--max-spread", type=float, default=10.0, help="farthest spare from its group's centre, um")
     parser.add_argument("--regions", nargs="+", default=DEFAULT_REGIONS, help="units that need a group of their own")
     arguments = parser.parse_args()
 
@@ -436,9 +437,14 @@ def main():
         groups[spare.group].append(spare)
     centres = {}
     regions = {}
+    widest = (0.0, None)
     for group, members in sorted(groups.items()):
         points = [centre(box_of(spare.instance)) for spare in members]
         centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        spread = max(abs(x - centres[group][0]) + abs(y - centres[group][1]) for x, y in points)
+        widest = max(widest, (spread, group))
+        if spread > arguments.max_spread:
+            fail("groups", f"{group} spreads {spread:.1f} um from its centre, over {arguments.max_spread:g} um")
         names = sorted({spare.region for spare in members})
         if len(names) > 1:
             fail("groups", f"{group} is recorded for regions {' and '.join(names)}")
@@ -612,6 +618,7 @@ def main():
           f"(at most {arguments.max_distance:g} um)")
     print(f"flop distance   {farthest_flop[0]:.1f} um from {farthest_flop[1]} to {farthest_flop[2]} "
           f"(at most {arguments.max_distance:g} um)")
+    print(f"group spread    {widest[0]:.1f} um from the centre of {widest[1]} (at most {arguments.max_spread:g} um)")
     print(f"flop clocks     " + (", ".join(f"{count} on {kind}" for kind, count in sorted(clock_drivers.items()))
                                  or "none on a clock net"))
     print(f"regions         {len(found)} of {len(arguments.regions)} with a group inside: "

@@ -542,6 +542,16 @@ def prepare_spares_moved(folder, arguments):
     return "spare_g01_nand0 moved east by one site", spares_check(folder, text, record), {}
 
 
+def prepare_spares_spread(folder, arguments):
+    text, record = spare_layout()
+    text = move_component(text, "spare_g01_xor0", 20000)
+    lines = [line.split() for line in record.splitlines()]
+    record = "\n".join(" ".join(words[:5] + [f"{float(words[5]) + 20:.3f}"] + words[6:])
+                        if words[0] == "spare_g01_xor0" else " ".join(words) for words in lines) + "\n"
+    return "spare_g01_xor0 placed 20 um east of its group, in the layout and the record", \
+        spares_check(folder, text, record), {}
+
+
 def prepare_spares_output(folder, arguments):
     text, record = spare_layout()
     text = move_pin(text, "u_list_decoder.logic_4", "A", "spare_g00_inv0_out")
@@ -628,6 +638,8 @@ CASES = [
     ("spares_moved", prepare_spares_moved,
      [r"^FAIL  unchanged: spare_g01_nand0 at \(44\.604, 6\.480\), recorded at \(44\.550, 6\.480\)$",
       r"^spare_cells: FAIL unchanged: spare_g01_nand0 "]),
+    ("spares_spread", prepare_spares_spread,
+     [r"^spare_cells: FAIL groups: g01 spreads [0-9.]+ um from its centre, over 10 um"]),
     ("spares_output", prepare_spares_output,
      [r"^spare_cells: FAIL outputs: spare_g00_inv0 Y on net spare_g00_inv0_out with 1 other pin$"]),
     ("spares_untied", prepare_spares_untied,
