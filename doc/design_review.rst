@@ -467,3 +467,192 @@ L12  none      Activity. Sign-off annotates every pin from   None needed.       
                left out of both. RVT draws 6 to 9% less
                internal power than LVT in all 167 TT pairs.
 ===  ========  ============================================  ============================================  ==================================
+
+-------------------------------------------
+Release 1.4: tape-out base with spare cells
+-------------------------------------------
+
+Plan section 15 was reviewed on the first routed layout of feu_sp, from the
+files of its sign-off probe (DEF, extracted parasitics, timing at SS, TT
+and FF, and instance power at TT) and its spare check, and on the
+configuration's flow scripts, settings and constraints. For the review the
+layout was timed at FF in both modes with the current constraints and with
+release 1.3's shift constraints, on the kit's Liberty and on sign-off's
+copy of it. The delay of spare gates behind 15 to 60 um of wire was
+computed at SS from the kit's Liberty and the layers' RC, and distances,
+wire use and channel densities were counted on the DEF. Figures of the
+third trial layout of r22 (DEF 77e9db2d), whose cover also takes the pins,
+come from its spare record and check, its global-route log and its DEF,
+and are marked as such.
+DRC, LVS and the whole sign-off were not run. Findings S1 to S8 are faults
+or unmeasured claims, and rows S9 to S13 record cases that were worked and
+found correct.
+
+===  ========  ============================================  ============================================  ==================================
+ID   Severity  Failing case                                  Fix or reason for none                        Covered by
+===  ========  ============================================  ============================================  ==================================
+S1   medium    Groups are sited at cells and pins of the     Each group is set side by side in one row at  check-spares of feu_sp (groups,
+               global placement, which can stand where no    the nearest span that no tap cell, macro or   distance), make check-negative
+               row is. In the first layout legalization set  macro halo takes, and fixed there before the
+               the cells of g47 and of g49 on both sides of  design is legalized around it (section
+               the macro pair between channels B and C,      15.3). check-spares fails a group whose
+               38.7 um apart. The flop of g49 stands 38 um   cells stand more than 10 um from its centre
+               from its gates, and the two tie nets are 43   (case spares_spread of make check-negative).
+               um long, on M6 and on M4. In the third trial  In the release layout (r22, DEF b6b65f5f) no
+               layout the sites of g50 and g56 lie on that   group spreads more than 3.1 um.
+               macro pair (x = 119.1 and 119.9 um) and
+               their cells stand 38 um apart, the site of
+               g47 lies on a segment buffer and its cells
+               stand 19 um apart, and the clock gate of g32
+               stands 19 um from its group. check-spares
+               passes them, because it takes the mean of a
+               group's cells as its centre, which for g50
+               lies on a macro where no spare stands.
+S2   medium    Section 15.3 counts on 4 um of margin for     The cover counts the block's signal pins and  check-spares of feu_sp (distance)
+               the cells that are added after the groups     the SRAMs' connected pins as well, at a
+               are sited. The first layout covered the       reach of 24 um, which takes 76 groups, and
+               placed cells alone, and 107 cells lay over    section 15.3 calls the margin a figure that
+               30 um from a group centre (up to 49.3 um,     check-spares reads on each layout. In the
+               port buffers at the south-east corner) and    release layout the farthest cell lies 25.9
+               88 over 30 um from a spare flop (up to 46.7   um from a group and 25.5 um from a spare
+               um). Hold buffers on the SRAM inputs of bank  flop.
+               5, at the north end of channel C, lay 44.7
+               um from the nearest whole group, in rows
+               that held no logic when the groups were
+               sited.
+S3   medium    The reach of 30 um has no timing basis. At    Section 15.3 gives the delay that a change    whole sign-off of feu_sp (slack at
+               SS an INVx1 that drives 25 um of wire on M2   pays for its distance and says that a change  SS)
+               to M5 into a spare gate gains 34 to 42 ps,    must be planned against the sign-off's slack
+               and 45 um of wire costs 63 to 75 ps. Three    at its endpoints. The reach is not set by
+               spare gates (AND2x2, NAND2x1, AO32x1) add     region, and the spare table does not list
+               about 88 ps. A change of one flop and three   slack: both stay open (README, section 3).
+               gates 25 um from its logic then needs about
+               130 ps of setup slack at the flop that it
+               feeds. In the first layout 321 of the 1,692
+               endpoints in channel C (worst +76.0 ps) and
+               204 of the 2,384 in the decoder (worst +51.3
+               ps) have less. The farthest bank-queue
+               register stands 25.1 um from a group and
+               26.8 um from a spare flop, and the farthest
+               cell in the decoder's area 24.6 and 24.3 um.
+               A change that needs the gates of a second
+               group reaches 37 to 60 um in the channels
+               and 37 um in the decoder.
+S4   low       Section 15.4 says that the tree builder       Section 15.4 corrected: spare flops can       whole sign-off of feu_sp (clocks)
+               clusters the spare flops with the registers   share a leaf, and a change on one carries up
+               around them. In the first layout 22 of the    to 16 ps of setup and 14 ps of hold skew.
+               54 share a leaf with another spare flop, and  The spare table does not give each flop's
+               clkbuf_leaf_250_clk (BUFx3_ASAP7_75t_R)       leaf and arrival, which stays open.
+               drives three spare flops and two registers
+               over 68 um of wire. The spare flops arrive
+               at 252 to 276 ps at SS, inside the 237 to
+               288 ps of the other clock sinks, but from
+               -14.1 to +16.1 ps off the mean of the
+               registers within 10 um (at FF -6.7 to +13.4
+               ps, six flops having no register that near).
+               A change on such a flop must carry that
+               skew, and a metal-only change has no delay
+               cell to pad a hold path.
+S5   low       A spare flop that joins a chain needs its SE  Section 15.4 states the SE connection, joins  check-scan-shift and check-shift-
+               moved from the tie net to scan_en as well as  a used spare flop to the chain of its band    coverage of feu_sp on a changed
+               its SI and QN connected, which section 15.4   (the scan-shift check's pattern and the       layout
+               leaves out. A spare flop used as a            views' order then follow the new length and
+               functional register and left off the chains   inversion), and section 15.2 counts the
+               is a register without scan, against the full  reset gate among the gates of a change.
+               scan of the requirements. A reset through
+               the group's one AND2 or NOR2 takes a gate
+               that a three-gate change may need.
+S6   low       Section 15.7 expects about 23.8 mW with some  Section 15.7 corrected from the first         make power-breakdown on feu_sp,
+               0.4 mW to spare, and states that only the     layout's breakdown, with the tree's rise in   whole sign-off of feu_sp
+               spare flops' clock pins draw dynamic power.   a row of its own and the spare flops at 1.2   (logic_power_mw)
+               The first layout, with 54 groups, draws       uW each. The release layout's breakdown is
+               23.94 mW, 0.26 mW above r20. The spare flops  read against it in r23.
+               take 0.065 mW (1.2 uW each, not 0.86 uW),
+               and the tree's leaves and buffers take 7.04
+               mW against 6.87 mW in r20 (+0.18 mW), which
+               the row for the leaves on BUFx2_R does not
+               price. About 400 um of leaf wire reach the
+               spare flops. The goal of 24.2 mW holds with
+               0.26 mW left.
+S7   low       Section 15.9 takes OpenSTA on the kit's       Sections 15.6 and 15.9 corrected: the mend    check-shift-coverage of feu_sp,
+               Liberty for the timer of sign-off. Sign-off   brings OpenSTA on the kit's Liberty, which    log of the shift hold stage, whole
+               times with its own copy of the Liberty,       the project's checks, the views and an        sign-off of feu_sp (hold/shift/FF)
+               which has no condition on the gate's first    integrator use, in line with sign-off. The
+               fall arc. On the first layout at FF with      shift hold stage stays, since on a trial
+               release 1.3's shift constraints, that copy    layout of r22 the router's timer found 29
+               times all 13,076 driven scan inputs, while    ends under 10 ps in shift at FF (+3.8 ps)
+               the kit's Liberty times 7,520. With the       with +12.7 ps in functional mode. On the
+               router's timer timing them too (section       release layout it found none and added 99
+               15.9), only the project's own OpenSTA runs    buffers for the router's own narrow-hold
+               lacked the checks. Functional mode at FF      padding.
+               already checks all 13,076 with either
+               Liberty, and the worst scan-input hold is
+               +12.1 ps in both modes (head_q[2] to
+               head_q[3]/SI of bank 7's queue). The shift-
+               mode hold stage therefore has no scan link
+               under 10 ps to repair that the routed ECO
+               has not met, and its 10 um2 in section 15.7
+               has no basis.
+S8   low       Section 15.2 routes the BUFx4's 60 um wire    Sections 15.2 and 15.5 corrected (M6 over     none needed
+               on M4 and M5, but the macros block M1 to M4,  the macros, 8.2 um2 for the leaves).
+               so a wire across a macro column runs on M6.
+               On M6 the BUFx4 gives an edge of 54 ps at
+               the far end at SS, which keeps the slew
+               claim. Section 15.5 prices all 575 delay-
+               cell leaves at 0.015 um2, but the 28 HB2xp67
+               leaves have the area of BUFx2, and the sum
+               is therefore 8.2 um2. The first layout's
+               tree grew by 7.0 um2.
+S9   none      Room to route a change at the far points. In  None needed.                                  check-groute-overflow of feu_sp
+               the first layout the wires in the windows of
+               bank 5's queue (channel C, 16 x 53 um) and
+               of the decoder's centre fill at most 28% of
+               M3, 22% of M4, 21% of M5 and 17% of M7, and
+               at most 15% of M2, whose rails take one
+               track in seven. The north end of channel C
+               and the decoder's south-east corner use less
+               than 14% of any layer.
+S10  none      Tie cells and open outputs. The structure     None needed. DRC and LVS of the open outputs  whole sign-off of feu_sp
+               check of the first layout passed its 7        were not run for this review.                 (structure, antenna, electrical,
+               items, and its 4 listed unread inputs are                                                   drc, lvs)
+               bits 1 and 0 of the two AXI addresses. No
+               spare appears in any finding. ASAP7 has no
+               antenna rules, and the antenna check has
+               nothing to judge on the tie nets, each of
+               which joins 25 to 28 inputs over 4 to 9 um
+               (43 um in the split groups of S1). TIELOx1
+               has no capacitance limit, and design repair
+               leaves the tie nets alone, as dont_touch
+               asks.
+S11  none      Stages that could change a spare. Design      None needed.                                  check-spares of feu_sp (unchanged,
+               repair, the setup and hold repairs with                                                     ties, outputs)
+               their buffer removal, the Vt recovery (which
+               skips RVT cells, flops and gates), the
+               routed ECO and the shift hold stage meet
+               gates and ties under dont_touch from
+               insertion on, and flops under dont_touch
+               once the tree is built. Detailed placement
+               treats FIRM as fixed, and the ECO and shift
+               hold stages lock and release only PLACED
+               cells. check-spares found all 662 spares of
+               the first layout with their recorded cell,
+               place and orientation, inputs tied and
+               outputs open.
+S12  none      Congestion added by the groups. In the first  None needed.                                  unit figures and check-groute-
+               layout channels A, B and C stand at 42.2%,                                                  overflow of feu_sp
+               36.0% and 40.7% (limit 55%, channel A at
+               42.0% in r19), of which the spares take
+               11.8, 6.6 and 8.8 um2. The global route of
+               the third trial layout ends with no overflow
+               in its final congestion report.
+S13  none      Shift-mode hold at FF once the gated flops    None needed.                                  check-shift-coverage of feu_sp,
+               are timed. On the first layout with the                                                     whole sign-off of feu_sp
+               current shift constraints, which also time                                                  (hold/shift/FF)
+               the gates' enables, the worst hold is +10.75
+               ps (s_axi_awaddr[4] to
+               u_csr_axi.aw_word_q[2]/D), the worst enable
+               +58.7 ps and the worst of all 13,076 driven
+               scan inputs +12.1 ps, with the kit's Liberty
+               and with sign-off's copy alike. No end lies
+               under the 10 ps margin.
+===  ========  ============================================  ============================================  ==================================

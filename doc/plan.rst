@@ -1241,30 +1241,32 @@ every fourth group a clock gate as well.
 =====================  =========  ============  ======  ==========
 Cell                   Per group  Use           Count   Area (um2)
 =====================  =========  ============  ======  ==========
-INVx1_ASAP7_75t_R      2          logic         122     5.34
-NAND2x1_ASAP7_75t_R    1          logic         61      5.34
-NOR2x1_ASAP7_75t_R     1          logic         61      5.34
-AOI21x1_ASAP7_75t_R    1          logic         61      7.12
-OAI21x1_ASAP7_75t_R    1          logic         61      7.12
-XOR2x2_ASAP7_75t_R     1          logic         61      9.78
-AND2x2_ASAP7_75t_R     1          logic         61      5.34
-AO32x1_ASAP7_75t_R     1          logic         61      7.12
-BUFx4_ASAP7_75t_R      1          long wires    61      6.23
-SDFHx1_ASAP7_75t_R     1          register      61      22.24
-ICGx1_ASAP7_75t_R      1 in 4     clock gate    16      4.20
-TIELOx1_ASAP7_75t_R    1          input ties    61      2.67
-Total                                           748     87.80
+INVx1_ASAP7_75t_R      2          logic         152     6.65
+NAND2x1_ASAP7_75t_R    1          logic         76      6.65
+NOR2x1_ASAP7_75t_R     1          logic         76      6.65
+AOI21x1_ASAP7_75t_R    1          logic         76      8.87
+OAI21x1_ASAP7_75t_R    1          logic         76      8.87
+XOR2x2_ASAP7_75t_R     1          logic         76      12.19
+AND2x2_ASAP7_75t_R     1          logic         76      6.65
+AO32x1_ASAP7_75t_R     1          logic         76      8.87
+BUFx4_ASAP7_75t_R      1          long wires    76      7.76
+SDFHx1_ASAP7_75t_R     1          register      76      27.70
+ICGx1_ASAP7_75t_R      1 in 4     clock gate    19      4.99
+TIELOx1_ASAP7_75t_R    1          input ties    76      3.32
+Total                                           931     109.15
 =====================  =========  ============  ======  ==========
 
-The 687 spares (tie cells not counted) are 1.19% of the 57,859 placed
-standard cells of the final layout, counted without fillers, tap cells
-and macros. Wider
+The 855 spares (tie cells not counted) are 1.48% of the 57,743 placed
+standard cells of the release layout (r22), counted without fillers, tap
+cells and macros. Wider
 functions are built from several gates of a group, as the five-input
 terms of release 1.1's change would be. BUFx4 drives a wire across a bank
-channel and a macro column (about 60 um on M4 and M5) within the slew
-limit at SS. SDFHx1 and ICGx1 are the design's own scan flop and clock
+channel and a macro column (about 60 um, on M6 over the macros, which
+block M1 to M4) with an edge of 54 ps at the far end at SS, within the
+slew limit. SDFHx1 and ICGx1 are the design's own scan flop and clock
 gate. A register that needs the synchronous reset takes it through a
-group's AND2 or NOR2, since SDFHx1 has no reset pin.
+group's AND2 or NOR2, since SDFHx1 has no reset pin, so the reset gate
+counts among the gates of a change.
 
 15.3 Where the groups stand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1279,13 +1281,27 @@ pin of a macro counts as a point to cover as well. Twelve groups are
 seeded first, one at the median cell of each of the eight bank queues
 (three channels), the list decoder, the scatter crossbar, the level sweep
 and the register block (``u_csr_axi``). The rest are chosen greedily, each
-at a cell or pin that covers the most cells and pins not yet within 26 um
+at a cell or pin that covers the most cells and pins not yet within 24 um
 of a group, until all are covered and at least 54 groups stand
-(``scripts/spare_sites.py``). The cover took 61 groups. The 4 um below the
-bound leave room for the cells that repair, the tree and the hold repair
-move or add later. On the final layout the farthest cell lies 27.5 um from
-a group and 28.7 um from a spare flop. Tap cells and fillers are not
-counted.
+(``scripts/spare_sites.py``). The cover takes 76 groups. Each group is
+then set side by side in one row, at the nearest span that no tap cell,
+macro or macro halo takes, with its flop in the middle, and fixed before
+the design is legalized around it. Of the 6 um to the bound, half a
+group's row (3 um) is taken by its width, and the rest by the move to a
+free span and by the cells that the later stages move or add. The margin
+is no guarantee: ``check-spares`` reads the distances on each final
+layout, and fails a group whose cells stand more than 10 um from its
+centre. Tap cells and fillers are not counted.
+
+A change pays for its distance in delay. At SS an INVx1 that drives 25 um
+of wire on M2 to M5 into a spare gate gains 34 to 42 ps, and three spare
+gates (AND2x2, NAND2x1, AO32x1) add about 88 ps, so a change of one flop
+and three gates 25 um from its logic needs about 130 ps of setup slack at
+the flop that it feeds. On the first layout of feu_sp (r22), 321 of the
+1,692 endpoints in channel C and 204 of the 2,384 in the decoder have
+less (design review, S3). A change there must be planned against the
+sign-off's slack at its endpoints, and may need a group's BUFx4 to drive
+the wire.
 
 15.4 How the spares are made and held
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1311,23 +1327,30 @@ them as they are. A spare flop marked dont_touch stops the tree builder,
 so the flops are marked once the tree is built.
 
 The spare flops hang on the clock tree: their clock pins join ``clk``
-before the tree is built, and the builder clusters them with the registers
-around them. A change that uses one then needs no new clock wire, and the
-flop's arrival is already inside the tree's skew. The cost is the clock
-power of 61 register clock pins, about 0.05 mW from release 1.1's 0.86 uW
-for each (section 14.2), and a share of their leaves. A spare clock gate has
+before the tree is built, and the builder takes them as sinks. A change
+that uses one then needs no new clock wire, and the flop's arrival is
+already inside the tree's skew. The builder does not always put a spare
+flop on the leaf of the registers beside it: on the first layout 22 of
+the 54 shared a leaf with another spare flop, and the spare flops arrived
+from -14.1 to +16.1 ps off the mean of the registers within 10 um at SS
+(-6.7 to +13.4 ps at FF). A change on a spare flop must carry that skew,
+and a metal-only change has no delay cell to pad a hold path. The cost is the clock
+power of 76 register clock pins, about 0.09 mW at the 1.2 uW that each
+drew on the first layout (design review, S6), and a share of their
+leaves. A spare clock gate has
 its clock pin tied low, since a gate on the tree with nothing behind it
 would be a branch that the builder cannot balance. A change that uses one
 joins its clock pin to the nearest leaf net.
 
 The spare flops are not on the scan chains, whose length, order and pins
 stay those of the clock-ordered stitching (section 14.8). Their scan
-enable and scan input are tied low. A change that uses a spare flop as a
-functional register can leave it off the chains, which the scan-shift
-check then finds unchanged, or can join it by cutting one link and
-routing it through the flop's SI and QN. Joining it lengthens that chain
-by one flop and inverts the rest of it, which the chain's expected pattern
-in the scan-shift check must then follow.
+enable and scan input are tied low. A functional register without scan
+would break the block's full scan, so a change that uses a spare flop
+joins it to the chain of its band: one link is cut, the flop's SI takes
+the link's driver and its QN the link's load, and its SE moves from the
+tie net to the ``scan_en`` net. That lengthens the chain by one flop and
+inverts the rest of it, which the chain's expected pattern in the
+scan-shift check and the views' chain order must then follow.
 
 15.5 Clock-tree leaves
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1339,21 +1362,23 @@ more than a buffer's does, which a production tree does not carry. In
 feu_sp the leaf list of section 14.7 starts at BUFx2_ASAP7_75t_R, the
 slowest buffer, and holds buffers only. Delay cells stay allowed for the
 hold repair (``hold_cells``). The leaves that took delay cells move to
-BUFx2_R, which costs 0.015 um2 a leaf (8.6 um2 in all) and their
+BUFx2_R, which costs 0.015 um2 for each of the 547 HB1xp67 leaves (the
+28 HB2xp67 have the area of a BUFx2), 8.2 um2 in all, and their
 difference in internal power, which the breakdown of the first layout
 gives. In release 1.3's trials, the gated groups on BUFx2 came out up to
 30 ps ahead of the trunk (r18), so the bounds of section 14.7 (skew at
 most 40 ps and insertion at most 300 ps at SS) are read by the clock
-report on the final layout. In feu_sp's final layout (r22) the 1,218
-leaves are 827 BUFx2_R, 300 BUFx3_L, 49 BUFx2_L, 26 BUFx4f_L, 6 BUFx6f_L,
-5 BUFx3_R and 5 other buffers, and no delay cell.
+report on the final layout. In feu_sp's release layout (r22) the 1,214
+leaves are 841 BUFx2_R, 187 BUFx3_L, 128 BUFx4f_L, 36 BUFx2_L, 10
+BUFx6f_L and 12 other buffers, and no delay cell.
 
 15.6 Shift mode
 ~~~~~~~~~~~~~~~
 
 In release 1.3's shift constraints ``scan_en`` is held at 1, which makes
-the clock gates' test enable a constant 1 and leaves the scan inputs of
-the 5,448 gated flops without a check in shift mode (design review, L3).
+the clock gates' test enable a constant 1 and, in OpenSTA with the kit's
+Liberty, leaves the scan inputs of the gated flops without a check in
+shift mode (design review, L3).
 The cause, found from the gate's Liberty and the timer's arcs, and the
 mend in ``constraints/feu_sp/shift.sdc`` are given in section 15.9. The
 released configurations keep their constraints.
@@ -1361,26 +1386,28 @@ released configurations keep their constraints.
 15.7 Budget
 ~~~~~~~~~~~
 
-The table gives the expected changes against release 1.3's r20 layout.
+The table gives the expected changes against release 1.3's r20 layout,
+corrected from the breakdown of feu_sp's first layout (design review, S6).
 
 ====================================  ============  ============
 Item                                  Power (mW)    Area (um2)
 ====================================  ============  ============
 Release 1.3 (r20)                     23.68         9,258.9
-Spare gates, clock gates and ties                   +65.6
-Spare flops                           +0.05         +22.2
-Leaves on BUFx2_R for delay cells     from layout   +8.6
+Spare gates, clock gates and ties                   +81.4
+Spare flops                           +0.09         +27.7
+Leaves on BUFx2_R for delay cells     +0.18 (tree)  +8.2
 Hold buffers of shift mode            below 0.02    +10
-Expected                              about 23.8    9,365
+Expected                              about 24.0    9,386
 Goal                                  24.2          9,370
 ====================================  ============  ============
 
 The spares' inputs are tied and their outputs open, so only the spare
 flops draw dynamic power, at their clock pins, and the spares' leakage at
-TT is below 0.001 mW. The area leaves about 5 um2, which the count of
-hold and repair buffers can take up from one layout to the next, so the
-first layout is read against the goal before routing is judged. The power
-leaves some 0.4 mW.
+TT is below 0.001 mW. The sum overruns the area goal by some 16 um2, so
+the goal rests on the other groups: the first layout, with 54 groups, had
+9,283.4 um2 of cells, 24.5 um2 more than r20 where its spares alone took
+77.7 um2, and the release layout is read against the goal in r23. The power leaves about
+0.2 mW.
 
 15.8 Margins, targets and what stays unchanged
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1402,19 +1429,22 @@ kit's Liberty: two ``combinational_fall`` arcs, one with the condition
 ``(ENA) + (!ENA * SE)`` and one with ``(!ENA * !SE)``, and a third arc
 with no condition, which carries both the rise and the fall. With
 ``scan_en`` held at 1 on its port, SE is a constant 1 at every gate, so the
-first condition is true whatever ENA holds. OpenSTA, the timer of sign-off,
-then takes the conditional arc whose condition holds and drops the arc with
-no condition, so only the falling edge of ``scan_clk`` reaches GCLK, and the
-rising-edge scan flops behind the gate have no edge to be checked against.
+first condition is true whatever ENA holds. OpenSTA then takes the
+conditional arc whose condition holds and drops the arc with no condition,
+so only the falling edge of ``scan_clk`` reaches GCLK, and the rising-edge
+scan flops behind the gate have no edge to be checked against.
 In functional mode SE is a constant 0 and ENA is free, so neither condition
 is decided and all three arcs are timed.
 
 On feu_sp's clock-tree database with release 1.3's shift constraints,
-OpenSTA times 7,520 of the 13,076 chained scan inputs and leaves 5,556
-without a setup or hold check. The router's own timer, given the same
-database and constraints, times all of them, so the stages' reports never
-showed the gap. The cause is how the timer reads the kit's conditional
-arcs, and it is mended in the constraints.
+OpenSTA with the kit's Liberty times 7,520 of the 13,076 chained scan
+inputs and leaves 5,556 without a setup or hold check. The router's own
+timer, given the same database and constraints, times all of them, and so
+does sign-off, whose copy of the Liberty carries no condition on the first
+fall arc (design review, S7). The gap is therefore in OpenSTA on the kit's
+own Liberty, which the project's own checks, the stand-alone shift
+constraints of the views and an integrator's timer use. It is mended in
+the constraints, so that every timer times the same checks.
 
 ``constraints/feu_sp/shift.sdc`` holds the scan enable at 1 on the SE pins
 of the chained scan flops instead of on the ``scan_en`` port. The gates'
@@ -1427,7 +1457,7 @@ port constant held them. The gates' enables and the other logic that
 than the released constraints did. No exception is added. The spare flops,
 whose scan enable is tied low, are left out of the constant. With these
 constraints OpenSTA times all 13,076 chained scan inputs at SS and at FF;
-the 61 spare flops' scan inputs are tied low and have nothing to time.
+the 76 spare flops' scan inputs are tied low and have nothing to time.
 
 ``make sp-check-shift-coverage`` counts the scan inputs with a setup and a
 hold check in OpenSTA at SS and FF on the final DEF and fails if a driven
@@ -1436,8 +1466,11 @@ constraints on release 1.0's layout, where it must fail (case
 ``shift_port``).
 
 Once the gated flops are timed, chain links between branches of the tree
-meet hold at FF by less than the routed ECO's 10 ps margin. feu_sp
-therefore repairs hold in shift mode after the timing ECO
+can meet hold at FF by less than the routed ECO's 10 ps margin, since the
+gates' arcs differ between the modes. On the third trial layout of r22 the
+router's timer found 29 ends under 10 ps at FF in shift mode (worst
++3.8 ps) where functional mode showed +12.7 ps. feu_sp therefore repairs
+hold in shift mode after the timing ECO
 (``flow/shift_hold.tcl``, the stage ``shift_hold`` of the template, on by
 ``SP_SHIFT_HOLD``): the routed database is read with the shift
 constraints, hold is repaired to the same 10 ps at FF, and the new cells
