@@ -190,7 +190,7 @@ $(1)_VIEWS_DIR      := $(BUILD)/views-$($(1)_RELEASE)
 views-$($(1)_RELEASE):
 	FLOW_GRADE=$($(1)_FLOW) $(MAKE) --no-print-directory views VIEWS_DIR=$($(1)_VIEWS_DIR) \
 	    VIEW_ROUTE_DIR=$($(1)_ROUTE_DIR) SIGNOFF_DIR=$($(1)_SIGNOFF_DIR) VIEW_ADDED_NETLIST= \
-	    VIEW_SYNTH_NETLIST=$(abspath $($(1)_SYN_DIR)/feu.v) VIEW_SDC_DIR=$($(1)_VIEW_SDC_DIR) \
+	    VIEW_SYNTH_NETLIST=$(abspath $($(1)_SYN_DIR)/feu.v) VIEW_SDC_DIR=$($(1)_VIEW_SDC_DIR) VIEW_shift_SDC=$($(1)_SHIFT_SDC) \
 	    VIEW_LIMITS=$($(1)_VIEW_LIMITS) PNR_SDC=$($(1)_SDC)
 	python3 scripts/compare_pins.py --lef $($(1)_VIEWS_DIR)/feu.lef --reference $(ROUTE_DIR)/final.def
 	cp $($(1)_SCAN_ORDER) $($(1)_VIEWS_DIR)/feu_scan_chains.txt

@@ -82,11 +82,15 @@ handoff_sta = env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(VIEWS_
               $(6) scripts/handoff_sdc.tcl > $(4:.tsv=.log) 2>&1 \
               || { grep -h "^handoff_sdc: FAIL" $(4:.tsv=.log) || tail -20 $(4:.tsv=.log); exit 1; }
 
+# A mode's constraints are VIEW_<mode>_SDC where set, else those of the
+# mode in VIEW_SDC_DIR.
+view_sdc = $(or $(VIEW_$(1)_SDC),$(VIEW_SDC_DIR)/$(1).sdc)
+
 define standalone_sdc
-$(VIEWS_DIR)/feu_$(1)_$(2).sdc: $(VIEW_SDC_DIR)/$(1).sdc $(VIEWS_DIR)/feu.v $(call signed_spef,$(2)) \
+$(VIEWS_DIR)/feu_$(1)_$(2).sdc: $(call view_sdc,$(1)) $(VIEWS_DIR)/feu.v $(call signed_spef,$(2)) \
                                 $(SIGNED_LAYOUT) scripts/handoff_sdc.tcl
 	@mkdir -p $(SLACK_DIR)
-	$$(call handoff_sta,$(1),$(2),$(VIEW_SDC_DIR)/$(1).sdc,$(SLACK_DIR)/$(1)_$(2)_project.tsv,$$@,$(HANDOFF_WRITER))
+	$$(call handoff_sta,$(1),$(2),$(call view_sdc,$(1)),$(SLACK_DIR)/$(1)_$(2)_project.tsv,$$@,$(HANDOFF_WRITER))
 	grep -h "^handoff_sdc:" $(SLACK_DIR)/$(1)_$(2)_project.log
 
 $(SLACK_DIR)/$(1)_$(2)_project.tsv: $(VIEWS_DIR)/feu_$(1)_$(2).sdc ;
