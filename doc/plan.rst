@@ -1356,7 +1356,7 @@ scan-shift check and the views' chain order must then follow.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3's final layout (DEF e6068e6b) has 575 tree leaves on delay
-cells: 547 HB1xp67_ASAP7_75t_L and 28 HB2xp67_ASAP7_75t_L, among 1,207
+cells: 547 HB1xp67_ASAP7_75t_L and 28 HB2xp67_ASAP7_75t_L, among 1,241
 leaves that drive registers alone. Their large delay moves with the supply
 more than a buffer's does, which a production tree does not carry. In
 feu_sp the leaf list of section 14.7 starts at BUFx2_ASAP7_75t_R, the
