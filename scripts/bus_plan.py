@@ -187,6 +187,9 @@ if arguments.added_netlist:
     except (OSError, KeyError, ValueError) as error:
         fail(str(error))
     netlist_registers |= added - netlist_registers
+# Spare flops and clock gates (spare_g<nn>_...) are placed by the layout
+# and are in no netlist.
+database_registers = {name for name in database_registers if not re.match(r"spare_g\d+_", name)}
 if database_registers != netlist_registers:
     extra = sorted(database_registers - netlist_registers)
     lost = sorted(netlist_registers - database_registers)

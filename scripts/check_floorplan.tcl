@@ -301,10 +301,17 @@ proc next_in_chain {net} {
     return {}
 }
 
+# Spare flops (spare_g<nn>_...) stand off the chains with SE and SI tied,
+# which the spare check reads, so they are counted apart here.
 set plain_flops 0
 set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_g* [$inst getName]]} {
+        incr spare_flops [is_scan_flop $inst]
+        continue
+    }
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
         incr plain_flops
     }
@@ -335,7 +342,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend lengths $length
     incr stitched $length
 }
-check {$stitched == $scan_flops} "$stitched of $scan_flops scan flops on a chain"
+check {$stitched == $scan_flops} "$stitched of $scan_flops scan flops on a chain ($spare_flops spare flops off the chains)"
 set longest  [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 check {$longest - $shortest <= 1} "chains balanced ($shortest to $longest flops)"
@@ -344,7 +351,7 @@ check {$longest - $shortest <= 1} "chains balanced ($shortest to $longest flops)
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set unreached 0
 foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst]} continue
+    if {![is_scan_flop $inst] || [string match spare_g* [$inst getName]]} continue
     set net [[$inst findITerm SE] getNet]
     set depth 0
     while {$net ne "NULL" && $net ne $scan_en_net && $depth < 20} {
