@@ -15,7 +15,10 @@ release 1.0. Release 1.2 is a speed grade of 1.1 GHz of release 1.1, laid
 out afresh on the same outline and pins, so that a tile can take either
 grade. Release 1.3 lays out release 1.1's function afresh at 1.0 GHz
 with the standard cells' power and area recovered (`feu_lp`), on the same
-outline and pins.
+outline and pins. Release 1.4 (`feu_sp`) is the tape-out base: release
+1.3's function and method laid out afresh with 855 spare cells for
+metal-only changes, clock-tree leaves on buffers only, and shift
+constraints that time every scan input.
 
 <img src="doc/images/routed.png" alt="Routed layout of feu" width="300">
 
@@ -25,9 +28,32 @@ and the bank buses run in the channels between the columns. The picture is
 made by `make doc-images`. The grade of release 1.2 is in
 `doc/images/routed_1100.png`, made by `make doc-images-1.2`: the same
 macros and pins, with its logic spread further into the south-east. The
-layout of release 1.3 is in `doc/images/routed_lp.png`.
+layout of release 1.3 is in `doc/images/routed_lp.png`, and that of
+release 1.4 in `doc/images/routed_sp.png`, with its spare groups marked
+(wires hidden) in `doc/images/spare_cells_sp.png` (`make doc-images-1.4
+doc-images-spares`).
 
 ## 1 Release
+
+Release 1.4 is not yet released; its layout and figures are those of
+commit 11d8f60. It is the tape-out base: release 1.3's
+function and method laid out afresh with 855 spare cells in 76 groups for
+metal-only changes, clock-tree leaves on buffers only and shift
+constraints that time every scan input, on the outline, pins, pin order,
+macros, layers, port budgets and functional constraints of release 1.0
+(plan, section 15). Its configuration is `signoff/feu_sp.toml` with
+settings in `flow/feu_sp` and shift constraints in `constraints/feu_sp`,
+and it builds in `build/feu_sp`. On a clean clone of commit 244a613,
+`signoff run signoff/feu_sp.toml --record` ended in `SIGNOFF PASS feu_sp:
+29 passed` with both goals met, and commit 11d8f60 holds its figures. On
+another, `make -j3 signoff` rebuilt the four released DEFs byte for byte
+(4d245547, 322b8e0e, a9c0ef9e, e6068e6b) and feu_sp's (b6b65f5f), but
+lost the sign-offs of feu_eco and feu_sp to the machine's memory, with a
+third sign-off beside it, and failed feu_sp's floorplan, bus-plan and
+clock checks. The first two checks are mended and pass on that DEF; the
+clock report is open (section 3). The `--release` run and a full
+`make -j3 signoff` that passes every step have not been made. The runs
+are recorded in `runs/r22_sp_layouts.rst` and `runs/r23_sp_signoff.rst`.
 
 Release 1.3 is commit d87204b. It is release 1.1's function laid out
 afresh at 1.0 GHz with a smaller clock tree, scan chains stitched again in
@@ -128,7 +154,30 @@ judged again.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 caught, and 11 of 11 of the ECO's own | 30 of 30 and 20 of 20 caught |
 | Power, workload activity | no bound | 136 mW (109 mW in the SRAMs) | 136 mW (109 mW in the SRAMs) | 149.5 mW (119.8 mW in the SRAMs) |
 
-### 2.1 Release 1.3
+### 2.1 Release 1.4
+
+The tape-out base `feu_sp` is judged by its own limits
+(`signoff/feu_sp.limits.toml`), release 1.3's. Its figures come from the
+whole sign-off with `--record` on a clean clone of commit 244a613 (r23,
+final DEF b6b65f5f), against release 1.3's of r20.
+
+| Item | Goal | Release 1.3 (r20) | Release 1.4 (r23) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record` |
+| Standard-cell power (`power_mw - macro_power_mw`) | 24.2 mW or less | 23.68 mW | 23.78 mW |
+| Standard-cell area | 9,370 um2 or less | 9,258.9 um2 | 9,312.2 um2 |
+| Spare cells | 1% of cells, within 30 um | none | 855 (1.48%) and 76 tie cells in 76 groups, farthest cell 25.9 um |
+| Clock-tree leaves on delay cells | none | 575 of 1,241 | 0 of 1,214 |
+| Scan inputs timed in shift (OpenSTA, kit's Liberty) | all | 7,512 of 13,076 | 13,076 of 13,076 |
+| Setup at SS, func | 0 ps or more | +48.7 ps | +49.4 ps, TNS 0 |
+| Hold at SS and FF, func | 0 ps or more | +30.7 and +12.4 ps | +28.4 and +12.4 ps |
+| Scan shift, setup SS and hold FF | | +4.41 ns and +12.4 ps | +3.94 ns and +12.4 ps |
+| Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | 268 ps, 36.7 and -35.9 ps | 281 ps, 45.0 and -59.6 ps (open) |
+| Hold buffers | 2,300 or fewer (plan) | 1,914 | 1,737 |
+| Static IR drop | 3% or less | 2.08% | 2.08% |
+| Frozen against release 1.0 | ports, pins, pin order, outline | frozen check passes | frozen check passes |
+
+### 2.2 Release 1.3
 
 The power-recovered layout `feu_lp` is judged by its own limits
 (`signoff/feu_lp.limits.toml`), which are release 1.0's with two goals
@@ -217,11 +266,36 @@ Closed:
   `make -j3 signoff` over the four configurations, with the three released
   DEFs byte for byte, and `signoff run signoff/feu_lp.toml --release`
   ending in `SIGNOFF PASS feu_lp: 30 passed`.
+- Release 1.4: the tape-out base planned (plan, section 15) and reviewed
+  (design review, rows S1 to S13), with spare groups placed and fixed
+  after global placement, buffer-only clock leaves, the shift-mode cause
+  found in the clock gate's conditional arcs and mended in its shift
+  constraints, and hold repaired in shift mode. Its whole sign-off passes
+  with `--record` and both goals on a clean clone (r23), and its spare
+  and shift-coverage checks pass and fail on their bad inputs
+  (`make check-negative`). All steps are off for releases 1.0 to 1.3,
+  whose final DEFs rebuilt byte for byte on a clean clone.
 - `make -j3 signoff` works from a clean clone: each file that a stage
   writes and a later one reads is that stage's declared output, and the
   sign-offs take at most as many memory slots at once as the machine holds.
 
 Open:
+
+- Release 1.4: the skew between flops of clk at SS is 45.0 and -59.6 ps
+  against the plan's 40 ps with the buffer-only leaves, listed in
+  `signoff/pending` as `sp_clock_report`; its cause was not traced.
+- Release 1.4: the `--release` run of feu_sp, its views (`make views-1.4`,
+  with the spare table) and a `make -j3 signoff` that passes every step
+  of the five configurations have not been made; the clean-clone run of
+  r23 lost two sign-offs to memory. The floorplan and bus-plan checks were
+  mended after that run and passed on the same DEF outside it.
+- Release 1.4: a change's delay over its distance to a group is given in
+  the plan (section 15.3), but the reach is not set by region and the
+  spare table lists neither slack nor each spare flop's leaf and arrival
+  (design review, S3 and S4). No metal-only change was tried on the base.
+- Release 1.4: `make ci` with feu_sp's placement and early run passed on a
+  clean clone in 36 minutes beside other runs; its time alone was not
+  measured.
 
 - The bank queues' registers stand in the bank channels beside their
   banks (32.7% to 41.0% density in release 1.0, 37.4% to 41.0% in release
@@ -275,9 +349,11 @@ Open:
   with small changes of the placement (r15).
 
 - Release 1.3: the chains' steps between clock nets meet hold at FF by
-  hold buffers, not by their order (design review, row L2), and in shift
-  mode the gated flops' scan inputs are timed only through the functional
-  mode's check (row L3, every release).
+  hold buffers, not by their order (design review, row L2). In shift mode
+  OpenSTA on the kit's Liberty leaves the gated flops' scan inputs untimed
+  with the constraints of releases 1.0 to 1.3, which sign-off's copy of
+  the Liberty times (rows L3 and S7). Release 1.4's shift constraints time
+  them in both (plan, section 15.9).
 
 ## 4 RTL freeze
 
@@ -314,7 +390,8 @@ and four-state checks. For release 1.2 it adds `signoff run
 signoff/feu_1100.toml --only lock,design,bench` and the grade's flow
 through placement with its `--early` run, and for release 1.3 `signoff
 run signoff/feu_lp.toml --only lock,design` and feu_lp's flow through
-placement with its `--early` run. On a clean clone of commit fd4870b alone
+placement with its `--early` run, and for release 1.4 the same for
+`signoff/feu_sp.toml` and feu_sp's placement with its spares. On a clean clone of commit fd4870b alone
 on the machine, with an empty HOME, it passed in 14 minutes 39 seconds,
 with the installation of pytest (r21). It took 28 minutes on a clean
 clone of the release 1.2 commit, in a run beside two whole sign-offs (12
@@ -322,18 +399,21 @@ minutes for release 1.1 alone). Other targets:
 
 | Target | Result |
 |---|---|
-| `make all` | Synthesis, layout to the GDS and equivalence checks of the four configurations (release 1.0, the ECO of release 1.1, the grade and feu_lp); `CONFIGS` takes a subset |
+| `make all` | Synthesis, layout to the GDS and equivalence checks of the five configurations (release 1.0, the ECO of release 1.1, the grade, feu_lp and feu_sp); `CONFIGS` takes a subset |
 | `make eco` | The patched copy, its synthesis and the ECO on release 1.0's routed database, to the GDS in `build/eco/route` |
 | `make checks` | The project's own checks on release 1.0's layout |
 | `make eco-checks` | The same checks on the ECO's layout, chain order and patched sources |
 | `make check-eco-mutants` | The patched bench against each mutant of the new logic |
 | `make grade` | The 1.1 GHz grade of release 1.2, from its synthesis to the GDS in `build/feu_1100/route`; `grade-place`, `grade-cts`, `grade-groute` and `grade-route` stop at a stage |
 | `make grade-checks` | The own checks on the grade's layout, chain order and sources, with the grade's clock and density bounds |
-| `make signoff` | `make all`, every own check of the four configurations, the whole sign-offs of `signoff/feu.toml`, `signoff/feu_eco.toml`, `signoff/feu_1100.toml` and `signoff/feu_lp.toml` in memory slots, and the views, each run whatever failed before, with a summary; fails on any miss that `signoff/pending` does not list. `CONFIGS="feu feu_lp"` takes a subset. Safe under `-j` |
+| `make signoff` | `make all`, every own check of the five configurations, the whole sign-offs of `signoff/feu.toml`, `signoff/feu_eco.toml`, `signoff/feu_1100.toml`, `signoff/feu_lp.toml` and `signoff/feu_sp.toml` in memory slots, and the views, each run whatever failed before, with a summary; fails on any miss that `signoff/pending` does not list. `CONFIGS="feu feu_lp"` takes a subset. Safe under `-j` |
 | `make views-1.2` | The grade's views in `build/views-1.2`, with its pins held to release 1.0's |
 | `make lp` | The power-recovered layout of release 1.3, from its synthesis to the GDS in `build/feu_lp/route`; `lp-place`, `lp-cts`, `lp-groute` and `lp-route` stop at a stage, and `lp-equiv` checks its routed netlist against the patched RTL |
 | `make lp-checks` | The own checks on feu_lp's layout, with its own chain order |
 | `make views-1.3` | feu_lp's views in `build/views-1.3`, with its pins held to release 1.0's and its chain order |
+| `make sp` | The tape-out base of release 1.4, from its synthesis to the GDS in `build/feu_sp/route`, with the spares placed in its placement stage and hold repaired in shift mode after the ECO; `sp-place` to `sp-route` stop at a stage, and `sp-equiv` checks its routed netlist against the patched RTL |
+| `make sp-checks` | The own checks on feu_sp's layout; `make sp-check-spares` and `make sp-check-shift-coverage` add the spare check and the scan inputs timed in shift |
+| `make views-1.4` | feu_sp's views in `build/views-1.4`, with its pins held to release 1.0's, its chain order and the table of its spare cells |
 | `make power-breakdown POWER_RUN=DIR` | Standard-cell power and area by group from a sign-off run's instance power, with the registers' clock pins split out |
 | `make views` | LEF, Liberty (SS, TT, FF), netlist, SPEF, GDS, SDC of both modes with stand-alone constraints, pin map and bus plan of release 1.1 in `build/views`, from a whole sign-off run of the ECO's layout; `make views-1.0` writes release 1.0's |
 | `make check-negative` | Each own check on a bad input, where it must fail |
@@ -358,10 +438,10 @@ another.
 | `tb/` | Top-level testbench and the SRAM models for simulation |
 | `model/` | Reference and performance models, with their tests |
 | `tests/` | Test inputs with their generator, scan and reset benches |
-| `constraints/` | SDC for the func and shift modes; `constraints/feu_1100` for the 1.1 GHz grade |
-| `flow/` | Layout scripts, settings and make includes; `flow/feu_1100` holds the grade's settings |
+| `constraints/` | SDC for the func and shift modes; `constraints/feu_1100` for the 1.1 GHz grade, `constraints/feu_sp` for release 1.4's shift mode |
+| `flow/` | Layout scripts, settings and make includes; `flow/feu_1100`, `flow/feu_lp` and `flow/feu_sp` hold the settings of releases 1.2 to 1.4 |
 | `scripts/` | The project's own checks, view generators and report excerpts |
-| `signoff/` | Sign-off configurations of the three configurations, the locked limits and the open items |
+| `signoff/` | Sign-off configurations of the five configurations, the locked limits and the open items |
 | `tools/` | Everything that names the implementation tools |
 | `doc/` | Specification, interface, integration notes, review table, release notes |
 | `runs/` | Run table, run records and report excerpts |
