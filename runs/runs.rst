@@ -208,3 +208,21 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,258.9 um2 cell area
      - r21_release.rst
+   * - r22 feu_sp trials and release layout (release 1.4)
+     - six trials of the spare scheme, shift coverage by timer, sign-off probe of the first layout
+     - +40.9 (flow)
+     - 0
+     - +12.5 (FF, flow)
+     - 0 after global route and its repair
+     - 0
+     - 855 spares in 76 groups, farthest cell 25.9 um
+     - r22_sp_layouts.rst
+   * - r23 feu_sp sign-off, commit 244a613
+     - whole sign-off with --record on a clean clone, make -j3 signoff over five configurations (two sign-offs lost to memory), own checks
+     - +49.4
+     - 0
+     - +12.4 (FF)
+     - 0 after global route and its repair
+     - 0
+     - 9,312.2 um2 cell area, 23.78 mW
+     - r23_sp_signoff.rst
