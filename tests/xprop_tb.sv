@@ -11,8 +11,9 @@ module xprop_tb;
     localparam int  RESET_CYCLES = 16;
     localparam int  CYCLE_LIMIT  = 2000;
 
-    // Both resets are low from time 0. The core outputs are reset at edge 2:
-    // the pin register takes rst_n at edge 1 and asserts the core reset. The
+    // Both resets are low from time 0. The core outputs are known from edge 2:
+    // the pin register takes rst_n at edge 1, which closes the stream ports
+    // in release 1.4 and asserts the core reset in release 1.0. The
     // divider loads its phase at edge 2, so the clock gate passes a clean bus
     // edge at edge 3 or 4, the bus reset pin register holds 0 after it, and the
     // bus registers are reset at the next bus edge, edge 5 or 6.
@@ -220,6 +221,17 @@ module xprop_tb;
                  samples, CORE_KNOWN_EDGE, BUS_KNOWN_EDGE, edges, message);
         $finish;
     endtask
+
+    // The block's assertions are disabled by its core reset, which is known
+    // only once the last register of its reset pipeline is loaded, so they
+    // are held off until then.
+    localparam int ASSERT_EDGE = 5;
+
+    initial begin
+        $assertoff(0, dut);
+        repeat (ASSERT_EDGE) @(negedge clk);
+        $asserton(0, dut);
+    end
 
     initial begin
         logic [31:0] status;
