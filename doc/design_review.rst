@@ -7,8 +7,10 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R12 came from that review. Cases C1 to C6 came from
 a second pass over the commands, resets and software rules, and their fixes
-are part of the interface specification. Every finding below was checked
-against the plan, and the plan was changed where a fix is given.
+are part of the interface specification. Cases C7 to C10 are faults in the
+start of a reset and in the command drain, fixed in release 1.4 and in the
+interface specification. Every finding below was checked against the plan,
+and the plan was changed where a fix is given.
 
 The findings are listed below with the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. The testbench
@@ -50,7 +52,7 @@ R6   medium    A station on the far return buses only lets   One station on each
                3,072 cycles.                                 one latency. At least seven output credits.
 R7   medium    With only the core in reset, a write of       The AXI readies stay low until the core       resets run (access in the first
                RANGE_BASE was answered OKAY and lost, and a  reset has released, the straddling bus cycle  cycle after each reset)
-               read returned STATUS in place of the          included.
+               read returned STATUS in place of the          included. C8 covers the start of the reset.
                register.
 R8   medium    An update merged into the queue head in the   The leaving entry takes no merge, and the     same_word run (pop-cycle case and
                cycle the head leaves is lost (word 17 bit 5  update queues as a new entry.                 random same-word bursts)
@@ -75,7 +77,8 @@ C1   high      Two windows of a ten-window segment arrive,   After a command onl
                then CLEAR. The command waits for an empty    refused. The open segment and remote records
                path while seg_ready is low and the decoder   keep flowing and the decoder runs until the
                is held, so it never starts.                  path is empty (DRAIN), then ri_ready falls
-                                                             (CLOSE), then the pass runs.
+                                                             (CLOSE), then the pass runs. C10 covers a
+                                                             segment begun before the command.
 C2   high      Sources are never marked seen. With an edge   A software rule has each batch, after CLEAR,  batches run (a path back to its
                u-v from source u, u returns as new frontier  send each source as a neighbour with its      source), the model's test
                at level 2.                                   mask bit and then sweep at level 0.
@@ -93,6 +96,32 @@ C5   medium    After a core reset in mid-segment, the rest   seg_first marks the
 C6   medium    After one unit's core reset its counters      CLEAR zeroes the counters, and all units are  batches run (counters after CLEAR)
                restart, so the tile's sums of remote         cleared together with no records in flight
                records sent and received never agree again.  before a batch.
+C7   medium    The pin register of a core reset first holds  seg_ready, ri_ready, fr_valid and ro_valid    resets run (stream ports from
+               0 at edge P, but seg_ready and ri_ready were  are gated to 0 in every cycle from P until    P, with P on and off a bus edge)
+               still 1 in the cycle after P and fr_valid     the release (interface, section 8.2).
+               and ro_valid still offered records. A window
+               or remote record taken at P + 1 was lost,
+               and records left a block in reset.
+C8   medium    P is not a bus edge, and an AW and W are      The AXI readies are loaded 0 at the first     resets run (AW, W and AR
+               offered from bus edge P - 1. They were taken  bus edge B at or after P. The core reset is   taken at B and offered after it,
+               at bus edge P + 1, after the core reset had   asserted three core edges after P and         no handshake from the reset until
+               been asserted at P, and the write was         released three core edges after the pin       the first bus edge after the
+               answered OKAY and lost.                       register first holds 1. An access taken       release), assertion
+                                                             at B completes before the reset, and none is  write_outside_reset
+                                                             taken from then until the first bus edge
+                                                             after the release (interface, section 8.2).
+C9   medium    A write response is owed when s_axi_aresetn   s_axi_bvalid and s_axi_rvalid are gated to 0  resets run (write and read
+               falls. BVALID stayed 1 in the bus cycle       from that bus edge until a request is taken   responses owed at a bus reset)
+               after the edge at which the pin register      after the release, and the owed response is
+               first holds 0, so the master saw a response   dropped (interface, section 8.3).
+               in reset, against the AXI reset rule.
+C10  high      Both segment buffers hold stored segments     A segment whose first window was taken        commands run (first window in
+               when the first window of a third segment is   before the command's edge C is the open       the skid buffer as CLEAR or SWEEP
+               taken, and SWEEP is taken while that window   segment wherever its windows wait. In DRAIN   is taken)
+               waits in the segment port's skid buffer. The  it flows as soon as a segment buffer is
+               window was held as a new segment, so the      free, and DRAIN ends only after it has been
+               segment was decoded after the pass and its    stored and decoded (interface, section 5.2).
+               updates were reported a level late.
 ===  ========  ============================================  ============================================  ==================================
 
 Architecture changes made after this review go through the same review,

@@ -19,7 +19,7 @@ in the same way. A level sweep then reports, for each vertex of the slice,
 the sources that reached it for the first time.
 
 The block is the module ``feu``. Its one parameter, QUEUE_DEPTH, sets the
-depth of the eight bank queues (default 6, legal range 4 to 12) and changes
+depth of the eight bank queues (default 7, legal range 4 to 12) and changes
 no behaviour seen at the ports beyond throughput.
 
 Vertex IDs are 32 bits wide. RANGE_BASE is a multiple of 2,048, so an ID is
@@ -28,10 +28,13 @@ the top of the ID space. A local vertex has the index ``i = id[10:0]`` and
 lives in bank ``i[2:0]`` at word ``i[10:3]``, so consecutive IDs fall in
 different banks.
 
-This document describes release 1.1 of the block. Release 1.1 adds one
-read-only status bit, STATUS.SWEEP_EMPTY, and changes no port and no other
-register. Each statement about that bit is marked as new in release 1.1.
-In release 1.0 the bit is not implemented and reads as 0.
+This document describes release 1.4 of the block, the tape-out base.
+Release 1.1 added one read-only status bit, STATUS.SWEEP_EMPTY, and changed
+no port and no other register. Each statement about that bit is marked as
+new in release 1.1. In release 1.0 the bit is not implemented and reads as
+0. Releases 1.2 and 1.3 keep the function of release 1.1. Release 1.4
+changes the timing of both resets and the drain of a command (sections 5.2
+and 8), and the earlier behaviour is marked as that of releases 1.0 to 1.3.
 
 -------
 2 Ports
@@ -109,8 +112,9 @@ in any cycle without loss or repetition.
 buffer behind each input port takes the transfers that arrive in the cycle
 after the block decides to lower ready.
 
-While the core is in reset, ``seg_ready``, ``ri_ready``, ``fr_valid`` and
-``ro_valid`` are 0 and the AXI port accepts nothing (section 8).
+``seg_ready``, ``ri_ready``, ``fr_valid`` and ``ro_valid`` are 0 through a
+core reset, from its edge P until its release (section 8.2), so no stream
+transfer takes place in that time.
 
 2.3 Record layouts
 ~~~~~~~~~~~~~~~~~~
@@ -287,17 +291,19 @@ Offset   Name             Access  Reset        Content
 0x008    RANGE_BASE       RW      0x0000_0000  Bits 31:11 stored, bits 10:0 read as 0
 0x00C    LEVEL            RW      0x0000_0000  Level carried by the frontier records
 0x010    SOURCE_COUNT     RW      0x0000_0040  Bits 6:0, number of active sources
-0x014    UPDATE_COUNT     R       0x0000_0000  Next-bitmap writes made by the banks
+0x014    UPDATE_COUNT     R       0x0000_0000  Next-bitmap writes of updates (not of sweeps or clears)
 0x018    REMOTE_SENT      R       0x0000_0000  Transfers on ``ro_``
 0x01C    REMOTE_RECEIVED  R       0x0000_0000  Transfers on ``ri_``, dropped records included
 0x020    FRONTIER_COUNT   R       0x0000_0000  Transfers on ``fr_``
 0x024    ERROR_COUNT      R       0x0000_0000  Malformed lists and segments, plus dropped remote records
 =======  ===============  ======  ===========  ===========================================================
 
-A SOURCE_COUNT value above 64 is stored as 64, and the active sources are
-the low SOURCE_COUNT bits of the mask. UPDATE_COUNT counts one per
-read-modify-write, so updates merged in a queue count once. The counters
-are 32 bits wide and wrap. The CLEAR pass zeroes them (section 5.4).
+A write of SOURCE_COUNT is compared as a 32-bit value, with the bytes that
+have no strobe taken from the register, and a value above 64 is stored as
+64. The active sources are the low SOURCE_COUNT bits of the mask.
+UPDATE_COUNT counts one per read-modify-write, so updates merged in a
+queue count once. The counters are 32 bits wide and wrap. The CLEAR pass
+zeroes them (section 5.4).
 
 The map and the reset values are the same in releases 1.0 and 1.1. STATUS
 bit 5, new in release 1.1, resets to 0.
@@ -381,7 +387,7 @@ they count one edge after the event.
 =================  ==============================================  ==============================
 Counter            Event                                           Counted at
 =================  ==============================================  ==============================
-UPDATE_COUNT       Next-bitmap write                               Edge at which the next SRAM
+UPDATE_COUNT       Next-bitmap write of an update                  Edge at which the next SRAM
                                                                    captures the write (E0 + 4
                                                                    for a remote record taken at
                                                                    E0 without contention, as in
@@ -435,6 +441,13 @@ pending or running. STATUS.BUSY is high from the edge at which a command
 is taken until the end of its pass. The frontier output path is not part of
 the expansion path.
 
+The segment port's skid buffer is not part of the path. The first window
+of a segment waits there only while the segment buffer that it needs holds
+a stored segment, which the path counts, or while a command runs and the
+segment is new (section 5.2). A read whose AR is taken at bus edge A may
+therefore show IDLE = 1 while a window taken at core edge A - 1 waits in
+the segment port's skid buffer.
+
 5.2 Command sequence
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -449,8 +462,17 @@ CLOSE    ``ri_ready`` is driven to 0                                        The 
 RUN      The clear or sweep pass runs with both inputs closed               The pass has ended
 =======  =================================================================  ===============================
 
-In DRAIN up to two windows of a new segment may be taken into the
-segment port's two-entry skid buffer, after which ``seg_ready`` falls. No window of
+A segment whose first window is taken at C or later is new. A segment
+whose first window was taken before C is the open segment, wherever its
+windows wait, the segment port's skid buffer included. In DRAIN the open
+segment's first window leaves the skid buffer as soon as a segment buffer
+is free and its other windows are taken. DRAIN ends only after the open
+segment has been stored and decoded, so its updates are part of the pass.
+In releases 1.0 to 1.3 a segment whose first window still waits in the
+skid buffer at C is held there until the pass ends, as a new segment is.
+
+In DRAIN up to two windows of a new segment may be taken into the segment
+port's two-entry skid buffer, after which ``seg_ready`` falls. No window of
 a new segment is decoded before the pass ends. At the end of RUN both
 inputs reopen and BUSY falls. The edge at which this happens is not fixed,
 and software polls STATUS for it. In release 1.1 the read that shows BUSY
@@ -593,14 +615,16 @@ The input ``axi_phase`` is high in the core cycles whose ending edge is
 also a rising edge of the tile's bus clock (500 MHz, or 550 MHz in the
 1.1 GHz grade). It must alternate in
 each core cycle while ``clk`` runs, resets included. It is registered
-each cycle as ``phase_q``, and ``axi_enable`` follows the rules below.
+each cycle as ``phase_q``, and ``axi_enable`` follows the rules below,
+where P is the edge of section 8.2 at which a core reset begins.
 
-=====================================  ======================================
-Condition                              Next value of ``axi_enable``
-=====================================  ======================================
-Core reset or bus reset asserted       ``phase_q``
-Otherwise                              ``!axi_enable && phase_q``
-=====================================  ======================================
+=============================================  ============================
+Condition                                      Next value of ``axi_enable``
+=============================================  ============================
+From edge P of a core reset until its release  ``phase_q``
+Bus reset asserted                             ``phase_q``
+Otherwise                                      ``!axi_enable && phase_q``
+=============================================  ============================
 
 The divider therefore leaves reset aligned with the tile's bus clock and
 then divides by two. If ``axi_phase`` moves by one core cycle, the divider
@@ -611,20 +635,49 @@ shortened.
 8.2 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` is captured by a register at the pin and passed through two more
-core registers. The core reset is asserted from the edge at which the pin
-register first holds 0 and is released when the last register of the
-pipeline holds 1, two core edges after the pin register does. Core logic
-resets synchronously.
+``rst_n`` is captured by a register at the pin and passed through three
+more core registers. Core logic resets synchronously. P is the core edge at
+which the pin register first holds 0, and Q the edge at which it first
+holds 1 again. A pulse that the pin register holds for one cycle still
+gives one whole reset. A core reset runs through the edges below, where B
+is the first bus edge at or after P.
 
-While the core reset is asserted the streams behave as in section 2.2. The
-AXI readies ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay
-0 until the first bus edge after the core reset is released, so the bus
-cycle that straddles the release accepts nothing. The slave's state
-belongs to the bus domain, and only acceptance is blocked. A write or read
-response already owed when the core reset is asserted is still returned,
-with OKAY (read data may be 0). An access offered in the first bus cycle
-after the release waits for the readies and then completes normally.
+=========================================================  ====================================
+Event                                                      Edge
+=========================================================  ====================================
+Pin register first holds 0                                 P
+``seg_ready``, ``ri_ready``, ``fr_valid``, ``ro_valid`` 0  Every cycle from P until the release
+AXI readies loaded 0                                       B
+Last AXI request that can be taken                         B
+Core reset asserted                                        P + 3
+Core registers first hold their reset values               P + 4
+Pin register first holds 1 again                           Q
+Core reset released                                        Q + 3
+Core registers may first leave their reset values          Q + 4
+AXI readies may rise again                                 The first bus edge after Q + 3
+=========================================================  ====================================
+
+B is P when P is a bus edge, because the AXI readies
+(``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``) take the
+``rst_n`` pin ahead of its register, and P + 1 otherwise. Releases 1.0 to
+1.3 pass ``rst_n`` through two registers after the pin register, assert
+the core reset from P and release it at Q + 2.
+
+The readies seen at B were loaded at the bus edge before it, so an access
+can still be taken at B, and it completes before the reset. A write taken
+at B is made in its register at B + 1 and answered with OKAY, or SLVERR
+for an unmapped offset. A read taken at B returns the register's value. No
+AW, W or AR is taken at any bus edge after B until the first bus edge
+after the release, whatever the master offers, so the bus cycle that straddles
+the release accepts nothing. An access that is not taken by B waits for
+the readies and completes normally after the release, as does one offered
+in the first bus cycle after the release.
+
+The slave's state belongs to the bus domain, and only acceptance is
+blocked. A write or read response already owed when the core reset is
+asserted is still returned, with OKAY, or SLVERR for an unmapped offset.
+Its read data is the value that section 4.4 gives for its AR edge, and 0
+for an unmapped offset.
 
 The contents of the bitmaps are not reset, so software clears them
 (section 7). STATUS leaves reset with IDLE set and all other bits 0
@@ -640,11 +693,19 @@ after the release shows SWEEP_EMPTY = 0.
 ~~~~~~~~~~~~~~~~~~~
 
 ``s_axi_aresetn`` is captured by a register on ``axi_clk`` at the pin and
-passed through one more bus register. While the bus reset is asserted the
-core keeps running (streams, passes and counters continue), the AXI port
-accepts nothing, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. A
-response owed when the bus reset is asserted is dropped. The registers keep
-their values.
+passed through one more bus register. The bus reset is asserted from the
+bus edge at which the pin register first holds 0 (B1) and released when
+the second register holds 1. While the bus reset is asserted the core
+keeps running (streams, passes and counters continue) and the registers
+keep their values.
+
+The AXI port accepts nothing while the bus reset is asserted, and its
+readies are 0 from B1. ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 from B1
+until a request is taken after the release. A response owed when the bus
+reset is asserted is dropped. A write whose second half is taken at the
+bus edge before B1 is still made in its register, and its response is
+dropped. In releases 1.0 to 1.3 ``s_axi_bvalid`` and ``s_axi_rvalid`` are
+0 only from the bus edge after B1.
 
 In release 1.1 this includes STATUS.SWEEP_EMPTY. A sweep pass that ends
 while only the bus reset is asserted sets SWEEP_EMPTY at its end as in
@@ -656,8 +717,9 @@ value with BUSY low.
 
 When both resets are asserted, both sets of rules apply. The AXI port
 accepts nothing until the later of the two releases, as section 8.2 sets
-for the core release, and the divider loads its phase as long as either
-reset is asserted.
+for the core release, and a response owed when the bus reset is asserted
+is dropped, as section 8.3 sets. The divider loads its phase while either
+condition of section 8.1 holds.
 
 8.5 Scan shift
 ~~~~~~~~~~~~~~
@@ -730,29 +792,34 @@ neighbouring cycles, the outcome is as below. Updates commute, so apart
 from these cases no order is kept between lanes, banks and the remote
 input.
 
-==========================================  =========================================================================
-Case                                        Outcome
-==========================================  =========================================================================
-Two updates of one word in a row            Both masks are ORed into next. A bank alternates reads and writes, so
-                                            it does not read a word while an earlier update of it is between its read
-                                            and its write.
-Update of a word already queued             ORed into the queued entry, and written once
-Update of the queue head in its pop cycle   Not merged into the leaving entry. It queues as a new entry and is
-                                            written separately.
-Decoded and remote updates to one bank      At most two are queued per bank per cycle. A lane that loses is held and
-                                            queued later, not dropped. Their order is free.
-Sweep or clear command during traffic       DRAIN, CLOSE and RUN as in section 5.2
-Remote record in the cycle a pass starts    Not taken, because ``ri_ready`` is 0 from CLOSE. It is taken after the pass.
-CLEAR or SWEEP while BUSY                   Ignored, COMMAND_ERROR set, SWEEP_EMPTY kept
-STATUS read at the edge a pass ends         BUSY and SWEEP_EMPTY change at one edge, so the read returns both old
-                                            values or both new values (new in release 1.1)
-AXI access during either reset              As in sections 8.2 to 8.4
-Read and write of one register together     The read returns the old value (section 4.4)
-W1C of a sticky bit as its error recurs     The order is free, and the bit may end set or clear. A decode or remote
-                                            error is still counted in ERROR_COUNT.
-Counted event at the edge CLEAR zeroes      The order is free. The event may be counted or lost.
-Configuration write while not idle          A write of RANGE_BASE, LEVEL or SOURCE_COUNT takes effect at its edge C.
-                                            Which updates or records in flight see the old value is free, so
-                                            software avoids it.
-``fr_ready`` low during a sweep             Sweep reads wait for credits, and no record is dropped
-==========================================  =========================================================================
+================================================  ============================================================================
+Case                                              Outcome
+================================================  ============================================================================
+Two updates of one word in a row                  Both masks are ORed into next. A bank alternates reads and writes, so
+                                                  it does not read a word while an earlier update of it is between its read
+                                                  and its write.
+Update of a word already queued                   ORed into the queued entry, and written once
+Update of the queue head in its pop cycle         Not merged into the leaving entry. It queues as a new entry and is
+                                                  written separately.
+Decoded and remote updates to one bank            At most two are queued per bank per cycle. A lane that loses is held and
+                                                  queued later, not dropped. Their order is free.
+Sweep or clear command during traffic             DRAIN, CLOSE and RUN as in section 5.2
+First window of a segment and a command           A segment whose first window is taken before the command's edge C is
+                                                  decoded before the pass, and one whose first window is taken at C or
+                                                  later after it (section 5.2)
+Remote record in the cycle a pass starts          Not taken, because ``ri_ready`` is 0 from CLOSE. It is taken after the pass.
+CLEAR or SWEEP while BUSY                         Ignored, COMMAND_ERROR set, SWEEP_EMPTY kept
+Command taken at the edge E at which a pass ends  Ignored, COMMAND_ERROR set, because BUSY is still 1 in the cycle that
+                                                  ends at E
+STATUS read at the edge a pass ends               BUSY and SWEEP_EMPTY change at one edge, so the read returns both old
+                                                  values or both new values (new in release 1.1)
+AXI access as either reset starts or during it    As in sections 8.2 to 8.4
+Read and write of one register together           The read returns the old value (section 4.4)
+W1C of a sticky bit as its error recurs           The order is free, and the bit may end set or clear. A decode or remote
+                                                  error is still counted in ERROR_COUNT.
+Counted event at the edge CLEAR zeroes            The order is free. The event may be counted or lost.
+Configuration write while not idle                A write of RANGE_BASE, LEVEL or SOURCE_COUNT takes effect at its edge C.
+                                                  Which updates or records in flight see the old value is free, so
+                                                  software avoids it.
+``fr_ready`` low during a sweep                   Sweep reads wait for credits, and no record is dropped
+================================================  ============================================================================

@@ -599,17 +599,25 @@ remote_heavy     Mostly remote traffic in both directions
 batches          Two batches reusing source bits, sources started as neighbours, a path
                  back to its source, counters after CLEAR
 commands         CLEAR and SWEEP during traffic, one cycle after the last window and
-                 with a remote record offered as the pass starts, commands while busy
+                 with a remote record offered as the pass starts, commands while busy,
+                 and SWEEP taken while the first window of the open segment waits in
+                 the segment port's skid buffer (sequence ``drain_open``)
 resets           Each reset alone in mid-traffic, an access in the first cycle after
-                 each reset ends, a cut-off segment, ``axi_phase`` misaligned after reset
+                 each reset ends, a cut-off segment, ``axi_phase`` misaligned after
+                 reset, and the stream ports and AXI handshakes from the first edge of
+                 a core reset to its release, with that edge on and off a bus edge,
+                 and ``s_axi_bvalid`` and ``s_axi_rvalid`` at a bus reset with a
+                 response owed (sequence ``reset_ports``)
 registers        Reset values, access, strobes and unmapped offsets
 ===============  ========================================================================
 
 In the workload run, seven eighths of the decoded neighbours are spread
 uniformly over the slice and one eighth over other slices, and remote-in
-records arrive at 0.25 per cycle, spread uniformly over the slice. The
-figure counts the next updates applied by the banks, decoded and remote,
-per cycle over the steady part of the run.
+records arrive at 0.25 per cycle, spread uniformly over the slice. Each
+list holds 16 to 64 neighbours, coded as residuals, in segments of 24 to
+160 windows. Shorter lists give fewer updates per cycle. The figure counts
+the next updates applied by the banks, decoded and remote, per cycle over
+the steady part of the run.
 
 11.3 Sign-off
 ~~~~~~~~~~~~~
@@ -1225,7 +1233,9 @@ most 24.2 mW of standard-cell power (``power_mw - macro_power_mw``) and at
 most 9,370 um2 of cell area, spares included. Release 1.3 left 0.52 mW and
 111 um2 under them (r20). Two things change besides the spares: the clock
 tree's leaves take buffers only, and shift mode times the scan inputs of
-the gated flops.
+the gated flops. The function also differs from release 1.3's in the reset
+timing and the command drain (interface specification, sections 5.2 and
+8).
 
 15.2 Spare-cell mix
 ~~~~~~~~~~~~~~~~~~~
