@@ -113,7 +113,7 @@ depths: $(foreach depth,$(DEPTHS),$(SYN_DIR)/depth-$(depth)/feu.v)
 # FINAL_NETLIST to the routed one, EARLY_INPUT to the placed DEF, FLOW_RESULTS
 # to the final results and CLEAN_DIRS to their folders.
 include flow/flow.mk flow/route.mk flow/checks.mk flow/views.mk flow/eco.mk \
-        flow/layout_config.mk flow/feu_1100.mk flow/feu_lp.mk flow/feu_sp.mk
+        flow/layout_config.mk flow/feu_sp.mk
 
 # -----------------------------------------------------------------------------
 # Equivalence
@@ -193,19 +193,21 @@ include flow/signoff.mk
 # -----------------------------------------------------------------------------
 
 # The configurations by the names of their sign-off files. make all and make
-# signoff take those in CONFIGS (make signoff CONFIGS="feu feu_lp"). Every
-# one but release 1.0 is held to release 1.0's routed layout, so it is built
-# for them too.
-ALL_CONFIGS      := feu feu_eco feu_1100 feu_lp feu_sp
+# signoff take those in CONFIGS (make signoff CONFIGS=feu_sp). The tape-out
+# base is held to release 1.0's routed layout, so that is built for it too.
+# Releases 1.1 to 1.3 are built from a patched copy that now holds release
+# 1.4's changes as well, so they are built at their own commits.
+ALL_CONFIGS      := feu feu_sp
+RETIRED_CONFIGS  := feu_eco feu_1100 feu_lp
 CONFIGS          ?= $(ALL_CONFIGS)
 targets_feu       = synth $(FLOW_RESULTS) equiv equiv-final
-targets_feu_eco   = eco
-targets_feu_1100  = $(ROUTE_DIR)/final.def grade
-targets_feu_lp    = $(ROUTE_DIR)/final.def lp lp-equiv
 targets_feu_sp    = $(ROUTE_DIR)/final.def sp sp-equiv
 
 ifeq ($(strip $(CONFIGS)),)
 $(error CONFIGS lists no configuration)
+endif
+ifneq ($(filter $(RETIRED_CONFIGS),$(CONFIGS)),)
+$(error CONFIGS: $(filter $(RETIRED_CONFIGS),$(CONFIGS)) is built at its release commit, see the README)
 endif
 ifneq ($(filter-out $(ALL_CONFIGS),$(CONFIGS)),)
 $(error CONFIGS: $(filter-out $(ALL_CONFIGS),$(CONFIGS)) is not one of $(ALL_CONFIGS))
@@ -221,41 +223,25 @@ clean:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Model tests, the bench with its mutants, the flow through placement with
-# its floorplan check, equivalence of the placed netlist, the early sign-off
-# and the own checks that need no clock tree.
+# Model tests, the bench with its coverage and mutants, and the flow through
+# placement with its floorplan check, equivalence of the placed netlist, the
+# early sign-off and the own checks that need no clock tree. The tape-out
+# base runs on the patched copy, and release 1.0's flow runs too, since its
+# layout is the one the base is held to.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-docs ci-function ci-eco ci-grade ci-lp ci-sp
-ci-model:
+.PHONY: ci ci-model ci-docs ci-release ci-sp
+ci-model: eco-source
 	python3 -m pytest -q -p no:cacheprovider model
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
 ci-docs:
 	python3 scripts/check_docs.py doc/*.rst runs/*.rst tools/README.rst
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 6
+ci-release: place check-floorplan equiv early check-slvt check-scan-shift check-xprop
 
-# Release 1.1: the patches must apply, and the patched model, bench,
-# coverage and mutants pass as release 1.0's do.
-ci-eco: eco-source check-eco-mutants
-	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco -j 6
+ci-sp: eco-source check-eco-mutants sp-early sp-check-placed-floorplan sp-equiv-place
+	signoff run $(SP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/sp -j 6
+	$(MAKE) --no-print-directory sp-placed-checks
 
-# Release 1.2: the grade's bench runs, and its flow through placement with
-# the early sign-off of the placed design.
-ci-grade: grade-early
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/grade -j 6
-
-# Release 1.3: the power-recovered layout's configuration and its design,
-# which names the patched copy, and its flow through placement with the
-# early sign-off of the placed design.
-ci-lp: eco-source lp-early
-	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design --out $(CI_DIR)/lp -j 6
-
-# Release 1.4: the tape-out base's configuration, its design, and its
-# placement with the spares and the early sign-off.
-ci-sp: eco-source sp-early
-	signoff run $(SP_SIGNOFF_CONFIG) --only lock,design --out $(CI_DIR)/sp -j 6
-
-ci: ci-model ci-docs ci-function ci-eco ci-grade ci-lp ci-sp place check-floorplan equiv early check-slvt check-scan-shift check-xprop
+ci: ci-model ci-docs ci-sp ci-release

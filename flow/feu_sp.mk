@@ -59,3 +59,34 @@ sp-spare-image: $(SP_ROUTE_DIR)/spare_cells.png
 
 doc-images-spares: $(SP_ROUTE_DIR)/spare_cells.png
 	convert $(SP_ROUTE_DIR)/spare_cells.png -resize 450x -strip doc/images/spare_cells_sp.png
+
+# -----------------------------------------------------------------------------
+# Checks of the placed design
+# -----------------------------------------------------------------------------
+
+# CI stops at placement, so the floorplan check, the equivalence of the
+# placed netlist and the own checks that need no clock tree read the placed
+# layout.
+SP_PLACE_EQUIV_DIR := $(SP_DIR)/equiv-place
+SP_PLACED_SETTINGS  = CHECK_DIR=$(SP_DIR)/placed-checks PNR_DIR=$(SP_PNR_DIR) CHECK_ROUTE_DIR=$(SP_ROUTE_DIR) \
+                      CHECK_LAYOUT=$(SP_PNR_DIR)/place SCAN_ORDER=$(SP_PNR_DIR)/scan_chains.txt \
+                      CHECK_DESIGN=$(SP_DESIGN)
+
+$(SP_PLACE_EQUIV_DIR)/inputs.sha: $(SP_SYN_DIR)/feu.v $(SP_PNR_DIR)/place.v FORCE
+	@mkdir -p $(@D)
+	@$(call equiv_inputs,$(SP_PNR_DIR)/place.v,$(SP_SYN_DIR),$(ECO_RTL_FILES)) > $@.new
+	@$(keep_if_changed)
+
+$(SP_PLACE_EQUIV_DIR)/passed: $(SP_PLACE_EQUIV_DIR)/inputs.sha
+	rm -f $@
+	$(call equiv_run,$(SP_PNR_DIR)/place.v,$(SP_SYN_DIR))
+	cp $< $@
+
+.PHONY: sp-check-placed-floorplan sp-equiv-place sp-placed-checks
+sp-check-placed-floorplan: $(SP_PNR_DIR)/place.def
+	FLOW_GRADE=$(SP_FLOW) CHECK_DEF=$(SP_PNR_DIR)/place.def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+sp-equiv-place: $(SP_PLACE_EQUIV_DIR)/passed
+
+sp-placed-checks: $(SP_PNR_DIR)/place.def
+	FLOW_GRADE=$(SP_FLOW) $(MAKE) --no-print-directory check-slvt check-scan-shift check-xprop $(SP_PLACED_SETTINGS)

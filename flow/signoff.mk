@@ -4,10 +4,6 @@
 # -----------------------------------------------------------------------------
 
 SIGNOFF_OUT        ?= build/signoff/feu
-ECO_SIGNOFF_CONFIG ?= signoff/feu_eco.toml
-ECO_SIGNOFF_OUT    ?= build/signoff/feu_eco
-GRADE_SIGNOFF_OUT  ?= $(GRADE_SIGNOFF_DIR)
-LP_SIGNOFF_OUT     ?= $(LP_SIGNOFF_DIR)
 SP_SIGNOFF_OUT     ?= $(SP_SIGNOFF_DIR)
 SIGNOFF_JOBS       ?= 4
 SIGNOFF_ARGS       ?=
@@ -16,29 +12,18 @@ SIGNOFF_PENDING    ?= signoff/pending
 SIGNOFF_STEPS      ?= build/make-signoff
 
 # Each own check stands in signoff/pending under its target's name without
-# check- and with underscores (check-clock-report as clock_report), with eco_
-# in front for release 1.1 (eco_clock_report), grade_ for the 1.1 GHz grade
-# (grade_clock_report), lp_ for the power-recovered layout (lp_clock_report)
-# and sp_ for the tape-out base (sp_clock_report).
+# check- and with underscores (check-clock-report as clock_report), with sp_
+# in front for the tape-out base (sp_clock_report).
 check_key    = $(subst -,_,$(patsubst check-%,%,$(1)))
 RELEASE_KEYS = $(foreach check,$(OWN_CHECKS),$(call check_key,$(check))) signoff
-ECO_KEYS     = eco $(foreach check,$(OWN_CHECKS),eco_$(call check_key,$(check))) eco_mutants eco_signoff eco_views
-GRADE_KEYS   = $(foreach check,$(OWN_CHECKS),grade_$(call check_key,$(check))) grade_signoff grade_views
-LP_KEYS      = $(foreach check,$(OWN_CHECKS),lp_$(call check_key,$(check))) lp_equiv lp_signoff lp_views
-SP_KEYS      = $(foreach check,$(OWN_CHECKS) $(SP_CHECKS),sp_$(call check_key,$(check))) sp_equiv sp_signoff sp_views
-SIGNOFF_KEYS = all $(RELEASE_KEYS) $(ECO_KEYS) $(GRADE_KEYS) $(LP_KEYS) $(SP_KEYS)
+SP_KEYS      = $(foreach check,$(OWN_CHECKS) $(SP_CHECKS),sp_$(call check_key,$(check))) sp_mutants sp_equiv sp_signoff sp_views
+SIGNOFF_KEYS = all $(RELEASE_KEYS) $(SP_KEYS)
 
 # Group and keys of each configuration of CONFIGS. The summary judges the
 # rebuild and the keys of the configurations that ran.
 group_feu      := signoff-release
-group_feu_eco  := signoff-eco
-group_feu_1100 := signoff-grade
-group_feu_lp   := signoff-lp
 group_feu_sp   := signoff-sp
 keys_feu        = $(RELEASE_KEYS)
-keys_feu_eco    = $(ECO_KEYS)
-keys_feu_1100   = $(GRADE_KEYS)
-keys_feu_lp     = $(LP_KEYS)
 keys_feu_sp     = $(SP_KEYS)
 SIGNOFF_GROUPS  = $(foreach config,$(CONFIGS),$(group_$(config)))
 RUN_KEYS        = all $(foreach config,$(CONFIGS),$(keys_$(config)))
@@ -89,57 +74,6 @@ signoff-release:
 	fi
 
 # -----------------------------------------------------------------------------
-# Release 1.1
-# -----------------------------------------------------------------------------
-
-.PHONY: signoff-eco
-signoff-eco:
-	@mkdir -p $(SIGNOFF_STEPS)
-	@$(call signoff_step,eco,$(MAKE) --no-print-directory eco)
-	@$(foreach check,$(OWN_CHECKS),$(call signoff_step,eco_$(call check_key,$(check)),$(MAKE) --no-print-directory eco-$(check));)
-	@$(call signoff_step,eco_mutants,$(MAKE) --no-print-directory check-eco-mutants)
-	@if $(call step_passed,eco); then \
-	    $(call signoff_step,eco_signoff,$(call signoff_command,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT))); \
-	else \
-	    $(call signoff_skip,eco_signoff,the ECO failed to build); \
-	fi
-	@$(call signoff_step,eco_views,$(call in_slot,views) $(MAKE) --no-print-directory views SIGNOFF_DIR=$(ECO_SIGNOFF_OUT))
-
-# -----------------------------------------------------------------------------
-# Release 1.2, the 1.1 GHz grade
-# -----------------------------------------------------------------------------
-
-.PHONY: signoff-grade
-# The grade's sign-off asks for its slot first, ahead of its own checks, so
-# that the longest group starts early.
-signoff-grade:
-	@mkdir -p $(SIGNOFF_STEPS)
-	@if $(call step_passed,all); then \
-	    $(call signoff_step,grade_signoff,$(call signoff_command,$(GRADE_SIGNOFF_CONFIG),$(GRADE_SIGNOFF_OUT))); \
-	else \
-	    $(call signoff_skip,grade_signoff,the rebuild failed); \
-	fi
-	@$(foreach check,$(OWN_CHECKS),$(call signoff_step,grade_$(call check_key,$(check)),$(MAKE) --no-print-directory grade-$(check));)
-	@$(call signoff_step,grade_views,$(call in_slot,views-1.2) $(MAKE) --no-print-directory views-1.2 GRADE_SIGNOFF_DIR=$(GRADE_SIGNOFF_OUT))
-
-# -----------------------------------------------------------------------------
-# Release 1.3, the power-recovered layout
-# -----------------------------------------------------------------------------
-
-# As for the grade, the sign-off asks for its slot ahead of the own checks.
-.PHONY: signoff-lp
-signoff-lp:
-	@mkdir -p $(SIGNOFF_STEPS)
-	@if $(call step_passed,all); then \
-	    $(call signoff_step,lp_signoff,$(call signoff_command,$(LP_SIGNOFF_CONFIG),$(LP_SIGNOFF_OUT))); \
-	else \
-	    $(call signoff_skip,lp_signoff,the rebuild failed); \
-	fi
-	@$(foreach check,$(OWN_CHECKS),$(call signoff_step,lp_$(call check_key,$(check)),$(MAKE) --no-print-directory lp-$(check));)
-	@$(call signoff_step,lp_equiv,$(MAKE) --no-print-directory lp-equiv)
-	@$(call signoff_step,lp_views,$(call in_slot,views-1.3) $(MAKE) --no-print-directory views-1.3 LP_SIGNOFF_DIR=$(LP_SIGNOFF_OUT))
-
-# -----------------------------------------------------------------------------
 # Release 1.4, the tape-out base
 # -----------------------------------------------------------------------------
 
@@ -152,6 +86,7 @@ signoff-sp:
 	    $(call signoff_skip,sp_signoff,the rebuild failed); \
 	fi
 	@$(foreach check,$(OWN_CHECKS) $(SP_CHECKS),$(call signoff_step,sp_$(call check_key,$(check)),$(MAKE) --no-print-directory sp-$(check));)
+	@$(call signoff_step,sp_mutants,$(MAKE) --no-print-directory check-eco-mutants)
 	@$(call signoff_step,sp_equiv,$(MAKE) --no-print-directory sp-equiv)
 	@$(call signoff_step,sp_views,$(call in_slot,views-1.4) $(MAKE) --no-print-directory views-1.4 SP_SIGNOFF_DIR=$(SP_SIGNOFF_OUT))
 
@@ -175,7 +110,7 @@ signoff:
 	    $(foreach group,$(SIGNOFF_GROUPS),$(MAKE) --no-print-directory $(group);) \
 	fi
 	@python3 scripts/signoff_summary.py --steps $(SIGNOFF_STEPS) --pending $(SIGNOFF_PENDING) \
-	    --keys $(RUN_KEYS) --signoff-keys signoff eco_signoff grade_signoff lp_signoff sp_signoff $(if $(SIGNOFF_ONLY),--partial) \
+	    --keys $(RUN_KEYS) --signoff-keys signoff sp_signoff $(if $(SIGNOFF_ONLY),--partial) \
 	    $(if $(LEFT_OUT_KEYS),--left-out $(LEFT_OUT_KEYS)) \
 	    > $(SIGNOFF_STEPS)/summary.txt; \
 	    status=$$?; cat $(SIGNOFF_STEPS)/summary.txt; exit $$status

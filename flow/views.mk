@@ -3,10 +3,10 @@
 # Hand-off views of feu for chip integration
 # -----------------------------------------------------------------------------
 
-# The views are those of release 1.1, the ECO's layout. Release 1.0 keeps
-# its own under views-1.0.
+# The rules write the views of one layout, by default release 1.0's. The
+# tape-out base's come from views-1.4 (flow/layout_rules.mk).
 ROUTE_DIR           ?= build/route
-VIEW_ROUTE_DIR      ?= build/eco/route
+VIEW_ROUTE_DIR      ?= $(ROUTE_DIR)
 VIEWS_DIR           ?= build/views
 RELEASE_VIEWS_DIR   ?= build/views-1.0
 VIEW_CORNERS        := ss tt ff
@@ -19,7 +19,7 @@ export VIEWS_DIR
 # The views take the parasitics, and the bus plan its slack, from a whole
 # sign-off run of the same layout, by default the one that make signoff
 # writes. The run's name goes into the captions of the generated tables.
-SIGNOFF_DIR         ?= build/signoff/feu_eco
+SIGNOFF_DIR         ?= build/signoff/feu
 RELEASE_SIGNOFF_DIR ?= build/signoff/feu
 HANDOFF_RUN         ?= $(SIGNOFF_DIR)
 signed_spef      = $(SIGNOFF_DIR)/parasitics/$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))).spef
@@ -163,10 +163,10 @@ $(VIEWS_DIR)/feu_pins.csv: $(VIEWS_DIR)/feu.lef flow/settings.tcl scripts/pin_ma
 	    --csv $@ --output $(VIEWS_DIR)/feu_pins.rst
 
 # Repeaters are told from synthesized cells by name, so the bus plan needs the
-# netlist that the layout started from. The ECO's layout started from that of
-# release 1.0, so both releases take this one.
+# netlist that the layout started from, and the netlist of any cells that an
+# ECO added.
 VIEW_SYNTH_NETLIST ?= $(abspath $(SYN_DIR)/feu.v)
-VIEW_ADDED_NETLIST ?= $(abspath build/eco/syn/feu.v)
+VIEW_ADDED_NETLIST ?=
 
 $(VIEWS_DIR)/feu_bus_plan.csv: $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.def $(VIEW_SYNTH_NETLIST) \
                                $(call signed_spef,ss) $(SIGNED_LAYOUT) scripts/bus_plan.tcl scripts/bus_plan.py
@@ -189,7 +189,7 @@ $(VIEWS_DIR)/feu_bus_plan.csv: $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.def
 # Check
 # -----------------------------------------------------------------------------
 
-.PHONY: views views-1.0 doc-views
+.PHONY: views views-1.0
 views: $(VIEW_FILES) scripts/check_views.py
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --settings flow/settings.tcl \
 	    --limits $(VIEW_LIMITS) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
@@ -197,12 +197,5 @@ views: $(VIEW_FILES) scripts/check_views.py
 views-1.0:
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(RELEASE_VIEWS_DIR) VIEW_ROUTE_DIR=$(ROUTE_DIR) \
 	    SIGNOFF_DIR=$(RELEASE_SIGNOFF_DIR) VIEW_ADDED_NETLIST=
-
-# The integration notes include generated tables, which are copied from the
-# views of a signed-off layout and committed.
-doc-views: views
-	cp $(VIEWS_DIR)/feu_bus_plan.rst doc/bus_plan.rst
-	cp $(VIEWS_DIR)/feu_pins.rst doc/pin_map.rst
-	cp $(VIEWS_DIR)/port_slack.rst doc/port_slack.rst
 
 CLEAN_DIRS   += $(VIEWS_DIR) $(RELEASE_VIEWS_DIR)
