@@ -270,11 +270,11 @@ diff -ru a/rtl/frontier_merge.sv b/rtl/frontier_merge.sv
      logic                     fifo_pop;
  
 -    assign output_load = fr_ready | ~fr_valid;
-+    assign output_load = (fr_ready & ports_open) | ~fr_valid_q;
++    assign output_load = fr_ready | ~fr_valid_q;
      assign fifo_stored = fifo_count_q != '0;
      assign fifo_pop    = output_load & fifo_stored;
      assign fifo_push   = merge_valid_q & (fifo_stored | ~output_load);
-@@ -148,16 +150,20 @@
+@@ -148,16 +150,21 @@
      // until it is taken and a one-cycle drop of ready loses nothing.
      always_ff @(posedge clk) begin
          if (!rst_n) begin
@@ -290,8 +290,9 @@ diff -ru a/rtl/frontier_merge.sv b/rtl/frontier_merge.sv
          end
      end
  
-+    // Closed from the first cycle of a core reset, before the register itself
-+    // is cleared
++    // Closed from the first cycle of a core reset, before the register is
++    // cleared. The load enable keeps the bare ready pin, the tight path, so a
++    // record passed over while the port is closed is lost with the reset.
 +    assign fr_valid = fr_valid_q & ports_open;
 +
      always_ff @(posedge clk) begin
@@ -382,11 +383,11 @@ diff -ru a/rtl/remote_egress.sv b/rtl/remote_egress.sv
    end
  
 -  assign output_load = ro_ready | ~ro_valid;
-+  assign output_load = (ro_ready & ports_open) | ~ro_valid_q;
++  assign output_load = ro_ready | ~ro_valid_q;
    assign pop = output_load & (occupancy != 4'd0);
    assign occupancy_next = occupancy + {1'b0, push_count} - {3'b000, pop};
  
-@@ -78,13 +80,17 @@
+@@ -78,13 +80,18 @@
    // ---------------------------------------------------------------------------
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -399,14 +400,15 @@ diff -ru a/rtl/remote_egress.sv b/rtl/remote_egress.sv
      end
    end
  
-+  // Closed from the first cycle of a core reset, before the register itself
-+  // is cleared
++  // Closed from the first cycle of a core reset, before the register is
++  // cleared. The load enable keeps the bare ready pin, the tight path, so a
++  // record passed over while the port is closed is lost with the reset.
 +  assign ro_valid = ro_valid_q & ports_open;
 +
    always_ff @(posedge clk) begin
      if (pop) begin
        ro_data <= entry[read_pointer];
-@@ -92,7 +98,7 @@
+@@ -92,7 +99,7 @@
    end
  
    assign remote_sent = ro_valid & ro_ready;
