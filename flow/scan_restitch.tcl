@@ -10,6 +10,20 @@ proc flop_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc pin_centre {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance_to {x y target} {
+    lassign $target target_x target_y
+    return [expr {abs($x - $target_x) + abs($y - $target_y)}]
+}
+
 proc split_even {items parts} {
     set result {}
     set count [llength $items]
@@ -94,15 +108,28 @@ dict for {chain flops} $placed_chains {
         set bin [expr {int(($latest - $arrival / $count) / $scan_arrival_bin_ps)}]
         dict lappend bins $bin [list $members [expr {$x / $count}] [expr {$y / $count}]]
     }
-    # The two westernmost nets open and close the chain, beside its pins,
-    # whatever their arrival. Only their links to the bins carry skew.
-    set ends {}
+    # The nets nearest the chain's scan input and scan output open and close
+    # it, whatever their arrival, so that neither pin is reached by a long
+    # wire that repair would line with buffers. Only their links to the bins
+    # carry skew.
+    set scan_in_pin  [pin_centre $block "scan_in\[$chain\]"]
+    set scan_out_pin [pin_centre $block "scan_out\[$chain\]"]
+    set candidates {}
     foreach bin [dict keys $bins] {
         foreach point [dict get $bins $bin] {
-            lappend ends [list $bin $point]
+            lappend candidates [list $bin $point]
         }
     }
-    set ends [lrange [lsort -real -index {1 1} $ends] 0 1]
+    set ends {}
+    foreach pin [list $scan_in_pin $scan_out_pin] {
+        set ranked [lsort -real -index 0 [lmap candidate $candidates {
+            lassign [lindex $candidate 1] members x y
+            list [distance_to $x $y $pin] $candidate
+        }]]
+        set nearest [lindex $ranked 0 1]
+        lappend ends $nearest
+        set candidates [lsearch -all -inline -not -exact $candidates $nearest]
+    }
     foreach end $ends {
         lassign $end bin point
         set rest [lsearch -all -inline -not -exact [dict get $bins $bin] $point]
@@ -113,7 +140,9 @@ dict for {chain flops} $placed_chains {
         }
     }
     lassign $ends head tail
-    set order [lsort -integer -increasing -index 1 [lmap flop [lindex $head 1 0] {list $flop {*}[flop_centre $flop]}]]
+    set order [lsort -integer -increasing -index 1 [lmap flop [lindex $head 1 0] {
+        list $flop [distance_to {*}[flop_centre $flop] $scan_in_pin]
+    }]]
     set order [lmap member $order {lindex $member 0}]
     set eastward 1
     set bin_list [lsort -integer [dict keys $bins]]
@@ -132,7 +161,9 @@ dict for {chain flops} $placed_chains {
             }
         }
     }
-    foreach member [lsort -integer -decreasing -index 1 [lmap flop [lindex $tail 1 0] {list $flop {*}[flop_centre $flop]}]] {
+    foreach member [lsort -integer -decreasing -index 1 [lmap flop [lindex $tail 1 0] {
+        list $flop [distance_to {*}[flop_centre $flop] $scan_out_pin]
+    }]] {
         lappend order [lindex $member 0]
     }
     if {[llength $order] != [llength $flops]} {

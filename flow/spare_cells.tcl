@@ -43,6 +43,52 @@ foreach inst [$block getInsts] {
             [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
 }
+# Repair lines the wires between the scan pins and their chains with
+# buffers, along the pin edge where there is no logic, so points along each
+# such wire count as cells too. A chain keeps its flops when it is stitched
+# again behind the tree, and it ends at its flops nearest the pins, so each
+# wire runs along the edge from the pin to the height of the nearest flop,
+# then across to it.
+set chain_flops [dict create]
+set order_file [open $build_dir/scan_chains.txt]
+while {[gets $order_file line] >= 0} {
+    lassign $line chain name
+    dict lappend chain_flops $chain [$block findInst $name]
+}
+close $order_file
+set wire_step [expr {int(4.0 * $dbu)}]
+dict for {chain flops} $chain_flops {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach flop $flops {
+            set flop_box [$flop getBBox]
+            set flop_x [expr {([$flop_box xMin] + [$flop_box xMax]) / 2}]
+            set flop_y [expr {([$flop_box yMin] + [$flop_box yMax]) / 2}]
+            set distance [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $flop_x $flop_y]
+            }
+        }
+        lassign $nearest distance flop_x flop_y
+        set points {}
+        set direction [expr {$flop_y >= $pin_y ? 1 : -1}]
+        for {set y $pin_y} {($y - $flop_y) * $direction < 0} {incr y [expr {$direction * $wire_step}]} {
+            lappend points [list $pin_x $y]
+        }
+        set direction [expr {$flop_x >= $pin_x ? 1 : -1}]
+        for {set x $pin_x} {($x - $flop_x) * $direction < 0} {incr x [expr {$direction * $wire_step}]} {
+            lappend points [list $x $flop_y]
+        }
+        foreach point $points {
+            lassign $point x y
+            puts $cell_file [format "wire:%s %.3f %.3f" [string map {\\ ""} $port] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
+}
 close $cell_file
 
 puts [exec python3 [file join [file dirname [info script]] .. scripts spare_sites.py] \
