@@ -128,10 +128,9 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
-
-# Hold repair may downsize a driver past the slew limit, so slew and
-# capacitance are repaired again behind it.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+if {$eco_slew_after_hold} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
 
 # Cells that kept their master and place are locked while the new and resized
 # ones are legalized, so that only those move.

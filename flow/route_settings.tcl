@@ -105,6 +105,10 @@ set eco_hold_margin    10
 set eco_slew_margin    20
 set eco_cap_margin     20
 
+# 1: the same repair runs once more behind the hold repairs, which can
+# leave a downsized driver over the limit. Off for releases 1.0 to 1.3.
+set eco_slew_after_hold 0
+
 # On the extracted wires the ECO slows a branch that arrives ahead of its
 # latest sibling by more than branch_balance_ps, one buffer size a round.
 set eco_branch_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L

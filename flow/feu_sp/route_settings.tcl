@@ -51,6 +51,10 @@ set vt_recover_slack_ps     {150 100 70 50}
 # Sized leaves are brought within 12 ps of the mean register once routed.
 set eco_leaf_window_ps      12
 
+# The hold repair left an INVx1 with eight loads at 354 ps of slew at
+# sign-off (r24), so slew is repaired again behind it.
+set eco_slew_after_hold     1
+
 # -----------------------------------------------------------------------------
 # Hold repair
 # -----------------------------------------------------------------------------
