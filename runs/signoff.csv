@@ -63,16 +63,16 @@ feu_lp,wire_length_um,542652
 feu_sp,bench_remote_latency_cycles,4
 feu_sp,bench_sweep_latency_cycles,4
 feu_sp,bench_updates_per_cycle,3.08
-feu_sp,cell_area_um2,9312.17
+feu_sp,cell_area_um2,9367.3
 feu_sp,core_area_um2,43401.3
 feu_sp,die_area_um2,45299.2
 feu_sp,excepted_endpoints,0
 feu_sp,exceptions,3
-feu_sp,hold_slack_ns,0.012358
-feu_sp,logic_power_mw,23.7846
+feu_sp,hold_slack_ns,0.007126
+feu_sp,logic_power_mw,23.4475
 feu_sp,period_ns,1
-feu_sp,power_mw,132.915
-feu_sp,setup_slack_ns,0.049367
-feu_sp,synth_cells,48657
-feu_sp,timed_endpoints,58531
-feu_sp,wire_length_um,542478
+feu_sp,power_mw,132.57
+feu_sp,setup_slack_ns,0.050087
+feu_sp,synth_cells,48933
+feu_sp,timed_endpoints,58547
+feu_sp,wire_length_um,549436
