@@ -1190,8 +1190,9 @@ most 40 ps, read by the clock report on the final layout.
 Each of the eight chains keeps the flops of its band of the placement,
 1,634 or 1,635 of them, so its length, inversion and pins stay as in
 release 1.0. Behind the tree the flops of a chain are grouped by their
-clock net. The two westernmost nets open and close the chain beside its
-pins. The others are binned by their mean arrival at SS, 3 ps a bin,
+clock net. The nets nearest the chain's scan input and scan output open
+and close it beside its pins, their flops ordered by distance to the pin,
+so that no long wire to a pin is lined with repair buffers. The others are binned by their mean arrival at SS, 3 ps a bin,
 latest first, and the chain crosses its band once a bin, east and west in
 turn, taking the flops of each net together. No lockup latch is used.
 
@@ -1251,23 +1252,23 @@ every fourth group a clock gate as well.
 =====================  =========  ============  ======  ==========
 Cell                   Per group  Use           Count   Area (um2)
 =====================  =========  ============  ======  ==========
-INVx1_ASAP7_75t_R      2          logic         152     6.65
-NAND2x1_ASAP7_75t_R    1          logic         76      6.65
-NOR2x1_ASAP7_75t_R     1          logic         76      6.65
-AOI21x1_ASAP7_75t_R    1          logic         76      8.87
-OAI21x1_ASAP7_75t_R    1          logic         76      8.87
-XOR2x2_ASAP7_75t_R     1          logic         76      12.19
-AND2x2_ASAP7_75t_R     1          logic         76      6.65
-AO32x1_ASAP7_75t_R     1          logic         76      8.87
-BUFx4_ASAP7_75t_R      1          long wires    76      7.76
-SDFHx1_ASAP7_75t_R     1          register      76      27.70
-ICGx1_ASAP7_75t_R      1 in 4     clock gate    19      4.99
-TIELOx1_ASAP7_75t_R    1          input ties    76      3.32
-Total                                           931     109.15
+INVx1_ASAP7_75t_R      2          logic         142     6.21
+NAND2x1_ASAP7_75t_R    1          logic         71      6.21
+NOR2x1_ASAP7_75t_R     1          logic         71      6.21
+AOI21x1_ASAP7_75t_R    1          logic         71      8.29
+OAI21x1_ASAP7_75t_R    1          logic         71      8.29
+XOR2x2_ASAP7_75t_R     1          logic         71      11.39
+AND2x2_ASAP7_75t_R     1          logic         71      6.21
+AO32x1_ASAP7_75t_R     1          logic         71      8.29
+BUFx4_ASAP7_75t_R      1          long wires    71      7.25
+SDFHx1_ASAP7_75t_R     1          register      71      25.88
+ICGx1_ASAP7_75t_R      1 in 4     clock gate    18      4.73
+TIELOx1_ASAP7_75t_R    1          input ties    71      3.10
+Total                                           870     102.06
 =====================  =========  ============  ======  ==========
 
-The 855 spares (tie cells not counted) are 1.48% of the 57,743 placed
-standard cells of the release layout (r22), counted without fillers, tap
+The 799 spares (tie cells not counted) are 1.37% of the 58,440 placed
+standard cells of the release layout (r24), counted without fillers, tap
 cells and macros. Wider
 functions are built from several gates of a group, as the five-input
 terms of release 1.1's change would be. BUFx4 drives a wire across a bank
@@ -1287,13 +1288,19 @@ where the logic has found its places but no repair or clock buffer has been
 added yet. Design repair later puts the port buffers at the block's pins,
 and the hold repair puts buffers at the SRAMs' pins, where no logic stands
 at that stage, so every signal pin of the block and every connected signal
-pin of a macro counts as a point to cover as well. Twelve groups are
+pin of a macro counts as a point to cover as well. Repair also lines the
+wires between the scan pins and their chains with buffers along the pin
+edge, where no logic stands. The chains keep their flops through the
+restitch and end at the flops nearest their pins, so points every 4 um
+along each such wire, from the pin along its edge to the height of the
+chain's nearest flop and across to it, count too (in r24 the first
+layout of the mended RTL had such buffers 37.6 um from a group). Twelve groups are
 seeded first, one at the median cell of each of the eight bank queues
 (three channels), the list decoder, the scatter crossbar, the level sweep
 and the register block (``u_csr_axi``). The rest are chosen greedily, each
 at a cell or pin that covers the most cells and pins not yet within 24 um
 of a group, until all are covered and at least 54 groups stand
-(``scripts/spare_sites.py``). The cover takes 76 groups. Each group is
+(``scripts/spare_sites.py``). The cover takes 71 groups (r24). Each group is
 then set side by side in one row, at the nearest span that no tap cell,
 macro or macro halo takes, with its flop in the middle, and fixed before
 the design is legalized around it. Of the 6 um to the bound, half a
@@ -1466,8 +1473,9 @@ port constant held them. The gates' enables and the other logic that
 ``scan_en`` reaches are timed, with the port's budget, which asks more
 than the released constraints did. No exception is added. The spare flops,
 whose scan enable is tied low, are left out of the constant. With these
-constraints OpenSTA times all 13,076 chained scan inputs at SS and at FF;
-the 76 spare flops' scan inputs are tied low and have nothing to time.
+constraints OpenSTA times all 13,080 chained scan inputs at SS and at FF
+on the release layout (r24), and the 71 spare flops' scan inputs are tied
+low and have nothing to time.
 
 ``make sp-check-shift-coverage`` counts the scan inputs with a setup and a
 hold check in OpenSTA at SS and FF on the final DEF and fails if a driven
