@@ -3,7 +3,65 @@ Raasay-FEU Frontier Expansion Unit: Release Notes
 ==================================================
 
 ---------------
-1 Release 1.3
+1 Release 1.4
+---------------
+
+Release 1.4 of ``feu`` is commit 7ffcb8f, the tape-out base. It is
+release 1.3's method laid out afresh with 799 spare cells in 71 groups
+for metal-only changes, clock-tree leaves on buffers only and shift
+constraints that time every scan input (plan, section 15), on the RTL of
+release 1.1 with four faults at the ports mended. It drops into the tile
+of releases 1.0 to 1.3: the same outline, pins, pin order, macros, layers,
+port budgets and functional constraints. The configuration is ``feu_sp``
+(``signoff/feu_sp.toml``, settings in ``flow/feu_sp``, shift constraints
+in ``constraints/feu_sp``), and it builds in ``build/feu_sp``.
+
+The mended faults, which releases 1.0 to 1.3 keep, are listed below
+(design review, rows C7 to C10).
+
+=====================================  =====================================================
+Fault in releases 1.0 to 1.3           Release 1.4
+=====================================  =====================================================
+Stream ports open in the first cycle   ``seg_ready``, ``ri_ready``, ``fr_valid`` and
+of a core reset                        ``ro_valid`` are 0 from the pin register's first 0
+AXI request taken in the first bus     The core reset is asserted three core edges after
+cycle of a core reset, and lost        the pin register's first 0, so an access taken at
+                                       the readies' last bus edge lands first
+BVALID and RVALID high in the first    Both are 0 from the bus edge at which the bus
+bus cycle of a bus reset               reset's pin register first holds 0
+Segment begun before a command held    The open segment flows in DRAIN and is in the pass
+past the pass
+=====================================  =====================================================
+
+For the integrator, the core reset's release comes one core edge later
+than before (interface, section 8.2), and the chain order, the timing
+models, the SPEF, the clock insertion and the spare-cell table are new
+(integration notes, section 14). A test program takes the chain order and
+the spare table from the views of release 1.4 (``make views-1.4``).
+
+The release was built and judged on clean clones, as below. The runs are
+recorded as r24 in ``runs/r24_reset_drain.rst``, with the layouts that
+decided the changes to the chain order and the spare sites.
+
+=====================================================  ===============================================
+Step                                                   Result
+=====================================================  ===============================================
+``make -j3 signoff SIGNOFF_ARGS=--record`` (761b11a)   both sign-offs passed, every own check passed
+                                                       but the clock report (listed) and the unit
+                                                       figures (listed after the run)
+``signoff run signoff/feu_sp.toml --release``          SIGNOFF PASS, 30 passed (7ffcb8f)
+``make ci`` with an empty HOME                         passed in 21 minutes beside the ``--release`` run
+=====================================================  ===============================================
+
+Both goals of the locked limits are met: 23.45 mW of standard-cell power
+(goal 24.2 mW) and 9,367.3 um2 of cell area (goal 9,370 um2). Two own
+checks are open: the skew between flops of clk at SS is 44.5 and -46.5 ps
+against the plan's 40 ps, and the hold repair placed 2,304 buffers
+against the plan's 2,300. Release 1.4 is therefore signed off by
+``signoff`` but not by every own check.
+
+---------------
+2 Release 1.3
 ---------------
 
 Release 1.3 of ``feu`` is commit d87204b, a new layout of release 1.1's
@@ -46,7 +104,7 @@ passes on its layout, with 1,914 hold buffers against the plan's target of
 grade's clock report of release 1.2.
 
 ---------------
-2 Release 1.2
+3 Release 1.2
 ---------------
 
 Release 1.2 of ``feu`` is commit e360c29, a speed grade of 1.1 GHz of
@@ -76,11 +134,11 @@ three configurations)
 =====================================================  ======================================
 
 One own check is open: the grade's hold skew between flops is -40.4 ps
-against the plan's 40 ps (section 7). Everything else passed, the whole
+against the plan's 40 ps (section 9). Everything else passed, the whole
 sign-off included.
 
 ---------------
-3 Release 1.1
+4 Release 1.1
 ---------------
 
 Release 1.1 of ``feu`` is commit cc89a7d. It adds STATUS bit 5,
@@ -111,10 +169,10 @@ Pins, pin order, outline and the place of every cell of release 1.0 are
 unchanged, as the sign-off's frozen check shows. The ECO added 20 cells
 and routed 51 nets again. Setup at SS fell from +63.2 to +47.7 ps, because
 the new registers sit behind the sequencer's next-state logic. The other
-figures are those of release 1.0 within a few ps (section 5).
+figures are those of release 1.0 within a few ps (section 7).
 
 ---------------
-4 Release 1.0
+5 Release 1.0
 ---------------
 
 Release 1.0 of ``feu`` is commit 1349558. It holds the RTL frozen at
@@ -136,36 +194,37 @@ Step                                          Result
 ============================================  ======================================
 
 ------------
-4 Contents
+6 Contents
 ------------
 
-The deliverables are listed below. The views of release 1.1 are written
-by ``make views`` into ``build/views``, and those of release 1.0 by
-``make views-1.0`` into ``build/views-1.0``. They are not kept in the
-repository. The views of release 1.2 are written by ``make views-1.2`` into
-``build/views-1.2``. The integration notes, section 9, give what each view
-covers and leaves out, section 11 what changed in release 1.1, and section
-12 what the grade of release 1.2 changes for the top.
+The deliverables are listed below. The views of release 1.4 are written
+by ``make views-1.4`` into ``build/views-1.4``, and those of release 1.0,
+the layout that release 1.4 is held to, by ``make views`` into
+``build/views``. They are not kept in the repository. The views of
+releases 1.1 to 1.3 are written at their release commits. The integration
+notes, section 9, give what each view covers and leaves out, and sections
+11 to 14 what each later release changes for the top.
 
 =============================  ===============================================
 Deliverable                    Where
 =============================  ===============================================
 RTL and parameters             ``rtl/``, ``design.json``
-Release 1.1 change             ``eco/`` (patches, design file, mutants), ``doc/eco.rst``
+Changes since release 1.0      ``eco/`` (patches, design file, mutants), ``doc/eco.rst``
 Specification and interface    ``doc/interface.rst``, ``doc/plan.rst``
 Testbench and models           ``tb/``, ``model/``, ``tests/``
 Constraints                    ``constraints/func.sdc``, ``constraints/shift.sdc``
-Release 1.2 grade              ``constraints/feu_1100/``, ``flow/feu_1100/``, ``design_feu_1100.json``, ``signoff/feu_1100.toml``
+Release 1.4 settings           ``constraints/feu_sp/``, ``flow/feu_sp/``, ``signoff/feu_sp.toml``
 Layout flow and settings       ``flow/``, ``tools/``
 GDS, LEF, netlist, SPEF        ``feu.gds``, ``feu.lef``, ``feu.v``, ``feu.spef``
 Timing models                  ``feu_ss.lib``, ``feu_tt.lib``, ``feu_ff.lib``
 Stand-alone constraints        ``feu_func_CORNER.sdc``, ``feu_shift_CORNER.sdc``
 Pin map and bus plan           ``feu_pins.csv``, ``feu_bus_plan.csv``
+Spare cells (release 1.4)      ``feu_spare_cells.csv``, ``feu_spare_cells.rst``
 Integration notes              ``doc/integration.rst``
 =============================  ===============================================
 
 -----------
-5 Figures
+7 Figures
 -----------
 
 The main figures of the release runs are listed below against the
@@ -197,7 +256,7 @@ release takes only as its equivalence reference, since the layout keeps
 release 1.0's cells.
 
 ---------------
-6 Estimates
+8 Estimates
 ---------------
 
 The figures rest on the estimates below.
@@ -217,7 +276,7 @@ The figures rest on the estimates below.
   12.3).
 
 ------------
-7 Open items
+9 Open items
 ------------
 
 The items below are open in release 1.0 and stay open in release 1.1 and

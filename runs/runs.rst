@@ -226,3 +226,12 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,312.2 um2 cell area, 23.78 mW
      - r23_sp_signoff.rst
+   * - r24 reset and drain mends, feu_sp laid out again, commits 761b11a and 7ffcb8f
+     - eight layouts of three RTL versions, whole sign-off with --record and --release, make -j3 signoff over two configurations, own checks
+     - +50.1
+     - 0
+     - +7.1 (FF)
+     - 0 after global route and its repair
+     - 0
+     - 9,367.3 um2 cell area, 23.45 mW
+     - r24_reset_drain.rst

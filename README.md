@@ -16,9 +16,11 @@ out afresh on the same outline and pins, so that a tile can take either
 grade. Release 1.3 lays out release 1.1's function afresh at 1.0 GHz
 with the standard cells' power and area recovered (`feu_lp`), on the same
 outline and pins. Release 1.4 (`feu_sp`) is the tape-out base: release
-1.3's function and method laid out afresh with 855 spare cells for
-metal-only changes, clock-tree leaves on buffers only, and shift
-constraints that time every scan input.
+1.3's method laid out afresh with spare cells for metal-only changes,
+clock-tree leaves on buffers only, shift constraints that time every scan
+input, and four faults at the ports mended (the streams and AXI requests
+at the start of a core reset, BVALID and RVALID at a bus reset, and a
+segment begun before a command).
 
 <img src="doc/images/routed.png" alt="Routed layout of feu" width="300">
 
@@ -35,25 +37,43 @@ doc-images-spares`).
 
 ## 1 Release
 
-Release 1.4 is not yet released; its layout and figures are those of
-commit 11d8f60. It is the tape-out base: release 1.3's
-function and method laid out afresh with 855 spare cells in 76 groups for
-metal-only changes, clock-tree leaves on buffers only and shift
-constraints that time every scan input, on the outline, pins, pin order,
-macros, layers, port budgets and functional constraints of release 1.0
-(plan, section 15). Its configuration is `signoff/feu_sp.toml` with
-settings in `flow/feu_sp` and shift constraints in `constraints/feu_sp`,
-and it builds in `build/feu_sp`. On a clean clone of commit 244a613,
-`signoff run signoff/feu_sp.toml --record` ended in `SIGNOFF PASS feu_sp:
-29 passed` with both goals met, and commit 11d8f60 holds its figures. On
-another, `make -j3 signoff` rebuilt the four released DEFs byte for byte
-(4d245547, 322b8e0e, a9c0ef9e, e6068e6b) and feu_sp's (b6b65f5f), but
-lost the sign-offs of feu_eco and feu_sp to the machine's memory, with a
-third sign-off beside it, and failed feu_sp's floorplan, bus-plan and
-clock checks. The first two checks are mended and pass on that DEF; the
-clock report is open (section 3). The `--release` run and a full
-`make -j3 signoff` that passes every step have not been made. The runs
-are recorded in `runs/r22_sp_layouts.rst` and `runs/r23_sp_signoff.rst`.
+Release 1.4 is commit 7ffcb8f. It is the tape-out base: release 1.3's
+method laid out afresh with 799 spare cells in 71 groups for metal-only
+changes, clock-tree leaves on buffers only and shift constraints that time
+every scan input, on the outline, pins, pin order, macros, layers, port
+budgets and functional constraints of release 1.0 (plan, section 15). Its
+RTL mends four faults at the ports, which releases 1.0 to 1.3 keep: the
+stream ports and an AXI request at the start of a core reset, BVALID and
+RVALID at a bus reset, and a segment begun before a command (interface,
+sections 2.2, 5.2, 8.2 and 8.3; design review, rows C7 to C10). The core
+reset is now asserted three core edges after the pin register first holds
+0 and released three edges after it first holds 1 again. Its configuration
+is `signoff/feu_sp.toml` with settings in `flow/feu_sp` and shift
+constraints in `constraints/feu_sp`, and it builds in `build/feu_sp`.
+
+On a clean clone of commit 761b11a, `make -j3 signoff
+SIGNOFF_ARGS=--record` rebuilt release 1.0's layout byte for byte (final
+DEF 4d245547) and feu_sp's (fe784c1e), and both whole sign-offs passed,
+feu_sp's with `SIGNOFF PASS feu_sp: 29 passed` and both goals met; commit
+7ffcb8f holds its figures. Every own check passed but two of feu_sp's,
+which `signoff/pending` lists: the clock report (skew 44.5 and -46.5 ps
+against 40 ps) and the unit figures (2,304 hold buffers against the
+plan's 2,300), the second listed only after that run, whose summary
+therefore failed. On another clean clone of commit 7ffcb8f, with the build folder of the first clone, `signoff run
+signoff/feu_sp.toml --release` ended in `SIGNOFF PASS feu_sp: 30 passed`,
+with the recorded figures matched. Release 1.4 is signed off by
+`signoff`, and two own checks are open (section 3). The runs are recorded in
+`runs/r24_reset_drain.rst`, and the earlier layouts of the RTL before the
+mends in `runs/r22_sp_layouts.rst` and `runs/r23_sp_signoff.rst`.
+
+At this commit `make` builds two layouts: release 1.0's, which the
+tape-out base is held to, and release 1.4's. The patches in `eco/` now
+carry release 1.4's changes besides release 1.1's, so the configurations
+of releases 1.1 to 1.3 (`signoff/feu_eco.toml`, `signoff/feu_1100.toml`
+and `signoff/feu_lp.toml`, with `flow/eco_layout.mk`, `flow/eco_change.tcl`,
+`flow/feu_1100.mk`, `flow/feu_lp.mk` and their settings) stay in the tree
+outside the build and CI. They run at their release commits below, and all
+five configurations run together at commit 4d53c02.
 
 Release 1.3 is commit d87204b. It is release 1.1's function laid out
 afresh at 1.0 GHz with a smaller clock tree, scan chains stitched again in
@@ -158,22 +178,26 @@ judged again.
 
 The tape-out base `feu_sp` is judged by its own limits
 (`signoff/feu_sp.limits.toml`), release 1.3's. Its figures come from the
-whole sign-off with `--record` on a clean clone of commit 244a613 (r23,
-final DEF b6b65f5f), against release 1.3's of r20.
+whole sign-off with `--record` in `make -j3 signoff` on a clean clone of
+commit 761b11a (r24, final DEF fe784c1e), against release 1.3's of r20.
+The layout of r23, before the RTL mends, is replaced.
 
-| Item | Goal | Release 1.3 (r20) | Release 1.4 (r23) |
+| Item | Goal | Release 1.3 (r20) | Release 1.4 (r24) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record` |
-| Standard-cell power (`power_mw - macro_power_mw`) | 24.2 mW or less | 23.68 mW | 23.78 mW |
-| Standard-cell area | 9,370 um2 or less | 9,258.9 um2 | 9,312.2 um2 |
-| Spare cells | 1% of cells, within 30 um | none | 855 (1.48%) and 76 tie cells in 76 groups, farthest cell 25.9 um |
-| Clock-tree leaves on delay cells | none | 575 of 1,241 | 0 of 1,214 |
-| Scan inputs timed in shift (OpenSTA, kit's Liberty) | all | 7,512 of 13,076 | 13,076 of 13,076 |
-| Setup at SS, func | 0 ps or more | +48.7 ps | +49.4 ps, TNS 0 |
-| Hold at SS and FF, func | 0 ps or more | +30.7 and +12.4 ps | +28.4 and +12.4 ps |
-| Scan shift, setup SS and hold FF | | +4.41 ns and +12.4 ps | +3.94 ns and +12.4 ps |
-| Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | 268 ps, 36.7 and -35.9 ps | 281 ps, 45.0 and -59.6 ps (open) |
-| Hold buffers | 2,300 or fewer (plan) | 1,914 | 1,737 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record`, 30 with `--release` |
+| Standard-cell power (`power_mw - macro_power_mw`) | 24.2 mW or less | 23.68 mW | 23.45 mW |
+| Standard-cell area | 9,370 um2 or less | 9,258.9 um2 | 9,367.3 um2 |
+| Cells after synthesis | about 50,000 | 50,358 (release 1.0's netlist) | 48,933 |
+| Spare cells | 1% of cells, within 30 um | none | 799 (1.37%) and 71 tie cells in 71 groups, farthest cell 25.4 um |
+| Clock-tree leaves on delay cells | none | 575 of 1,241 | none |
+| Scan inputs timed in shift (OpenSTA, kit's Liberty) | all | 7,512 of 13,076 | 13,080 of 13,080 |
+| Setup at SS, func | 0 ps or more | +48.7 ps | +50.1 ps, TNS 0 |
+| Hold at SS and FF, func | 0 ps or more | +30.7 and +12.4 ps | +12.6 and +7.1 ps |
+| Scan shift, setup SS and hold FF | | +4.41 ns and +12.4 ps | +3.82 ns and +7.2 ps |
+| Clock tree, clk at SS | insertion 300 ps, skew 40 ps or less | 268 ps, 36.7 and -35.9 ps | 272 ps, 44.5 and -46.5 ps (open) |
+| Hold buffers | 2,300 or fewer (plan) | 1,914 | 2,304 (open) |
+| Global-route overflow | none | 0 | 0 after the first route and its repair |
+| SLVT share | 28% or less | 2.2% | 2.8% |
 | Static IR drop | 3% or less | 2.08% | 2.08% |
 | Frozen against release 1.0 | ports, pins, pin order, outline | frozen check passes | frozen check passes |
 
@@ -270,33 +294,47 @@ Closed:
   (design review, rows S1 to S13), with spare groups placed and fixed
   after global placement, buffer-only clock leaves, the shift-mode cause
   found in the clock gate's conditional arcs and mended in its shift
-  constraints, and hold repaired in shift mode. Its whole sign-off passes
-  with `--record` and both goals on a clean clone (r23), and its spare
-  and shift-coverage checks pass and fail on their bad inputs
-  (`make check-negative`). All steps are off for releases 1.0 to 1.3,
-  whose final DEFs rebuilt byte for byte on a clean clone.
+  constraints, and hold repaired in shift mode. Its spare and
+  shift-coverage checks pass and fail on their bad inputs (`make
+  check-negative`).
+- Release 1.4: the four faults at the ports mended in the patched RTL and
+  covered by the resets and commands runs, which fail on the RTL before
+  the mend, and by the assertion `write_outside_reset` (design review,
+  rows C7 to C10; r24). The interface states the new reset timing, and
+  nine open points of the interface and the plan are closed.
+- Release 1.4: laid out again from the mended RTL, with chains that end at
+  the flops nearest their pins and spare groups that cover the scan pins'
+  wires (r24). Its whole sign-off passes with `--record`
+  and both goals, and every own check on its layout passes but the two
+  that `signoff/pending` lists. The views are written with the spare table
+  (`make views-1.4`). All layout steps of the change are off for release
+  1.0, whose final DEF rebuilt byte for byte.
 - `make -j3 signoff` works from a clean clone: each file that a stage
   writes and a later one reads is that stage's declared output, and the
   sign-offs take at most as many memory slots at once as the machine holds.
 
 Open:
 
-- Release 1.4: the skew between flops of clk at SS is 45.0 and -59.6 ps
+- Release 1.4: the skew between flops of clk at SS is 44.5 and -46.5 ps
   against the plan's 40 ps with the buffer-only leaves, listed in
-  `signoff/pending` as `sp_clock_report`; its cause was not traced.
-- Release 1.4: the `--release` run of feu_sp, its views (`make views-1.4`,
-  with the spare table) and a `make -j3 signoff` that passes every step
-  of the five configurations have not been made; the clean-clone run of
-  r23 lost two sign-offs to memory. The floorplan and bus-plan checks were
-  mended after that run and passed on the same DEF outside it.
+  `signoff/pending` as `sp_clock_report`. The worst pairs move between
+  layouts (r24), and no leaf or branch correction was tried.
 - Release 1.4: a change's delay over its distance to a group is given in
   the plan (section 15.3), but the reach is not set by region and the
   spare table lists neither slack nor each spare flop's leaf and arrival
   (design review, S3 and S4). No metal-only change was tried on the base.
-- Release 1.4: `make ci` with feu_sp's placement and early run passed on a
-  clean clone in 36 minutes beside other runs; its time alone was not
-  measured.
-
+- Release 1.4: that a write taken at the AXI readies' last bus edge lands
+  before the core reset is not visible at the ports; the assertion
+  `write_outside_reset` checks it in simulation only. A phase move of
+  `axi_phase` at the core reset's release was not tested.
+- Releases 1.0 to 1.3 keep the four faults that release 1.4 mends
+  (release notes, section 1).
+- Release 1.4: 2,304 hold buffers against the plan's 2,300, listed in
+  `signoff/pending` as `sp_unit_figures`; 1,737 on r23's layout of the
+  RTL before the mends, and the growth was not traced. Hold is met at
+  every corner in sign-off, +7.1 ps at FF at the least.
+- Release 1.4: the standard-cell area is 9,367.3 um2, 2.7 um2 under the
+  goal of 9,370 um2 (r23's layout of the RTL before the mends: 9,312.2).
 - The bank queues' registers stand in the bank channels beside their
   banks (32.7% to 41.0% density in release 1.0, 37.4% to 41.0% in release
   1.2), which the plan now states (sections 6.2 and 13.9). Held to the
@@ -357,11 +395,14 @@ Open:
 
 ## 4 RTL freeze
 
-The RTL is frozen at commit 115d122, with QUEUE_DEPTH 7, and the lock
-holds it. Release 1.1 changes it only through the patches in `eco/`,
-which `make eco-source` applies to a copy under `build/eco/src`. Release 1.2
-is synthesized from that same copy, with no RTL change, and the lock now
-holds the testbench, the test inputs and the patches as well. The outline is
+The RTL is frozen at commit 115d122, with QUEUE_DEPTH 7. Release 1.1
+changes it only through the patches in `eco/`, which `make eco-source`
+applies to a copy under `build/eco/src`, and releases 1.2 and 1.3 are
+synthesized from that same copy. Release 1.4's reset and drain mends are
+in the same patches, so the copy now holds release 1.4's RTL and bench,
+while `rtl/` and `tb/` stay as release 1.0 has them. The lock holds the
+RTL files that no release changes, the SRAM models and the test inputs.
+The outline is
 frozen with it: core 176.256 x 246.240 um, die 180.792 x 250.560 um
 (45,299 um2), from the 52% starting utilization, and the limits hold it as
 goals. An RTL change needs a reason from a report, a review or a failing
@@ -380,44 +421,37 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the document check, `signoff run
---only lock,design,bench,coverage,mutants` for release 1.0 and for the
-patched copy of release 1.1 (after applying the patches, the patched
-model's tests and the ECO mutants), synthesis and the flow through
-placement with the floorplan check, the equivalence check of the placed
-netlist, `signoff run --early` on the placed DEF, and the SLVT, scan-shift
-and four-state checks. For release 1.2 it adds `signoff run
-signoff/feu_1100.toml --only lock,design,bench` and the grade's flow
-through placement with its `--early` run, and for release 1.3 `signoff
-run signoff/feu_lp.toml --only lock,design` and feu_lp's flow through
-placement with its `--early` run, and for release 1.4 the same for
-`signoff/feu_sp.toml` and feu_sp's placement with its spares. On a clean clone of commit fd4870b alone
-on the machine, with an empty HOME, it passed in 14 minutes 39 seconds,
-with the installation of pytest (r21). It took 28 minutes on a clean
-clone of the release 1.2 commit, in a run beside two whole sign-offs (12
-minutes for release 1.1 alone). Other targets:
+It runs the reference model's tests and the patched model's, the
+document check, and for the tape-out base: the mutants of release 1.1's
+change against the patched bench, feu_sp's synthesis and flow through
+placement with its spares and `signoff run --early` on the placed DEF,
+the floorplan check of the placed DEF, the equivalence check of the
+placed netlist, `signoff run signoff/feu_sp.toml --only
+lock,design,bench,coverage,mutants`, and the SLVT, scan-shift and
+four-state checks on the placed layout. It also runs release 1.0's flow
+through placement with the same checks, since release 1.4 is held to
+release 1.0's layout. On a clean clone of commit 7ffcb8f with an empty HOME and an empty
+build folder, `.ci/run` passed in 20 minutes 55 seconds, beside the
+`--release` run of release 1.4 (r24). Other targets:
 
 | Target | Result |
 |---|---|
-| `make all` | Synthesis, layout to the GDS and equivalence checks of the five configurations (release 1.0, the ECO of release 1.1, the grade, feu_lp and feu_sp); `CONFIGS` takes a subset |
-| `make eco` | The patched copy, its synthesis and the ECO on release 1.0's routed database, to the GDS in `build/eco/route` |
+| `make all` | Synthesis, layout to the GDS and equivalence checks of release 1.0 and of the tape-out base (feu_sp); `CONFIGS` takes one of them |
 | `make checks` | The project's own checks on release 1.0's layout |
-| `make eco-checks` | The same checks on the ECO's layout, chain order and patched sources |
-| `make check-eco-mutants` | The patched bench against each mutant of the new logic |
-| `make grade` | The 1.1 GHz grade of release 1.2, from its synthesis to the GDS in `build/feu_1100/route`; `grade-place`, `grade-cts`, `grade-groute` and `grade-route` stop at a stage |
-| `make grade-checks` | The own checks on the grade's layout, chain order and sources, with the grade's clock and density bounds |
-| `make signoff` | `make all`, every own check of the five configurations, the whole sign-offs of `signoff/feu.toml`, `signoff/feu_eco.toml`, `signoff/feu_1100.toml`, `signoff/feu_lp.toml` and `signoff/feu_sp.toml` in memory slots, and the views, each run whatever failed before, with a summary; fails on any miss that `signoff/pending` does not list. `CONFIGS="feu feu_lp"` takes a subset. Safe under `-j` |
-| `make views-1.2` | The grade's views in `build/views-1.2`, with its pins held to release 1.0's |
-| `make lp` | The power-recovered layout of release 1.3, from its synthesis to the GDS in `build/feu_lp/route`; `lp-place`, `lp-cts`, `lp-groute` and `lp-route` stop at a stage, and `lp-equiv` checks its routed netlist against the patched RTL |
-| `make lp-checks` | The own checks on feu_lp's layout, with its own chain order |
-| `make views-1.3` | feu_lp's views in `build/views-1.3`, with its pins held to release 1.0's and its chain order |
+| `make check-eco-mutants` | The patched bench against each mutant of release 1.1's change |
+| `make signoff` | `make all`, every own check of both layouts, the mutants of the patched copy, the whole sign-offs of `signoff/feu.toml` and `signoff/feu_sp.toml` in memory slots, and the views, each run whatever failed before, with a summary; fails on any miss that `signoff/pending` does not list. `CONFIGS=feu_sp` takes one. Safe under `-j` |
 | `make sp` | The tape-out base of release 1.4, from its synthesis to the GDS in `build/feu_sp/route`, with the spares placed in its placement stage and hold repaired in shift mode after the ECO; `sp-place` to `sp-route` stop at a stage, and `sp-equiv` checks its routed netlist against the patched RTL |
 | `make sp-checks` | The own checks on feu_sp's layout; `make sp-check-spares` and `make sp-check-shift-coverage` add the spare check and the scan inputs timed in shift |
 | `make views-1.4` | feu_sp's views in `build/views-1.4`, with its pins held to release 1.0's, its chain order and the table of its spare cells |
 | `make power-breakdown POWER_RUN=DIR` | Standard-cell power and area by group from a sign-off run's instance power, with the registers' clock pins split out |
-| `make views` | LEF, Liberty (SS, TT, FF), netlist, SPEF, GDS, SDC of both modes with stand-alone constraints, pin map and bus plan of release 1.1 in `build/views`, from a whole sign-off run of the ECO's layout; `make views-1.0` writes release 1.0's |
+| `make views` | LEF, Liberty (SS, TT, FF), netlist, SPEF, GDS, SDC of both modes with stand-alone constraints, pin map and bus plan of release 1.0 in `build/views`, from a whole sign-off run of its layout |
 | `make check-negative` | Each own check on a bad input, where it must fail |
 | `make doc-images` | The pictures in `doc/images` |
+
+Releases 1.1 to 1.3 are built at their own commits: `make eco` and `make
+eco-checks` at cc89a7d, `make grade` and `make views-1.2` at e360c29, and
+`make lp` and `make views-1.3` at d87204b. Naming one of their
+configurations in `CONFIGS` stops make with that pointer.
 
 `build` should be a link to a folder outside the checkout. Only a
 `SIGNOFF PASS` from `signoff run` is signed off.
@@ -434,14 +468,14 @@ another.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module a file (release 1.0) |
-| `eco/` | Release 1.1: patches of the RTL, bench and model, design file, mutants |
+| `eco/` | Patches of the RTL, bench and model of releases 1.1 and 1.4, design file, mutants of release 1.1's change |
 | `tb/` | Top-level testbench and the SRAM models for simulation |
 | `model/` | Reference and performance models, with their tests |
 | `tests/` | Test inputs with their generator, scan and reset benches |
 | `constraints/` | SDC for the func and shift modes; `constraints/feu_1100` for the 1.1 GHz grade, `constraints/feu_sp` for release 1.4's shift mode |
 | `flow/` | Layout scripts, settings and make includes; `flow/feu_1100`, `flow/feu_lp` and `flow/feu_sp` hold the settings of releases 1.2 to 1.4 |
 | `scripts/` | The project's own checks, view generators and report excerpts |
-| `signoff/` | Sign-off configurations of the five configurations, the locked limits and the open items |
+| `signoff/` | Sign-off configurations of release 1.0 and the tape-out base, those of releases 1.1 to 1.3 (built at their commits), the locked limits and the open items |
 | `tools/` | Everything that names the implementation tools |
 | `doc/` | Specification, interface, integration notes, review table, release notes |
 | `runs/` | Run table, run records and report excerpts |
