@@ -444,9 +444,12 @@ the expansion path.
 The segment port's skid buffer is not part of the path. The first window
 of a segment waits there only while the segment buffer that it needs holds
 a stored segment, which the path counts, or while a command runs and the
-segment is new (section 5.2). A read whose AR is taken at bus edge A may
-therefore show IDLE = 1 while a window taken at core edge A - 1 waits in
-the segment port's skid buffer.
+segment is new (section 5.2). It leaves one edge after it was taken, one
+edge after that segment buffer is freed, or one edge after the pass ends.
+A read whose AR is taken at bus edge A may therefore show IDLE = 1 while a
+window taken at core edge A - 1, or the first window of a new segment held
+through a pass that ended at A - 1, waits in the segment port's skid
+buffer.
 
 5.2 Command sequence
 ~~~~~~~~~~~~~~~~~~~~

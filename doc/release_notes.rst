@@ -323,8 +323,9 @@ last.
   against the plan's 40 ps (setup skew 38.2 ps), between the remote
   ingress at the south-east and the banks' gated bus registers in the
   channels, which the direct remote path joins some 150 um apart. Hold is
-  repaired on those paths. It is listed in ``signoff/pending`` as
-  ``grade_clock_report``, with the trials of run r15.
+  repaired on those paths. It is listed in ``signoff/pending`` at release
+  1.2's commit (e360c29) as ``grade_clock_report``, with the trials of run
+  r15.
 - Release 1.2: ``make ci`` took 28 minutes in a run beside two whole
   sign-offs, against the aim of about 20 minutes. The grade's part of it
   is its bench runs and its flow through placement with the early

@@ -84,7 +84,7 @@ Its configuration is `signoff/feu_lp.toml` with settings in `flow/feu_lp`,
 and it builds in `build/feu_lp`. On a clean checkout of it with an empty
 build folder, `make -j3 signoff` ran the four configurations in 1 hour 51
 minutes (beside the `--release` run below): every step passed but the grade's
-clock report, which `signoff/pending` lists, and the final DEFs of
+clock report, which `signoff/pending` lists at that commit, and the final DEFs of
 releases 1.0, 1.1 and 1.2 rebuilt byte for byte (4d245547, 322b8e0e,
 a9c0ef9e) and feu_lp's as in r20 (e6068e6b).
 On another clean checkout of it, `signoff run signoff/feu_lp.toml
@@ -104,7 +104,8 @@ configuration are its own (`constraints/feu_1100`, `flow/feu_1100`,
 `signoff/feu_1100.toml`), and it builds in `build/feu_1100`. On a clean
 checkout of it with an empty build folder, `make -j3 signoff
 SIGNOFF_ARGS=--record` passed every step of the three configurations in 3
-hours, with the grade's clock report listed in `signoff/pending`, and
+hours, with the grade's clock report listed in `signoff/pending` at that
+commit, and
 rebuilt the layouts of releases 1.0 and 1.1 byte for byte (final DEFs
 4d245547 and 322b8e0e). On a clean checkout of commit 6e6a03b, which adds
 the grade's record, `signoff run signoff/feu_1100.toml --release` ended in
@@ -376,8 +377,8 @@ Open:
   channels, about 150 um apart on the direct remote path. Hold is repaired
   on those paths and sign-off's hold passes. More than thirty trial builds
   of the tree and the placement (r15) either missed the bound or left global-route
-  overflow, and the check is listed in `signoff/pending` as
-  `grade_clock_report`.
+  overflow, and the check is listed in `signoff/pending` at release 1.2's
+  commit (e360c29) as `grade_clock_report`.
 - Release 1.2: `make ci` took 28 minutes in a run beside two whole
   sign-offs, over the aim of about 20. Alone on a clean clone it took 15
   minutes in r21. The grade's bench runs and its flow
