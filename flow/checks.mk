@@ -208,6 +208,27 @@ check-unit-figures:
 	    $(if $(HOLD_BUFFER_TARGET),--hold-target $(HOLD_BUFFER_TARGET)) --output $(UNIT_FIGURES_DIR),^unit_figures: PASS,^unit_figures: PASS)
 	@cat $(UNIT_FIGURES_DIR)/unit_figures.txt
 
+# Hold buffers by the stage that added them and by their load, read from the
+# stage databases of the layout. It is a trace, not a check: it reads the
+# unit figures' table of loads, so check-unit-figures runs first, and it fails
+# only where a database, a list or that table is missing or does not agree.
+HOLD_TRACE_STAGES ?= cts groute route eco final
+HOLD_TRACE_DIR    ?= $(UNIT_FIGURES_DIR)/hold_trace
+
+.PHONY: trace-hold-buffers
+trace-hold-buffers:
+	@mkdir -p $(HOLD_TRACE_DIR)
+	@for stage in $(HOLD_TRACE_STAGES); do \
+	    HOLD_TRACE_DB=$(CHECK_ROUTE_DIR)/$$stage.odb HOLD_TRACE_OUT=$(HOLD_TRACE_DIR)/$$stage.txt \
+	        timeout $(CHECK_TIMEOUT) $(PNR) -no_init -exit scripts/hold_trace.tcl > $(HOLD_TRACE_DIR)/$$stage.log 2>&1 \
+	        && grep -q "^hold_trace: [0-9]* hold buffers" $(HOLD_TRACE_DIR)/$$stage.log \
+	        || { grep -h "^hold_trace: FAIL" $(HOLD_TRACE_DIR)/$$stage.log || tail -20 $(HOLD_TRACE_DIR)/$$stage.log; \
+	             echo "hold_trace: FAIL stage $$stage"; exit 1; }; \
+	done
+	python3 scripts/hold_trace.py --folder $(HOLD_TRACE_DIR) --stages $(HOLD_TRACE_STAGES) \
+	    --loads $(UNIT_FIGURES_DIR)/hold_buffers.tsv --output $(HOLD_TRACE_DIR)/hold_trace.rst
+	@cat $(HOLD_TRACE_DIR)/hold_trace.rst
+
 # -----------------------------------------------------------------------------
 # Global-route overflow
 # -----------------------------------------------------------------------------

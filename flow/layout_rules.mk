@@ -178,6 +178,14 @@ $(2)-checks:
 $(2)-check-%:
 	FLOW_GRADE=$($(1)_FLOW) $(MAKE) --no-print-directory check-$* $($(1)_CHECK_SETTINGS)
 
+# The hold buffers of the configuration's layout by stage (flow/checks.mk).
+$(1)_HOLD_TRACE_STAGES := cts groute route eco $(if $($(1)_SHIFT_HOLD),shift_hold) final
+
+.PHONY: $(2)-trace-hold-buffers
+$(2)-trace-hold-buffers:
+	FLOW_GRADE=$($(1)_FLOW) $(MAKE) --no-print-directory trace-hold-buffers $($(1)_CHECK_SETTINGS) \
+	    HOLD_TRACE_STAGES="$($(1)_HOLD_TRACE_STAGES)"
+
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
