@@ -235,3 +235,12 @@ SS and FF. Each run has a short record beside this file.
      - 0
      - 9,367.3 um2 cell area, 23.45 mW
      - r24_reset_drain.rst
+   * - r25 hold-buffer trace of the tape-out base, commit 3cd9485
+     - r23's and release 1.4's layouts rebuilt (final DEFs as recorded), hold buffers by stage, load and SRAM, and timing probes with one and two corners loaded
+     - not timed
+     - n/a
+     - +9.6 (FF, flow's timer with FF alone)
+     - n/a
+     - n/a
+     - 1,737 and 2,304 hold buffers
+     - r25_hold_trace.rst

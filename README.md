@@ -319,7 +319,8 @@ Open:
 - Release 1.4: the skew between flops of clk at SS is 44.5 and -46.5 ps
   against the plan's 40 ps with the buffer-only leaves, listed in
   `signoff/pending` as `sp_clock_report`. The worst pairs move between
-  layouts (r24), and no leaf or branch correction was tried.
+  layouts (r24), and no leaf or branch correction was tried. The report
+  gives the same figures with SS loaded alone as with SS and TT (r25).
 - Release 1.4: a change's delay over its distance to a group is given in
   the plan (section 15.3), but the reach is not set by region and the
   spare table lists neither slack nor each spare flop's leaf and arrival
@@ -332,8 +333,18 @@ Open:
   (release notes, section 1).
 - Release 1.4: 2,304 hold buffers against the plan's 2,300, listed in
   `signoff/pending` as `sp_unit_figures`; 1,737 on r23's layout of the
-  RTL before the mends, and the growth was not traced. Hold is met at
-  every corner in sign-off, +7.1 ps at FF at the least.
+  RTL before the mends. The tree stage adds 579 of the 567 more, 524 of
+  them in the hold passes of the Vt recovery's setup repair (25 in r23),
+  and the two segment buffers' SRAM inputs take 193 (none in r23); why
+  that repair took on 255 endpoints against 13 was not found (r25). Hold
+  is met at every corner in sign-off, +7.1 ps at FF at the least.
+- The layout flow times SS and FF in one session, where the ports'
+  budgets, set on a reference register, mix the corners: on release 1.4's
+  final database the flow reads FF hold at the inputs up to 5.3 ps better
+  and at the outputs up to 17.1 ps worse than with FF alone, and its
+  worst FF hold of 12.1 ps is 9.6 ps alone (r25). Sign-off times one
+  corner a session and passes. The views and stand-alone constraints are
+  written one corner a session. The flow was not changed.
 - Release 1.4: the standard-cell area is 9,367.3 um2, 2.7 um2 under the
   goal of 9,370 um2 (r23's layout of the RTL before the mends: 9,312.2).
 - The bank queues' registers stand in the bank channels beside their
@@ -431,9 +442,9 @@ placed netlist, `signoff run signoff/feu_sp.toml --only
 lock,design,bench,coverage,mutants`, and the SLVT, scan-shift and
 four-state checks on the placed layout. It also runs release 1.0's flow
 through placement with the same checks, since release 1.4 is held to
-release 1.0's layout. On a clean clone of commit 7ffcb8f with an empty HOME and an empty
-build folder, `.ci/run` passed in 20 minutes 55 seconds, beside the
-`--release` run of release 1.4 (r24). Other targets:
+release 1.0's layout. On a clean clone of commit 3cd9485 with an empty
+HOME and an empty build folder, `.ci/run` passed in 18 minutes 4 seconds,
+beside the two layout builds of r25. Other targets:
 
 | Target | Result |
 |---|---|
@@ -443,6 +454,7 @@ build folder, `.ci/run` passed in 20 minutes 55 seconds, beside the
 | `make signoff` | `make all`, every own check of both layouts, the mutants of the patched copy, the whole sign-offs of `signoff/feu.toml` and `signoff/feu_sp.toml` in memory slots, and the views, each run whatever failed before, with a summary; fails on any miss that `signoff/pending` does not list. `CONFIGS=feu_sp` takes one. Safe under `-j` |
 | `make sp` | The tape-out base of release 1.4, from its synthesis to the GDS in `build/feu_sp/route`, with the spares placed in its placement stage and hold repaired in shift mode after the ECO; `sp-place` to `sp-route` stop at a stage, and `sp-equiv` checks its routed netlist against the patched RTL |
 | `make sp-checks` | The own checks on feu_sp's layout; `make sp-check-spares` and `make sp-check-shift-coverage` add the spare check and the scan inputs timed in shift |
+| `make sp-trace-hold-buffers` | feu_sp's hold buffers by the stage that added them, their load and the SRAMs that they reach, from the stage databases, after `make sp-check-unit-figures` (r25) |
 | `make views-1.4` | feu_sp's views in `build/views-1.4`, with its pins held to release 1.0's, its chain order and the table of its spare cells |
 | `make power-breakdown POWER_RUN=DIR` | Standard-cell power and area by group from a sign-off run's instance power, with the registers' clock pins split out |
 | `make views` | LEF, Liberty (SS, TT, FF), netlist, SPEF, GDS, SDC of both modes with stand-alone constraints, pin map and bus plan of release 1.0 in `build/views`, from a whole sign-off run of its layout |
@@ -475,7 +487,7 @@ another.
 | `tests/` | Test inputs with their generator, scan and reset benches |
 | `constraints/` | SDC for the func and shift modes; `constraints/feu_1100` for the 1.1 GHz grade, `constraints/feu_sp` for release 1.4's shift mode |
 | `flow/` | Layout scripts, settings and make includes; `flow/feu_1100`, `flow/feu_lp` and `flow/feu_sp` hold the settings of releases 1.2 to 1.4 |
-| `scripts/` | The project's own checks, view generators and report excerpts |
+| `scripts/` | The project's own checks, view generators, report excerpts and the hold-buffer trace |
 | `signoff/` | Sign-off configurations of release 1.0 and the tape-out base, those of releases 1.1 to 1.3 (built at their commits), the locked limits and the open items |
 | `tools/` | Everything that names the implementation tools |
 | `doc/` | Specification, interface, integration notes, review table, release notes |
