@@ -442,14 +442,17 @@ is taken until the end of its pass. The frontier output path is not part of
 the expansion path.
 
 The segment port's skid buffer is not part of the path. The first window
-of a segment waits there only while the segment buffer that it needs holds
-a stored segment, which the path counts, or while a command runs and the
-segment is new (section 5.2). It leaves one edge after it was taken, one
-edge after that segment buffer is freed, or one edge after the pass ends.
-A read whose AR is taken at bus edge A may therefore show IDLE = 1 while a
-window taken at core edge A - 1, or the first window of a new segment held
-through a pass that ended at A - 1, waits in the segment port's skid
-buffer.
+of a segment waits there only behind the segment before it, while the
+segment buffer that it needs holds a stored segment, which the path
+counts, or while a command runs and the segment is new (section 5.2). It
+leaves one edge after it was taken, after the segment before it ends or is
+cut short, after that segment buffer is freed, or after the pass ends,
+whichever is last. The path counts the segment before it while that
+segment is open, but not the dropped rest of a malformed segment (section
+9). A read whose AR is taken at bus edge A may therefore show IDLE = 1
+while a window waits in the segment port's skid buffer: one taken at core
+edge A - 1, one behind the dropped rest of a malformed segment, or the
+first window of a new segment held through a pass that ended at A - 1.
 
 5.2 Command sequence
 ~~~~~~~~~~~~~~~~~~~~
