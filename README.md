@@ -442,9 +442,10 @@ placed netlist, `signoff run signoff/feu_sp.toml --only
 lock,design,bench,coverage,mutants`, and the SLVT, scan-shift and
 four-state checks on the placed layout. It also runs release 1.0's flow
 through placement with the same checks, since release 1.4 is held to
-release 1.0's layout. On a clean clone of commit 3cd9485 with an empty
-HOME and an empty build folder, `.ci/run` passed in 18 minutes 4 seconds,
-beside the two layout builds of r25. Other targets:
+release 1.0's layout. On clean clones with an empty HOME and an empty
+build folder, `.ci/run` passed in 18 minutes 4 seconds at commit 3cd9485,
+beside the two layout builds of r25, and in 19 minutes 39 seconds at
+commit 5b02812 with no other run. Other targets:
 
 | Target | Result |
 |---|---|
