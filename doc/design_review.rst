@@ -119,8 +119,8 @@ C10  high      Both segment buffers hold stored segments     A segment whose fir
                when the first window of a third segment is   before the command's edge C is the open       the skid buffer as CLEAR or SWEEP
                taken, and SWEEP is taken while that window   segment wherever its windows wait. In DRAIN   is taken)
                waits in the segment port's skid buffer. The  it flows as soon as a segment buffer is
-               window was held as a new segment, so the      free, and DRAIN ends only after it has been
-               segment was decoded after the pass and its    stored and decoded (interface, section 5.2).
+               window was held as a new segment, so the      free, and it is stored and decoded before
+               segment was decoded after the pass and its    the pass runs (interface, section 5.2).
                updates were reported a level late.
 ===  ========  ============================================  ============================================  ==================================
 

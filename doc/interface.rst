@@ -473,7 +473,10 @@ whose first window was taken before C is the open segment, wherever its
 windows wait, the segment port's skid buffer included. In DRAIN the open
 segment's first window leaves the skid buffer as soon as a segment buffer
 is free and its other windows are taken. DRAIN ends only after the open
-segment has been stored and decoded, so its updates are part of the pass.
+segment has been stored and decoded, except where its first window was
+taken at C - 1 behind the dropped rest of a malformed segment (section
+5.1). There DRAIN may end at C + 1, and the segment is stored and decoded
+in CLOSE. Either way its updates are part of the pass.
 In releases 1.0 to 1.3 a segment whose first window still waits in the
 skid buffer at C is held there until the pass ends, as a new segment is.
 
