@@ -332,6 +332,16 @@ close $report
 puts [exec cat $route_dir/sram_clock.rpt]
 report_corners "tree built"
 
+# With a limit set, the worst pairs of flops are brought under it on the
+# placed wires before the repairs (flow/clock_skew.tcl).
+set skew_limit_ps $tree_skew_limit_ps
+set skew_rounds   $tree_skew_rounds
+if {$skew_limit_ps > 0} {
+    source [file join [file dirname [info script]] clock_skew.tcl]
+    estimate_parasitics -placement
+    report_corners "tree skew repaired"
+}
+
 # Paths that the tree breaks, ahead of their repair
 report_unit_slack $route_dir/tree_slack.rpt -corner ss
 report_checks -corner ss -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \

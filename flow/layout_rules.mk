@@ -58,7 +58,7 @@ $($(1)_PNR_DIR)/scan_chains.txt $($(1)_PLACE_OUTPUTS) &: $($(1)_PNR_DIR)/pdn.odb
 # Clock tree, routing, ECO and finish
 # -----------------------------------------------------------------------------
 
-$(eval $(call content_stamp,$($(1)_ROUTE_DIR)/cts.sha,$(strip $($(1)_SDC) flow/cts.tcl $($(1)_ROUTE_INPUTS) $($(1)_STAGE_SCRIPTS))))
+$(eval $(call content_stamp,$($(1)_ROUTE_DIR)/cts.sha,$(strip $($(1)_SDC) flow/cts.tcl flow/clock_skew.tcl $($(1)_ROUTE_INPUTS) $($(1)_STAGE_SCRIPTS))))
 $($(1)_ROUTE_DIR)/cts.odb $($(1)_CTS_OUTPUTS) &: $($(1)_PNR_DIR)/place.odb $($(1)_ROUTE_DIR)/cts.sha
 	@mkdir -p $(@D)
 	$(call layout_stage,$(1),flow/cts.tcl,$($(1)_ROUTE_DIR)/cts)
@@ -75,7 +75,7 @@ $($(1)_ROUTE_DIR)/route.odb: $($(1)_ROUTE_DIR)/cts.odb $($(1)_ROUTE_DIR)/route.s
 	$(call layout_stage,$(1),flow/route.tcl,$($(1)_ROUTE_DIR)/route)
 	$(call layout_figures,$($(1)_ROUTE_DIR)/route)
 
-$(eval $(call content_stamp,$($(1)_ROUTE_DIR)/eco.sha,$(strip $($(1)_SDC) flow/eco.tcl $($(1)_ROUTE_INPUTS) $($(1)_STAGE_SCRIPTS))))
+$(eval $(call content_stamp,$($(1)_ROUTE_DIR)/eco.sha,$(strip $($(1)_SDC) flow/eco.tcl flow/clock_skew.tcl $($(1)_ROUTE_INPUTS) $($(1)_STAGE_SCRIPTS))))
 $($(1)_ROUTE_DIR)/eco.odb: $($(1)_ROUTE_DIR)/route.odb $($(1)_ROUTE_DIR)/eco.sha
 	$(call layout_stage,$(1),flow/eco.tcl,$($(1)_ROUTE_DIR)/eco)
 	$(call layout_figures,$($(1)_ROUTE_DIR)/eco)

@@ -20,7 +20,7 @@ route_figures = grep -h "^[a-z ]*: setup SS\|^[a-z ]*: [0-9]* s$$\|^[a-z ]*route
 # Clock tree
 # -----------------------------------------------------------------------------
 
-$(eval $(call content_stamp,$(ROUTE_DIR)/cts.sha,$(PNR_SDC) flow/cts.tcl $(ROUTE_INPUTS)))
+$(eval $(call content_stamp,$(ROUTE_DIR)/cts.sha,$(PNR_SDC) flow/cts.tcl flow/clock_skew.tcl $(ROUTE_INPUTS)))
 $(ROUTE_DIR)/cts.odb: $(PNR_DIR)/place.odb $(ROUTE_DIR)/cts.sha
 	@mkdir -p $(@D)
 	$(call route_stage,flow/cts.tcl,cts)
@@ -46,7 +46,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/cts.odb $(ROUTE_DIR)/route.sha
 
 # Timing repair on the routed and extracted design, on the way to the finish.
 # ECO=0 finishes from the routed database without it.
-$(eval $(call content_stamp,$(ROUTE_DIR)/eco.sha,$(PNR_SDC) flow/eco.tcl $(ROUTE_INPUTS)))
+$(eval $(call content_stamp,$(ROUTE_DIR)/eco.sha,$(PNR_SDC) flow/eco.tcl flow/clock_skew.tcl $(ROUTE_INPUTS)))
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/eco.sha
 	$(call route_stage,flow/eco.tcl,eco)
 	$(call route_figures,eco)

@@ -118,6 +118,14 @@ set eco_branch_rounds  6
 # round towards the mean register arrival, up to eco_leaf_rounds rounds.
 set eco_leaf_window_ps 0
 set eco_leaf_rounds    4
+# With a limit above 0 (ps), the ECO then brings the skew between flops of
+# the core clock at SS under it, as the clock report measures it, in up to
+# eco_skew_rounds single-cell steps (flow/clock_skew.tcl).
+set eco_skew_limit_ps  0
+set eco_skew_rounds    40
+# The same on the placed wires in the tree stage, ahead of its repairs.
+set tree_skew_limit_ps 0
+set tree_skew_rounds   40
 
 # -----------------------------------------------------------------------------
 # Global route

@@ -244,3 +244,12 @@ SS and FF. Each run has a short record beside this file.
      - n/a
      - 1,737 and 2,304 hold buffers
      - r25_hold_trace.rst
+   * - r26 skew repair of the tape-out base, tried and off
+     - two ECO-stage trials on release 1.4's routed database, one layout from its placement with the repair in the tree stage and the ECO, own checks of that layout
+     - +31.7 (flow, trial S)
+     - 0
+     - +12.2 (FF, flow, trial S)
+     - 0 after global route and its repair
+     - 0
+     - 9,350.9 um2 cell area, 2,470 hold buffers (trial S)
+     - r26_skew_repair.rst

@@ -318,9 +318,14 @@ Open:
 
 - Release 1.4: the skew between flops of clk at SS is 44.5 and -46.5 ps
   against the plan's 40 ps with the buffer-only leaves, listed in
-  `signoff/pending` as `sp_clock_report`. The worst pairs move between
-  layouts (r24), and no leaf or branch correction was tried. The report
-  gives the same figures with SS loaded alone as with SS and TT (r25).
+  `signoff/pending` as `sp_clock_report`. The report gives the same
+  figures with SS loaded alone as with SS and TT (r25). All 10 setup
+  pairs over 40 ps and 207 of the 218 hold pairs have their late flop on
+  two leaves of one branch above bank 0, which arrives about 10 ps behind
+  the mean register (r26). A skew repair that resizes tree cells
+  (`flow/clock_skew.tcl`, off in every configuration) met the skew in a
+  trial layout (37.8 and -37.4 ps), but raised the hold buffers to 2,470,
+  so release 1.4's settings and layout are unchanged (r26).
 - Release 1.4: a change's delay over its distance to a group is given in
   the plan (section 15.3), but the reach is not set by region and the
   spare table lists neither slack nor each spare flop's leaf and arrival
