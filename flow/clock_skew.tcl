@@ -179,7 +179,8 @@ proc skew_branch {pin_name mean direction} {
     return [lreverse $nodes]
 }
 
-set db [ord::get_db]
+set db    [ord::get_db]
+set block [ord::get_db_block]
 set skew_changes {}
 set skew_tried   [dict create]
 skew_measure_on

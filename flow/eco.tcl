@@ -125,9 +125,8 @@ foreach inst [$block getInsts] {
 }
 
 # With a limit set, the worst pairs of flops are brought under it before the
-# repairs and once more after them, since the repairs load the leaves; hold
-# is then repaired again. The cells that this resizes are legalized and
-# routed with the rest.
+# repairs. The cells that this resizes are legalized and routed with the
+# rest.
 set skew_limit_ps $eco_skew_limit_ps
 set skew_rounds   $eco_skew_rounds
 if {$skew_limit_ps > 0} {
@@ -139,11 +138,6 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
-if {$skew_limit_ps > 0} {
-    source [file join [file dirname [info script]] clock_skew.tcl]
-    repair_hold $eco_hold_margin
-    report_corners "skew repaired again"
-}
 if {$eco_slew_after_hold} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }

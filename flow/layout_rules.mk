@@ -64,7 +64,7 @@ $($(1)_ROUTE_DIR)/cts.odb $($(1)_CTS_OUTPUTS) &: $($(1)_PNR_DIR)/place.odb $($(1
 	$(call layout_stage,$(1),flow/cts.tcl,$($(1)_ROUTE_DIR)/cts)
 	$(call layout_figures,$($(1)_ROUTE_DIR)/cts)
 
-$(eval $(call content_stamp,$($(1)_ROUTE_DIR)/route.sha,$($(1)_SDC) flow/route.tcl $($(1)_ROUTE_INPUTS)))
+$(eval $(call content_stamp,$($(1)_ROUTE_DIR)/route.sha,$($(1)_SDC) flow/route.tcl flow/clock_skew.tcl $($(1)_ROUTE_INPUTS)))
 $($(1)_ROUTE_DIR)/groute.odb: $($(1)_ROUTE_DIR)/cts.odb $($(1)_ROUTE_DIR)/route.sha
 	$(call layout_stage,$(1),flow/route.tcl,$($(1)_ROUTE_DIR)/groute,ROUTE_STOP_AFTER=global)
 	$(call layout_figures,$($(1)_ROUTE_DIR)/groute)

@@ -31,7 +31,7 @@ $(ROUTE_DIR)/cts.odb: $(PNR_DIR)/place.odb $(ROUTE_DIR)/cts.sha
 # -----------------------------------------------------------------------------
 
 # groute stops after global routing and its repair, to judge settings there.
-$(eval $(call content_stamp,$(ROUTE_DIR)/route.sha,$(PNR_SDC) flow/route.tcl $(ROUTE_INPUTS)))
+$(eval $(call content_stamp,$(ROUTE_DIR)/route.sha,$(PNR_SDC) flow/route.tcl flow/clock_skew.tcl $(ROUTE_INPUTS)))
 $(ROUTE_DIR)/groute.odb: $(ROUTE_DIR)/cts.odb $(ROUTE_DIR)/route.sha
 	ROUTE_STOP_AFTER=global $(call route_stage,flow/route.tcl,groute)
 	$(call route_figures,groute)

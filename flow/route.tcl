@@ -31,6 +31,15 @@ report_corners "global route"
 # -----------------------------------------------------------------------------
 
 global_route -start_incremental
+# With a limit set, the worst pairs of flops are brought under it on the
+# global routes first (flow/clock_skew.tcl).
+set skew_limit_ps $route_skew_limit_ps
+set skew_rounds   $route_skew_rounds
+if {$skew_limit_ps > 0} {
+    source [file join [file dirname [info script]] clock_skew.tcl]
+    estimate_parasitics -global_routing
+    report_corners "global route skew repaired"
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

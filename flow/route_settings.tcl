@@ -123,9 +123,12 @@ set eco_leaf_rounds    4
 # eco_skew_rounds single-cell steps (flow/clock_skew.tcl).
 set eco_skew_limit_ps  0
 set eco_skew_rounds    40
-# The same on the placed wires in the tree stage, ahead of its repairs.
-set tree_skew_limit_ps 0
-set tree_skew_rounds   40
+# The same on the placed wires in the tree stage, and on the global routes,
+# each ahead of the stage's repairs.
+set tree_skew_limit_ps  0
+set tree_skew_rounds    40
+set route_skew_limit_ps 0
+set route_skew_rounds   40
 
 # -----------------------------------------------------------------------------
 # Global route

@@ -64,16 +64,20 @@ one level above; then those above the other pin. Each cell is tried in
 the other Vt and one size up and down. A change is kept if it lowers the
 worse check, or keeps it and lowers the sum of both; otherwise it is
 undone. The tree stage can run it on placed wires before its repairs
-(``tree_skew_limit_ps``), and the ECO on extracted wires before its
-repairs and again after them, with hold repaired once more
-(``eco_skew_limit_ps``). Both limits are 0, which leaves it off, in every
-configuration.
+(``tree_skew_limit_ps``), the global-route stage on the global routes
+before its repairs (``route_skew_limit_ps``), and the ECO on extracted
+wires before its repairs (``eco_skew_limit_ps``). All three limits are 0,
+which leaves it off, in every configuration. In trials B, C and S the ECO
+also ran it a second time after its repairs, with hold repaired again;
+that pass is no longer in the flow (section 4).
 
 3 Trials
 ========
 
-Each trial set the limit to 35 ps. B and C ran the ECO stage alone on
-release 1.4's routed database; S laid out from release 1.4's placement.
+Each trial set the limit to 35 ps. B, C and E ran the ECO stage alone on
+release 1.4's routed database; S, T and U laid out from release 1.4's
+placement. E set the limit to 1,000 ps, so that the step measured and read
+the constraints again but changed no cell.
 
 =====  ======================  =====================  =====================  ===========  ============
 Trial  Repair                  Skew before and after  Skew at the end (ps)   Hold         Cell area
@@ -88,6 +92,18 @@ S      tree stage and ECO      tree 43.9, -51.3 to    37.8, -37.4 (clock     2,4
                                cells); ECO 50.4,      17b14086, insertion
                                -52.0 to 36.5, -36.9   280.9 ps)
                                (16 cells)
+T      global route and ECO    route 53.5, -57.1 to   39.2, -38.7 (clock     2,466        not measured
+                               44.4, -44.9 (10        report, final DEF      (2,304)
+                               cells); ECO 41.3,      aaab6d2e, insertion
+                               -42.3 to 38.6, -38.6   268.0 ps)
+                               (7 cells)
+U      tree stage, global      tree as S; route       36.7, -37.5 (clock     2,416        not measured
+       route and ECO           42.9, -46.9 to 42.7,   report, final DEF      (2,304)
+                               -44.9 (3 cells); ECO   3d97b92c, insertion
+                               39.0, -53.6 to 36.6,   285.6 ps)
+                               -36.6 (11 cells)
+E      ECO, no cell changed    44.5, -46.5, kept      not measured           ECO 516      not measured
+                                                                             (480)
 =====  ======================  =====================  =====================  ===========  ============
 
 Release 1.4's figures are in brackets. In S the hold buffers came
@@ -95,7 +111,10 @@ Release 1.4's figures are in brackets. In S the hold buffers came
 from the ECO and 74 from the shift-mode stage, against 1,146, 619, 480
 and 59. The flow's last timing of S was setup +31.7 ps at SS (+42.2 in
 release 1.4) and hold +12.2 ps at FF; the global route did not overflow
-and the spare check passed. S was not signed off.
+and the spare check passed. T's hold buffers came 1,146, 710, 521 and 89
+from the same stages, and U's 1,031, 760, 464 and 161. The flow's last
+timing was setup +42.5 ps and hold +12.3 ps at FF in T, and setup
++50.2 ps and hold +5.3 ps at FF in U. S, T and U were not signed off.
 
 4 Findings
 ==========
@@ -109,12 +128,23 @@ and the spare check passed. S was not signed off.
   -52.0 ps, more than release 1.4's 44.5 and -46.5 ps, and global route
   added 197 more hold buffers.
 - In C and S the second pass changed no cell, yet the hold repair behind
-  it added 69 and 63 buffers. Reading the constraints again sets the
-  ports' budgets anew on the current tree (on a reference register),
-  which is the likely cause; it was not traced.
+  it added 69 and 63 buffers. E shows the cause: reading the constraints
+  again, with no cell changed, took the ECO's worst FF hold from +5.1 to
+  -0.8 ps before its repair, and its hold repair from 480 buffers to 516.
+  The constraints set the ports' budgets on the register nearest the mean
+  clock arrival, and the ECO's leaf balance has moved the tree since the
+  stage read them. So in release 1.4 the ECO repairs hold against the
+  budgets of the tree before its leaf balance, while the later stages and
+  sign-off set them on the final tree; sign-off's worst FF hold, +7.1 ps
+  on an input path, lies under the ECO's 10 ps margin. Each skew trial
+  paid for these budgets as well as for its own changes.
 - Measured on the ECO's database, the ECO alone (B, C) ended 0.2 ps over
   the plan's 40 ps in hold after its repairs and routing, having reached
   -37.5 ps before them.
+- On the global routes the skew read 53.5 and -57.1 ps where the routed
+  tree gave 44.5 and -46.5 ps (T), and the repair stopped at 44.4 and
+  -44.9 ps there. The layouts that met the skew at the end (S, T, U) had
+  2,416 to 2,470 hold buffers.
 
 5 Release 1.4 unchanged
 =======================
@@ -130,5 +160,5 @@ release runs (r24).
 
 - Trial S was not signed off, and its power was not measured.
 - A repair that judges hold as well as skew, one that keeps the ports'
-  budgets while it works, and moving registers between leaves were not
-  tried.
+  budgets while it works, an ECO that sets the budgets again after its
+  leaf balance, and moving registers between leaves were not tried.

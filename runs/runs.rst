@@ -245,11 +245,11 @@ SS and FF. Each run has a short record beside this file.
      - 1,737 and 2,304 hold buffers
      - r25_hold_trace.rst
    * - r26 skew repair of the tape-out base, tried and off
-     - two ECO-stage trials on release 1.4's routed database, one layout from its placement with the repair in the tree stage and the ECO, own checks of that layout
-     - +31.7 (flow, trial S)
+     - three ECO-stage trials on release 1.4's routed database, three layouts from its placement with the repair in different stages, clock report of those layouts
+     - +31.7 to +50.2 (flow, trials S, T, U)
      - 0
-     - +12.2 (FF, flow, trial S)
-     - 0 after global route and its repair
+     - +5.3 to +12.3 (FF, flow, trials S, T, U)
+     - 0 after global route and its repair (trial S)
      - 0
-     - 9,350.9 um2 cell area, 2,470 hold buffers (trial S)
+     - 9,350.9 um2 cell area (trial S), 2,416 to 2,470 hold buffers
      - r26_skew_repair.rst

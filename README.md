@@ -323,9 +323,15 @@ Open:
   pairs over 40 ps and 207 of the 218 hold pairs have their late flop on
   two leaves of one branch above bank 0, which arrives about 10 ps behind
   the mean register (r26). A skew repair that resizes tree cells
-  (`flow/clock_skew.tcl`, off in every configuration) met the skew in a
-  trial layout (37.8 and -37.4 ps), but raised the hold buffers to 2,470,
-  so release 1.4's settings and layout are unchanged (r26).
+  (`flow/clock_skew.tcl`, off in every configuration) met the skew in
+  three trial layouts (36.7 to 39.2 ps), but each had 2,416 to 2,470
+  hold buffers, so release 1.4's settings and layout are unchanged (r26).
+- Release 1.4: the ECO repairs hold against port budgets set on the tree
+  before its leaf balance; the later stages and sign-off set them on the
+  final tree. Set again after the balance, they take the ECO's worst FF
+  hold from +5.1 to -0.8 ps before its repair, and its hold buffers from
+  480 to 516 (r26). Sign-off passed FF hold at +7.1 ps, on an input path,
+  under the ECO's 10 ps margin. The ECO was not changed.
 - Release 1.4: a change's delay over its distance to a group is given in
   the plan (section 15.3), but the reach is not set by region and the
   spare table lists neither slack nor each spare flop's leaf and arrival
