@@ -454,9 +454,9 @@ lock,design,bench,coverage,mutants`, and the SLVT, scan-shift and
 four-state checks on the placed layout. It also runs release 1.0's flow
 through placement with the same checks, since release 1.4 is held to
 release 1.0's layout. On clean clones with an empty HOME and an empty
-build folder, `.ci/run` passed in 18 minutes 4 seconds at commit 3cd9485,
-beside the two layout builds of r25, and in 19 minutes 39 seconds at
-commit 5b02812 with no other run. Other targets:
+build folder, `.ci/run` passed in 21 minutes 3 seconds at commit 0867372
+and in 19 minutes 30 seconds at commit d1eddfa, each with no other run.
+Other targets:
 
 | Target | Result |
 |---|---|
